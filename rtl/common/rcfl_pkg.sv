@@ -24,7 +24,7 @@ package rcfl_pkg;
   localparam int FENCE_DEPTH      = 48;
   localparam int SET_FIFO_DEPTH   = 8;
   localparam int OUTSTANDING_MAX  = 32;
-  localparam int ALLOC_CREDITS    = 4;
+  localparam int ALLOC_CREDITS    = 5;
 
   // Scan
   localparam int CORE_CHAINS = 15;
