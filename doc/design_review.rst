@@ -1,0 +1,134 @@
+========================
+Abaya-RCFL design review
+========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before any design work, and the
+faults found are listed below with the case that shows each. Rows R1 to R10
+come from that review. Rows S1 to S3 come from a second review of the plan,
+made by reading it against the requirements. Bench runs are named as in the
+testbench, and a cover marked (planned) has not been run yet.
+
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
++======+==========================================+==========+====================================+========================+
+| R1   | Sets to one bank use up its credits, and | serious  | Each set port has an eight-entry   | ``credits``, pipeline  |
+|      | a set waits at dispatch. A later set on  |          | FIFO at dispatch, with credits     | model (planned)        |
+|      | the same port, for cell X in another     |          | back to its port register. The     |                        |
+|      | bank, waits behind it. A dequeue of X    |          | dequeue lanes hold while any set   |                        |
+|      | accepted after that set reaches X's bank |          | FIFO holds an entry.               |                        |
+|      | first and finds a zero count. X is set   |          |                                    |                        |
+|      | afterwards, never reaches zero, and its  |          |                                    |                        |
+|      | ID is lost.                              |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| R2   | The set path had one register more than  | serious  | The middle-channel register is the | ``same_cycle``,        |
+|      | the dequeue path. A set and the first    |          | set's P1, so both paths reach      | message model          |
+|      | dequeue of one cell accepted in the same |          | dispatch two edges after           | (planned)              |
+|      | cycle reached dispatch a cycle apart,    |          | acceptance. Sets use lanes 0 to 3, |                        |
+|      | and the decrement met a zero count.      |          | which enter the bank queues first. |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| R3   | Completion counts were compared with the | serious  | Epochs shared by the four lanes,   | ``slow_fast``          |
+|      | recorded issue counts in 8 bits. A fast  |          | with one sticky bit per port, set  |                        |
+|      | port that runs 128 reads past an entry   |          | when the completion count equals   |                        |
+|      | while a slow port holds it makes the     |          | the recorded count. An ID leaves   |                        |
+|      | compare alias. The ID stays in the       |          | when all eight bits of its epoch   |                        |
+|      | fence, the lane fills and the slice      |          | are set.                           |                        |
+|      | stalls.                                  |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| R4   | After a core reset in mid-traffic,       | serious  | Each dequeue port keeps an         | ``core_reset``,        |
+|      | completions of reads issued before it    |          | outstanding-read count from 0 to   | ``errors``             |
+|      | still arrive and push completion counts  |          | 32, and ``deq_ready`` is low at    |                        |
+|      | past issue counts, and later IDs then    |          | the limit. A completion with none  |                        |
+|      | leave the fence with reads outstanding.  |          | outstanding, or during reset or    |                        |
+|      | A spurious completion or a 129th         |          | initialization, is dropped and     |                        |
+|      | outstanding read does the same.          |          | counted. Completions of reads      |                        |
+|      |                                          |          | issued before a core reset must    |                        |
+|      |                                          |          | arrive before the ports reopen.    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| R5   | A fence lane of 32 IDs frees only 32/L   | serious  | At most 32 reads are outstanding   | ``workload``,          |
+|      | IDs a cycle at a completion latency of L |          | per port, and a lane holds 48 IDs. | ``long_latency``       |
+|      | cycles. At 64 cycles the slice runs at   |          | Full rate is specified up to a     |                        |
+|      | half rate once the IDs loaded at reset   |          | completion latency of 32 cycles.   |                        |
+|      | are used.                                |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| R6   | Allocation port s tied to stack s splits | serious  | The ports rotate over the four     | ``one_port``           |
+|      | the pool into quarters and puts a port's |          | stacks, and frees still return to  |                        |
+|      | cells in 4 of the 16 banks. A burst      |          | the lane of their partition. The   |                        |
+|      | through one port runs at half the        |          | rotation by cycle count was later  |                        |
+|      | decrement rate, and the port stalls with |          | replaced by a pseudo-random offset |                        |
+|      | 12,288 IDs free.                         |          | (S1).                              |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| R7   | Recording eight issue counts for each    | serious  | Issue counts are recorded once per | first synthesis of     |
+|      | fence entry takes about 10,000 flops,    |          | epoch for the four lanes, and each | ``rcfl_flist``         |
+|      | and with the stack heads the free-list   |          | ID carries an epoch tag. The       | (planned)              |
+|      | flops alone pass 48% utilization of the  |          | outline is sized from the first    |                        |
+|      | planned outline.                         |          | synthesis.                         |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| R8   | A north strip 10 um deep gives about 480 | serious  | The north strip is 20 um deep. It  | top-level global route |
+|      | usable horizontal tracks for the request |          | lies along the die edge, so the    | (planned)              |
+|      | bus of about 320 wires, the dequeue      |          | 12 um channel limit does not apply |                        |
+|      | wiring and about 6,000 cells of merge    |          | to it.                             |                        |
+|      | and dispatch.                            |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| R9   | Partition signal pins on M6, a           | serious  | Signal pins are on M5 on the north | partition floorplan    |
+|      | horizontal layer, cannot stand on the    |          | and south edges and on M4 on the   | runs and the floorplan |
+|      | north and south edges, and pin placement |          | east and west edges. Supply pins   | check in CI (planned)  |
+|      | fails.                                   |          | are on M6.                         |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| R10  | The bank loop was budgeted at 690 ps     | serious  | The macro read is registered       | ``back_to_back``,      |
+|      | without OCV and with light logic delays. |          | first, and the loop starts from    | placed timing of       |
+|      | With RVT cells at SS and the macro read  |          | flops, with two forwarding         | ``rcfl_cbank`` at SS   |
+|      | inside the loop it takes about 1,140 ps  |          | registers for the words written    | (planned), pipeline    |
+|      | against the 1,176 ps period.             |          | one and two cycles before. The     | model (planned)        |
+|      |                                          |          | budget is about 955 ps with OCV.   |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| S1   | Port 0 asks for an ID every fourth cycle | serious  | The cycle count is replaced by a   | ``one_port``, with a   |
+|      | and the other ports are idle. With stack |          | shared 2-bit offset from a         | request every fourth   |
+|      | (p + c) mod 4 all requests map to stack  |          | free-running LFSR. The ports still | cycle                  |
+|      | 0, freed IDs return there, and all live  |          | use four different stacks each     |                        |
+|      | cells sit in banks 0 to 3. At a fan-out  |          | cycle, and no request period can   |                        |
+|      | of 32 these cells need eight decrements  |          | lock onto one stack.               |                        |
+|      | a cycle from four banks that apply four, |          |                                    |                        |
+|      | so dequeues run at under half rate.      |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| S2   | ``reg_rst_n`` falls just before the      | serious  | ``rcfl_reset_sync`` passes the     | ``resets``, with       |
+|      | ``reg_clk`` edge that captures a write.  |          | synchronizer output through two    | ``reg_rst_n`` asserted |
+|      | The synchronizer output clears at once   |          | more flops and uses only the last, | during writes, and     |
+|      | and reaches the front-end flops at       |          | so that assertion is synchronous   | timing of the reset    |
+|      | different times. The address flops take  |          | and timed in both domains. The     | nets at sign-off       |
+|      | 0 while the request flop takes 1. The    |          | scan bypass follows these flops.   | (planned)              |
+|      | running core then writes the data to     |          |                                    |                        |
+|      | address 0. Asynchronous assertion is not |          |                                    |                        |
+|      | timed, and zero-delay simulation clears  |          |                                    |                        |
+|      | all flops together, and neither shows    |          |                                    |                        |
+|      | the fault. ``rst_n`` has the same        |          |                                    |                        |
+|      | weakness at the core's output flops.     |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| S3   | A cell has count 1, and a faulty egress  | moderate | A decrement larger than a non-zero | ``errors``,            |
+|      | dequeues it on ports 0 and 3 in one      |          | count writes zero, frees the ID    | ``same_cycle``         |
+|      | cycle. The merged decrement of 2 was an  |          | once and counts the excess as      |                        |
+|      | underflow that left the count at 1 and   |          | underflow, so merging does not     |                        |
+|      | did not free the cell. The same dequeues |          | change the result.                 |                        |
+|      | a cycle apart free it and count one      |          |                                    |                        |
+|      | error. The RTL and the reference model   |          |                                    |                        |
+|      | could therefore differ.                  |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+
+2. Checked and found sound
+==========================
+
+The review also checked the following and found no fault:
+
+- macro sizes and ports against the platform's LEF and Liberty views
+- the 14-bit ID split
+- a stack capacity of 4,128 for 4,096 IDs
+- the bank credit loop against the smallest queue depth
+- the free-channel bandwidth
+- top-level pin counts and pitch, and the M7 tracks over the partitions
+- port budgets with a flop at each pin
+- the final revision's utilization
+- IR drop inside the partitions
+- hold into the macros at the fast corner
+

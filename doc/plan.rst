@@ -1,0 +1,675 @@
+========================
+Abaya-RCFL specification
+========================
+
+1. Design
+=========
+
+Abaya-RCFL keeps the reference counts and the free list of the multicast pool
+of one buffer slice in a 51.2 Tb/s switch. The pool holds 16,384 cells of
+256 B, each named by a 14-bit ID. The ingress allocates an ID for a new cell
+and sets its count to the cell's fan-out, from 2 to 127. Each egress copy
+dequeues the cell once, which decrements the count. When the count reaches
+zero the ID enters a fence, which holds it until every egress buffer read
+issued before its last decrement has completed. The ID then returns to the
+free list.
+
+The block is built in ASAP7 for 850 MHz. It takes eight decrements, four sets
+and four allocations a cycle when IDs are spread over the banks. It has three
+levels, listed below with their planned sizes, and comes to about 108,000
+cells and 24 SRAMs as placed.
+
+====================  ==============  ======  =================  ======================
+Level                 Name            Placed  Planned own cells  Macros
+====================  ==============  ======  =================  ======================
+top                   ``rcfl_top``    1       9,000              none
+count-bank partition  ``rcfl_cbank``  4       20,000             4 x fakeregfile_128x64
+free-list partition   ``rcfl_flist``  1       19,000             8 x fakeram_256x128
+====================  ==============  ======  =================  ======================
+
+The ports, handshakes and registers, and the outcome of each request as seen
+at the pins, are specified in the interface specification. Figures marked
+(estimate) rest on the SRAMs' typical-only timing views.
+
+2. Identifiers and memories
+===========================
+
+A cell ID is divided into the fields below.
+
+======  =================  =======================================
+Bits    Field              Use
+======  =================  =======================================
+[3:0]   bank               one of 16 count banks
+[3:2]   partition          count-bank partition and free-list lane
+[1:0]   bank in partition  one of four banks in a partition
+[6:4]   slot               count within a macro word
+[13:7]  word               macro word address
+======  =================  =======================================
+
+Inside a count-bank partition and on the free channels an ID travels as a
+12-bit local ID, {id[13:4], id[1:0]}. The partition bits are implied by the
+partition and by the free-list lane.
+
+The two memory types are the platform's macros, each behind one wrapper
+module, as listed below.
+
+====================  ==================  ============  =========================  ======  =================
+Wrapper               Macro               Size (um)     Ports                      Placed  Word
+====================  ==================  ============  =========================  ======  =================
+``rcfl_rf_128x64``    fakeregfile_128x64  8.36 x 33.6   1 read, 1 write, bit mask  16      eight count slots
+``rcfl_ram_256x128``  fakeram_256x128     16.72 x 84.0  1 read or write            8       eight spill slots
+====================  ==================  ============  =========================  ======  =================
+
+A count slot is 8 bits, {parity, count[6:0]}, where the parity bit is the XOR
+of the count. A good slot therefore has even parity, and a word of zeros is a
+valid word of zero counts. A spill slot is 16 bits, {zero, parity, id[13:0]},
+where the parity bit is the XOR of the ID. The zero bit marks an empty slot. A
+spill writes eight IDs and leaves it clear.
+
+Simulation uses the project's own models of both macros, because the shipped
+models have wrong ports or OR the write data into the word. A read of the word
+written at the same edge returns X, and an access with an unknown enable or
+address returns X. A write to an unknown address corrupts the memory. Any
+design that relies on one of these fails in simulation.
+
+3. Clocks and modes
+===================
+
+The block has two clocks, given below for the functional and shift modes.
+
+===========  ==================  =====  ==================================
+Clock        func                shift  Domain
+===========  ==================  =====  ==================================
+``clk``      1.176 ns (850 MHz)  10 ns  datapath at all levels
+``reg_clk``  10 ns (100 MHz)     10 ns  register-port front end at the top
+===========  ==================  =====  ==================================
+
+``reg_clk`` is asynchronous to ``clk``. Setup is closed at SS (0.63 V, 100 C)
+and hold at SS and FF, with 35 ps setup and 8 ps hold uncertainty on both
+clocks and 5% OCV. The shift mode holds ``scan_en`` and ``scan_mode`` high.
+The register port crosses between the clocks in both directions. Each crossing
+is bounded by ``set_max_delay`` of one core period, and the address and data
+are held by the handshake while they cross.
+
+Clock gates are instantiated only through ``rcfl_clock_gate``, an
+ICGx1_ASAP7_75t_R whose test enable is ``scan_en``. Synchronizers are
+instantiated only through ``rcfl_sync``, which has two flops.
+
+4. Data flow
+============
+
+Decrements enter at the north edge, and sets and allocations at the south
+edge. Sets and decrements cross the top to the count banks, IDs whose count
+reaches zero pass to the free list, and the free list answers allocations at
+the south edge. The request path has the stages below.
+
++-------+--------------------+----------------------------------------------------------+
+| Stage | Level and place    | Work                                                     |
++=======+====================+==========================================================+
+| P0    | top, north and     | Port register and two-entry skid buffer. The ready       |
+|       | south strips       | output is a flop.                                        |
++-------+--------------------+----------------------------------------------------------+
+| P1    | top, north strip   | Merge compares the eight dequeue IDs. The lowest port    |
+|       | and middle channel | with an ID carries the amount (1 to 8) and the others    |
+|       |                    | are dropped. Sets pass through their register in the     |
+|       |                    | middle channel.                                          |
++-------+--------------------+----------------------------------------------------------+
+| P2    | top, north strip   | Dispatch checks one credit counter per bank, sends sets  |
+|       |                    | before dequeues and then in port order, holds what does  |
+|       |                    | not fit, and drives the 12-lane request bus.             |
++-------+--------------------+----------------------------------------------------------+
+| P3    | cbank, north edge  | Input register of all 12 lanes.                          |
++-------+--------------------+----------------------------------------------------------+
+| P4    | cbank              | Each bank queues up to ``BANK_QUEUE_DEPTH`` entries,     |
+|       |                    | written by up to 12 lanes a cycle in ascending lane      |
+|       |                    | order.                                                   |
++-------+--------------------+----------------------------------------------------------+
+| P5    | cbank              | The bank pops one entry a cycle and presents the read    |
+|       |                    | address.                                                 |
++-------+--------------------+----------------------------------------------------------+
+| P6    | cbank              | Read register of the macro's data.                       |
++-------+--------------------+----------------------------------------------------------+
+| P7    | cbank              | Select the read or a forwarded word, select the count,   |
+|       |                    | set or subtract, detect zero and errors, compute parity, |
+|       |                    | merge the slot and write.                                |
++-------+--------------------+----------------------------------------------------------+
+| P8    | cbank              | A zero count pushes the ID and its pool into the bank's  |
+|       |                    | free FIFO.                                               |
++-------+--------------------+----------------------------------------------------------+
+
+Lanes 0 to 3 carry set ports 0 to 3, and lanes 4 to 11 carry dequeue ports 0
+to 7. The lanes' data wires are shared by the four partitions, and only the 12
+valid bits are separate for each partition. Because a queue takes the lanes of
+one cycle in ascending order, a set enters its queue before any decrement of
+the same cycle.
+
+4.1 Ordering
+------------
+
+A set accepted in cycle t must be applied before every decrement of its cell
+accepted in cycle t or later. Sets and dequeues both reach dispatch two edges
+after acceptance, and dispatch sends no decrement while any set waits there. A
+set that finds no credit waits in its port's eight-entry FIFO at dispatch.
+That FIFO returns credits to the set port register in the south strip.
+
+Dispatch keeps one credit counter per bank, loaded with ``BANK_QUEUE_DEPTH``.
+It spends a credit per request and gets one back for each entry popped. A
+queue therefore cannot overflow. No hold or ready signal crosses more than
+about 100 um in one cycle. Longer hops use a FIFO with credits.
+
+4.2 Bank loop
+-------------
+
+A bank reads, modifies and writes one word every cycle, including the word it
+wrote in the cycle before. The macro read is registered first, and the
+one-cycle loop starts from these flops. An update reads the macro one edge
+before its result is written. The words written one and two cycles earlier are
+therefore forwarded from two registers, selected by address compares made a
+cycle ahead. Select, subtract, zero detect and merge close in one cycle
+(section 7.2).
+
+4.3 Free path and fence
+-----------------------
+
+Each count-bank partition sends freed IDs on two channels a cycle, taken from
+its four bank free FIFOs, to lane s of the free list below it. A fence lane
+holds up to 48 IDs, takes two a cycle and releases them in order.
+
+The fence works in epochs shared by the four lanes. An epoch closes every few
+cycles and records the eight issue counts at that time. Each arriving ID is
+tagged with the open epoch, whose recorded counts are therefore later than its
+last decrement. An epoch has one sticky bit per port, set in the cycle in
+which the completion count equals the recorded count. Because counts step by
+one, the equality cannot be skipped and the test cannot alias. A lane releases
+its oldest ID when that ID's epoch has all eight bits set. Issue pulses and
+completion pulses travel from the north edge to the fence through the same
+number of registers, so that a completion cannot arrive before its issue.
+
+Released IDs go to stack s, which therefore holds only IDs of partition s.
+
+4.4 Allocation
+--------------
+
+A stack keeps a 32-entry head in flops and spills and fills eight IDs at a
+time to two 256x128 macros, in alternate words. It takes two pushes and one
+pop a cycle. In each cycle a shared 2-bit offset r from a free-running LFSR
+maps allocation port p to stack (p + r) mod 4. The four ports thus use four
+different stacks in each cycle, and no request period can lock a port onto one
+stack. A port whose stack is empty waits. The top holds four allocation
+credits per port (``ALLOC_CREDITS``) and gets one back with each response.
+
+5. Units
+========
+
+The units and the level that holds each are listed below.
+
++------------------------+----------------+------------------+------------------------------------+
+| Unit                   | Level          | Place            | Work                               |
++========================+================+==================+====================================+
+| port registers and     | top            | strips, at the   | P0 of all ports                    |
+| skid buffers           |                | pins             |                                    |
++------------------------+----------------+------------------+------------------------------------+
+| merge                  | top            | north strip      | P1 for the dequeue ports           |
++------------------------+----------------+------------------+------------------------------------+
+| set register           | top            | middle channel   | P1 for the set ports               |
++------------------------+----------------+------------------+------------------------------------+
+| dispatch               | top            | north strip      | bank credits, set FIFOs, request   |
+|                        |                |                  | bus                                |
++------------------------+----------------+------------------+------------------------------------+
+| outstanding-read       | top            | north strip      | one count per dequeue port, 0 to   |
+| counts                 |                |                  | 32                                 |
++------------------------+----------------+------------------+------------------------------------+
+| request input and bank | ``rcfl_cbank`` | north half       | P3 and P4                          |
+| queues                 |                |                  |                                    |
++------------------------+----------------+------------------+------------------------------------+
+| bank (x4)              | ``rcfl_cbank`` | between the      | P5 to P8 and the free FIFO         |
+|                        |                | macro columns    |                                    |
++------------------------+----------------+------------------+------------------------------------+
+| fence lane (x4)        | ``rcfl_flist`` | centre of lane s | 48 IDs, epochs and sticky bits     |
++------------------------+----------------+------------------+------------------------------------+
+| stack (x4)             | ``rcfl_flist`` | centre of lane s | 32-entry head, spill and fill      |
++------------------------+----------------+------------------+------------------------------------+
+| allocation port (x4)   | top and        | south strip and  | LFSR mapping, credits, responses   |
+|                        | ``rcfl_flist`` | lane s           |                                    |
++------------------------+----------------+------------------+------------------------------------+
+| register block         | top            | west strip       | clock-domain bridge, counters,     |
+|                        |                |                  | flags, ``CONTROL``                 |
++------------------------+----------------+------------------+------------------------------------+
+| reset synchronizers    | top            | west strip       | one ``rcfl_reset_sync`` per domain |
++------------------------+----------------+------------------+------------------------------------+
+| pool accounting        | top            | south strip      | eight 15-bit occupancy counters,   |
+| (final)                |                |                  | deny at a limit                    |
++------------------------+----------------+------------------+------------------------------------+
+
+6. Floorplan
+============
+
+The floorplan follows the data flow from the north edge to the south edge. The
+outlines are first estimates from the plan. They are resized at RTL freeze to
+43% utilization by the base netlist, with the arrangement kept. ::
+
+                     north: deq_*, cmp_valid
+       +--------------------------------------------------+
+       | north strip: port registers, merge, dispatch     |  20 um
+       | [cbank0] | [cbank1] | [cbank2] | [cbank3]        |  72 x 117 um each
+       | middle channel: free lanes, set register, clock  |  8 um
+       | [ flist: lane0 | lane1 | lane2 | lane3 ]         |  318 x 112 um
+       | south strip: set and allocation ports, pools     |  8 um
+       +--------------------------------------------------+
+     west strip (8 um): clocks, resets, register block, scan
+                     south: set_*, alloc_*
+
+The regions are sized as follows.
+
+===========================  =========  ==================================================
+Region                       Size (um)  Contents
+===========================  =========  ==================================================
+die                          330 x 270  whole block
+north strip                  20 deep    north port registers, merge, dispatch, request bus
+count-bank partition         72 x 117   four macros in two columns, bank logic between
+channel between count banks  8 wide     top-level wires only
+middle channel               8 deep     free channels, set register, clock spine
+free-list partition          318 x 112  four lanes
+south strip                  8 deep     south port registers, pool accounting
+west strip                   8 wide     clock and reset pins, register block, scan
+===========================  =========  ==================================================
+
+With the west strip, the count-bank row is 320 um wide and the free-list row
+326 um. The rows and strips are 265 um high. The rest of the die is core
+margin.
+
+6.1 Utilization
+---------------
+
+Utilization is the area of standard cells and macros over the outline area.
+The table gives the cell area that each planned outline allows at 43%.
+
+==============  =============  ============  ==================  ======================
+Partition       Outline (um2)  Macros (um2)  Cells at 43% (um2)  Per planned cell (um2)
+==============  =============  ============  ==================  ======================
+``rcfl_cbank``  8,424          1,124         2,499               0.125
+``rcfl_flist``  35,616         11,236        4,079               0.215
+==============  =============  ============  ==================  ======================
+
+For scale, a mux-scan flop (SDFHx1) takes 0.365 um2 and a NAND2xp5 takes
+0.058 um2. At RTL freeze each outline becomes the synthesized cell and macro
+area divided by 0.43, with the macro columns and pin edges kept. In the
+outlines above, the final netlist stays within 48% as long as its cell area
+grows by no more than 17% in a count-bank partition and 44% in the free-list
+partition.
+
+6.2 Channels and strips
+-----------------------
+
+The channels between partitions are 8 um wide, within the limit of 12 um. The
+north and south strips lie along the die edge and are not channels between
+partitions, so the limit does not apply to them.
+
+The north strip is 20 um deep because it carries the request bus across the
+whole width. The bus has 12 lanes of 23 shared bits (set flag, 7-bit value,
+3-bit pool and 12-bit local ID) and 48 valid bits, 324 wires in all, with 16
+credit wires back. Its horizontal layers M2, M4 and M6 offer 1,283 tracks in
+20 um, of which about 960 remain after the cells' wiring.
+
+6.3 Macros
+----------
+
+In a count-bank partition the four macros stand in two columns on the west and
+east edges, pins facing inward (MY on the west, R0 on the east), with the bank
+logic between them. Each free-list lane is [macro MY | stack and fence logic |
+macro R0]. Neighbouring lanes thus meet at the macros' pinless backs. Lane s
+sits under count-bank partition s, and allocation port s sits under lane s.
+
+6.4 Pins and layers
+-------------------
+
+The partitions route to M6. Their signal pins are on M5 on the north and south
+edges and on M4 on the east and west edges. Their supply straps and pins are
+on M6. A count-bank partition takes its request lanes and returns credits on
+its north edge, and has its other pins, its clock among them, on its south
+edge. The free-list partition has its allocation and release pins on its south
+edge and its other pins on its north edge.
+
+The top routes to M7. One M7 track in three is blocked across the whole
+outline for the chip's slice-to-slice buses, by obstructions drawn in the
+floorplan script. Top-level horizontal wires therefore run in the strips and
+channels, and wires over a partition run vertically on the remaining M7
+tracks. At a 64 nm pitch these are about 10 tracks per um, or 750 over one
+count-bank partition. The sets with their credits and the issue and completion
+pulses, about 110 top-level wires, cross the partition rows. Sets cross both
+rows on M7 to the north strip, with one register in the middle channel.
+
+The top has 160 pins on the north edge (2.1 um average pitch), 176 on the
+south edge (1.9 um) and 115 on the west edge (2.3 um).
+
+7. Timing budgets
+=================
+
+7.1 Boundaries
+--------------
+
+Each top-level port and partition pin has a flop next to it. The table gives
+the time left inside the block at each boundary, before OCV, as the period
+less the outside budget and 35 ps of uncertainty. The outside budgets of the
+top-level ports are given with the ports in the interface specification.
+
+==========================================  ===========  ============  ===========
+Boundary                                    Period (ps)  Outside (ps)  Inside (ps)
+==========================================  ===========  ============  ===========
+north ports                                 1,176        470           671
+south ports                                 1,176        590           551
+register port, and all ports in shift mode  10,000       4,000         5,965
+partition pins, 70% outside                 1,176        823           318
+==========================================  ===========  ============  ===========
+
+A path from one partition to another has 318 ps inside each of them, which
+leaves 505 ps for the top-level wire between the pins, about 480 ps with 5%
+OCV. A path from a top-level flop to a partition pin has the whole 823 ps
+outside budget.
+
+7.2 Bank loop
+-------------
+
+The bank loop at SS with RVT cells is budgeted below.
+
+===========================================================  ===
+Step                                                         ps
+===========================================================  ===
+forwarding register, clock to output                         60
+forward select (selected a cycle ahead)                      60
+slot select, 8 to 1                                          100
+subtract and set select                                      220
+zero and error detect, hold                                  100
+parity of the new count                                      170
+slot merge                                                   50
+wire and buffering to the macro and the forwarding register  60
+macro write setup, typical view with 10% derate (estimate)   55
+uncertainty                                                  35
+total                                                        910
+total with 5% OCV on cells and wires (estimate)              955
+===========================================================  ===
+
+The loop keeps about 220 ps against the 1,176 ps period. LVT or SLVT cells in
+the loop are the first remedy if it misses, within the SLVT limit of section
+10.
+
+The macro read path ends at the read register. Its clock to data is 218 ps in
+the typical-only view, and about 320 ps if it slows at SS as the flops do.
+With wire and setup this path keeps over 700 ps of slack (estimate). Hold into
+the macros is closed at FF.
+
+8. Sizes and margins
+====================
+
+The table sets each sized resource against the need it must cover at full
+rate.
+
++------------------+------------------------+--------------------------+------------------------+
+| Resource         | Size                   | Need                     | Margin                 |
++==================+========================+==========================+========================+
+| bank service     | 16 banks, one update a | 12 requests a cycle (8   | 25% with spread IDs    |
+|                  | cycle each             | dequeues, 4 sets)        |                        |
++------------------+------------------------+--------------------------+------------------------+
+| bank queue       | ``BANK_QUEUE_DEPTH`` = | credit loop of about     | 9 cycles, and depth 8  |
+| credits          | 16 (8 to 24)           | 7 cycles                 | still covers the loop  |
++------------------+------------------------+--------------------------+------------------------+
+| set FIFO credits | 8 per set port         | set credit loop of about | 2 cycles               |
+|                  |                        | 6 cycles                 |                        |
++------------------+------------------------+--------------------------+------------------------+
+| allocation       | 4 per port             | credit loop of one       | loop must stay within  |
+| credits          |                        | request                  | 4 cycles               |
++------------------+------------------------+--------------------------+------------------------+
+| outstanding      | 32 per dequeue port    | completion latency       | full rate up to        |
+| reads            |                        |                          | latency 32             |
++------------------+------------------------+--------------------------+------------------------+
+| fence lane       | 48 IDs                 | one ID a cycle, held for | 16 cycles at latency   |
+|                  |                        | the latency              | 32                     |
++------------------+------------------------+--------------------------+------------------------+
+| free channels    | 2 IDs a cycle per      | 1 ID a cycle per         | factor of 2            |
+|                  | partition              | partition                |                        |
++------------------+------------------------+--------------------------+------------------------+
+| stack            | 32 + 2 x 256 x 8 =     | 4,096 IDs of its         | 32 IDs                 |
+|                  | 4,128 IDs              | partition                |                        |
++------------------+------------------------+--------------------------+------------------------+
+| initialization   | stack load, 254 cycles | bank clear, 128 cycles   | ports open within      |
+|                  |                        |                          | 300 cycles             |
++------------------+------------------------+--------------------------+------------------------+
+
+8.1 Bank service and queues
+---------------------------
+
+Eight dequeues and four sets a cycle make 12 requests for 16 banks, a load of
+0.75 per bank with spread IDs. The queue depth bounds same-bank bursts and
+does not set the rate. A depth of 16 takes one cycle of all 12 lanes to one
+bank with four entries to spare.
+
+A bank credit spent at dispatch comes back after about 7 cycles: the request
+register at dispatch, the partition's input register, the queue write, the
+earliest pop, the credit flop at the partition pin, the top's credit register
+and the counter update. The smallest depth of 8 therefore still lets one bank
+take a request every cycle. The set credit loop runs from the south port
+register through the middle channel to dispatch and back, about 6 cycles
+against 8 credits.
+
+8.2 Allocation credits
+----------------------
+
+With four credits, a port can send one request a cycle only if each credit
+returns within 4 cycles of being spent. The allocation path must therefore
+answer in 3 to 4 cycles at the pins, well inside the 6-cycle limit of the
+requirements. A slower answer needs more credits, because a 6-cycle answer
+with four credits would cut each port to two thirds of full rate.
+
+8.3 Outstanding reads and fence depth
+-------------------------------------
+
+A port may have 32 reads outstanding. At a completion latency of L cycles,
+counting the transfer cycle as cycle 1, a port running at full rate has L - 1
+reads outstanding after each edge and needs room for one more. Full rate
+therefore holds up to L = 32, and a longer latency gives about 32 reads in L
+cycles. This needs ``deq_ready`` for the next cycle to be decided from the
+``deq_valid`` and ``cmp_valid`` pins of the current one, through a few gates
+ahead of the port flops, within the 671 ps left inside at the north edge. With
+the pins registered before any logic, the decision would lag a cycle and full
+rate would end at L = 31. The exact rule is in the interface specification,
+section Dequeue and completion ports.
+
+At four allocations a cycle one ID a cycle enters each fence lane. An ID waits
+at most for its epoch to close, for the completion latency, and for a release
+cycle. Its free credit also spends a few cycles in transit between the
+partitions. At latency 32, the 48 entries leave 16 cycles for the epoch
+period, the release and the credit transit.
+
+8.4 Free path and stacks
+------------------------
+
+Four allocations a cycle return four IDs a cycle, one to each partition with
+spread IDs, against two free channels per partition. The bank free FIFOs take
+up bursts, and a full fence lane stalls the banks through the channel credits
+without losing an ID.
+
+Four sets and four allocations a cycle balance eight decrements a cycle only
+at an average fan-out of 2. With an average fan-out F above 2, the number of
+live cells grows by 4 - 8/F a cycle and the pool runs down during the run.
+
+A stack holds 32 IDs in its head and 4,096 in its two macros, 4,128 in all.
+Stack s holds only IDs of partition s, which has 4,096 of them, and cannot
+overflow.
+
+9. Power and IR drop
+====================
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The top keeps 1.5% and each partition keeps 1.5% inside its
+outline, about 9.5 mV each at 0.63 V. Macro power is taken as 4 mW per 128x64
+macro and 6 mW per 256x128 macro, which makes 16 mW in a count-bank partition
+and 48 mW in the free-list partition.
+
+The partitions have their supply straps and pins on M6. The top has M1 and M2
+rails where it places cells, M5 and M6 straps in its strips and channels, and
+M7 straps across the die on unblocked tracks. The M7 straps are the top's
+supply pins and land on the partitions' M6 straps.
+
+10. Threshold voltages
+======================
+
+Cells are RVT unless a path needs a faster cell. At most 35% of the cells at
+each level may be SLVT, which is about 7,000 cells in a count-bank partition
+at its planned size. The bank loop is the first user of LVT and SLVT cells.
+
+11. Reset and initialization
+============================
+
+Each clock domain has a reset pin and an ``rcfl_reset_sync`` of its own. The
+pin asserts a two-flop synchronizer asynchronously. Its output passes through
+two plain flops, and only the last one is used, so that assertion is
+synchronous too and is timed like any other path. In ``scan_mode`` the reset
+is taken from the pin, after these flops. All other flops use a synchronous
+reset, because ASAP7's scan flops have no asynchronous reset. Each partition
+takes an active-high synchronous ``rst`` from a top-level flop and registers
+it at its pin. The partitions therefore enter and leave reset two cycles after
+the top.
+
+After the core reset each bank clears its 128 words, which takes 128 cycles.
+Each stack loads its 4,096 IDs, 32 into the head and 508 words into the
+macros, with both macros written in parallel for 254 cycles. Stack s loads the
+IDs {k[11:2], s, k[1:0]} for k from 0 to 4,095, which interleaves them over
+the four banks of partition s. The top opens the ports when both partitions
+report ``init_done``. Because the partitions leave reset after the top, the
+top takes ``init_done`` into account only once it has seen it low after its
+reset.
+
+The register-port reset resets only the front end. What each reset does at the
+pins is specified in the interface specification, section Resets and
+initialization.
+
+12. Scan and clock tree
+=======================
+
+All core flops are mux-scan flops, stitched by location after placement into
+chains of one clock domain each. The top has 16 chains. Chains 0 to 14 thread
+the 15 chains of each partition and the top-level ``clk`` flops, and chain 15
+holds the ``reg_clk`` flops. No chain ends at the first stage of a reset
+synchronizer. In shift mode both clocks run at 10 ns and the clock gates are
+enabled by ``scan_en``.
+
+The top's clock tree runs a spine along the west strip and the middle channel
+to the five partition clock pins and to the strips. It balances each
+partition's insertion delay from that partition's timing view. ``reg_clk``
+stays in the west strip.
+
+13. Revisions
+=============
+
+Two revisions ship, in the same outlines and with the same pin placement. The
+base revision is the first tapeout candidate. The final revision adds pool
+accounting, as compared below.
+
++----------------------------+--------------------------+------------------------------------+
+| Item                       | Base                     | Final                              |
++============================+==========================+====================================+
+| pool on dequeue and        | pins present, ignored    | carried with each decrement and    |
+| allocation requests        |                          | freed ID through the banks         |
++----------------------------+--------------------------+------------------------------------+
+| occupancy counters         | none                     | eight 15-bit counters at the top   |
++----------------------------+--------------------------+------------------------------------+
+| allocation limit           | ``alloc_rsp_deny`` tied  | deny at a programmable limit per   |
+|                            | low                      | pool                               |
++----------------------------+--------------------------+------------------------------------+
+| ``POOL_LIMIT``,            | read 0                   | in use                             |
+| ``POOL_OCCUPANCY``         |                          |                                    |
++----------------------------+--------------------------+------------------------------------+
+| partition pool pins        | inputs unused, outputs   | in use                             |
+|                            | tied low                 |                                    |
++----------------------------+--------------------------+------------------------------------+
+| logic                      | reference                | about 8% more, in the bank queues  |
+|                            |                          | and on the allocation path         |
++----------------------------+--------------------------+------------------------------------+
+| utilization                | 43% at RTL freeze        | at most 48%                        |
++----------------------------+--------------------------+------------------------------------+
+
+The final RTL is a patch applied to a copy of the base RTL. It is implemented
+in the base outlines and pins, with its own sign-off configuration on the same
+limits. A pin comparison shows the final pins identical to the base pins, and
+both revisions must pass sign-off.
+
+14. Model checking
+==================
+
+Ordering is the block's main job, so its rules are model-checked in Murphi
+before the bank and fence RTL is written. ``make model`` runs both models
+outside CI. Their scope is given below.
+
++--------------+--------------------+------------------------------------+--------------------------------+
+| Model        | Size               | Steps                              | Checks                         |
++==============+====================+====================================+================================+
+| message      | two cells, two     | allocation, set, dequeue with its  | no ID reallocated while a read |
+| model        | dequeue ports, one | buffer read, decrement, zero,      | issued before its last         |
+|              | set port           | fence, completion and release,     | decrement is outstanding, none |
+|              |                    | with any message that a state does | lost or freed twice, no        |
+|              |                    | not expect an error                | deadlock                       |
++--------------+--------------------+------------------------------------+--------------------------------+
+| pipeline     | dispatch and one   | set FIFO and dequeue hold,         | each count against a plain     |
+| model        | bank, cycle by     | credits, queue, read register, two | counter, no deadlock           |
+|              | cycle              | forwarding registers and write     |                                |
++--------------+--------------------+------------------------------------+--------------------------------+
+
+The results of the runs, anything a model leaves out to finish within five
+minutes, and the bench case made from each counterexample are recorded below.
+
+==============  ===========
+Model           Result
+==============  ===========
+message model   not run yet
+pipeline model  not run yet
+==============  ===========
+
+15. Verification
+================
+
+The top-level testbench is self-checking and tests the partitions where they
+stand. Its scoreboard checks that no ID is reallocated while a read issued
+before its last decrement is outstanding, and that no ID is lost or handed out
+twice. Its runs are listed below.
+
++------------------+------------------------------------------------------------------+
+| Run              | Checks                                                           |
++==================+==================================================================+
+| ``workload``     | Eight dequeues, four sets and four allocations a cycle with      |
+|                  | spread IDs and completion latency 32, for more than              |
+|                  | 4,096 cycles. Prints FIGURE decrements_per_cycle, sets_per_cycle |
+|                  | and allocations_per_cycle over its steady window, and gives the  |
+|                  | activity for power.                                              |
++------------------+------------------------------------------------------------------+
+| ``credits``      | A same-bank burst of sets that uses up the credits, a set to     |
+|                  | another bank behind the held set, and a dequeue of that cell     |
+|                  | right after.                                                     |
++------------------+------------------------------------------------------------------+
+| ``same_cycle``   | A set and the first dequeue of one cell in one cycle, on each    |
+|                  | set port, and same-cycle dequeues of one cell.                   |
++------------------+------------------------------------------------------------------+
+| ``slow_fast``    | One slow and one fast egress port, the fast one completing       |
+|                  | several hundred reads while an ID waits.                         |
++------------------+------------------------------------------------------------------+
+| ``core_reset``   | A core reset with reads in flight, completions after it, and no  |
+|                  | ID reallocated with a read outstanding.                          |
++------------------+------------------------------------------------------------------+
+| ``long_latency`` | Completion latency above 32, with no ID lost.                    |
++------------------+------------------------------------------------------------------+
+| ``one_port``     | More than 4,096 allocations through one port, a one-port         |
+|                  | multicast burst measured for rate, and requests every fourth     |
+|                  | cycle spread over the four partitions.                           |
++------------------+------------------------------------------------------------------+
+| ``back_to_back`` | Back-to-back updates to one count and to one word.               |
++------------------+------------------------------------------------------------------+
+| ``resets``       | Each reset alone in mid-traffic, an access in the first cycle    |
+|                  | after each reset, and the register-port reset during writes.     |
++------------------+------------------------------------------------------------------+
+| ``errors``       | Each error counter and flag, parity errors through ``CONTROL``,  |
+|                  | a spurious completion and a merged decrement larger than its     |
+|                  | count.                                                           |
++------------------+------------------------------------------------------------------+
+| ``registers``    | Each register through the register port, and accesses during     |
+|                  | counter updates.                                                 |
++------------------+------------------------------------------------------------------+
+
