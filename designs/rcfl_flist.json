@@ -1,0 +1,86 @@
+{
+  "top": "rcfl_flist",
+  "files": [
+    "rtl/common/rcfl_pkg.sv",
+    "rtl/common/rcfl_clock_gate.sv",
+    "rtl/common/rcfl_ram_256x128.sv",
+    "rtl/common/rcfl_reset_sync.sv",
+    "rtl/common/rcfl_rf_128x64.sv",
+    "rtl/common/rcfl_sync.sv",
+    "rtl/flist/rcfl_flist.sv",
+    "rtl/flist/rcfl_flist_alloc.sv",
+    "rtl/flist/rcfl_flist_epoch.sv",
+    "rtl/flist/rcfl_flist_fence.sv",
+    "rtl/flist/rcfl_flist_stack.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "rcfl_tb",
+    "files": [
+      "rtl/cbank/rcfl_cbank.sv",
+      "rtl/cbank/rcfl_cbank_bank.sv",
+      "rtl/cbank/rcfl_cbank_free_arbiter.sv",
+      "rtl/cbank/rcfl_cbank_free_fifo.sv",
+      "rtl/cbank/rcfl_cbank_queue.sv",
+      "rtl/cbank/rcfl_cbank_update.sv",
+      "rtl/top/rcfl_alloc_port.sv",
+      "rtl/top/rcfl_counter.sv",
+      "rtl/top/rcfl_deq_port.sv",
+      "rtl/top/rcfl_dispatch.sv",
+      "rtl/top/rcfl_event_sum.sv",
+      "rtl/top/rcfl_fifo.sv",
+      "rtl/top/rcfl_merge.sv",
+      "rtl/top/rcfl_middle.sv",
+      "rtl/top/rcfl_reg_core.sv",
+      "rtl/top/rcfl_reg_frontend.sv",
+      "rtl/top/rcfl_reset_ctrl.sv",
+      "rtl/top/rcfl_set_port.sv",
+      "rtl/top/rcfl_top.sv",
+      "tb/rcfl_random.sv",
+      "tb/rcfl_ref_model.sv",
+      "tb/rcfl_scoreboard.sv",
+      "tb/rcfl_traffic.sv",
+      "tb/rcfl_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_flist"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/rcfl_ref_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rcfl_flist.mk",
+    "sdc": [
+      "constraints/rcfl_flist.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

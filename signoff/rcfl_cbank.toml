@@ -1,0 +1,31 @@
+# ==============================================================================
+# rcfl_cbank.toml: sign-off of the count-bank partition
+# ==============================================================================
+
+include = "signoff/rcfl_cbank.limits.toml"
+design  = "designs/rcfl_cbank.json"
+
+[files]
+synth = "build/flow_cbank/synth/rcfl_cbank.v"
+def   = "build/flow_cbank/results/asap7/rcfl_cbank/base/6_final.def"
+gds   = "build/flow_cbank/results/asap7/rcfl_cbank/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rcfl_cbank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rcfl_cbank.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
