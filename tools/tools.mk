@@ -1,0 +1,82 @@
+# ==============================================================================
+# tools.mk: the tools behind synthesis, layout and equivalence
+# ==============================================================================
+
+RCFL_TOOLS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# ------------------------------------------------------------------------------
+# Synthesis (gatesyn)
+# ------------------------------------------------------------------------------
+
+# $(call SYNTHESIZE,top,sdc,out_dir,threads,sources)
+SYNTHESIZE = gatesyn $(RCFL_TOOLS)/synth.tcl $(1) $(2) $(3) $(4) $(5)
+
+# ------------------------------------------------------------------------------
+# Place and route (laypnr under the stock flow)
+# ------------------------------------------------------------------------------
+
+PNR_EXE = /usr/local/bin/laypnr
+
+# ------------------------------------------------------------------------------
+# Equivalence (eqcheck) of a layout netlist against the RTL
+# ------------------------------------------------------------------------------
+
+EQUIVALENCE_LIBS = $(foreach vt,RVT LVT SLVT, \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+# Scan enable is held off, since the scan inputs of unstitched flops read their
+# own outputs. The reference holds x where a FIFO read can pass its last entry,
+# so an x of the RTL lets any value pass. The partition registers its reset at
+# the pin, so three clocks of reset bring both designs to their reset state.
+EQUIVALENCE_SETTINGS = \
+  mode: replace| \
+  reset: {rst: 1}| \
+  reset_cycles: 3| \
+  golden_x: dont_care| \
+  coarse_cells: true| \
+  clock: [clk]| \
+  constants: {scan_en: 0}| \
+  hints: [in/stages]| \
+  threads: $(FLOW_THREADS)| \
+  budget_wall_s: 1800| \
+  report_json: report.json| \
+  log_file: eqcheck.log
+
+EQUIVALENCE_JOB = $(EQUIVALENCE_SETTINGS) $(EQUIVALENCE_LIBS)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# $(1) short name, $(2) level, $(3) macro, $(4) netlist, $(5) sources, $(6) stamp.
+# eqcheck refuses links and inputs in its own folder: it runs in the real
+# folder, with its inputs one folder below.
+define equivalence_rules
+$(1)_EQUIVALENCE = $$(BUILD)/flow_$(1)/equivalence
+$(1)_EQUIVALENCE_LIBS = $$(EQUIVALENCE_LIBS) $$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(3).lib
+
+$$($(1)_EQUIVALENCE)/pass: $(6)
+	rm -rf $$($(1)_EQUIVALENCE) && mkdir -p $$($(1)_EQUIVALENCE)/in
+	gatesyn ref --top $(2) $$(addprefix --lib ,$$($(1)_EQUIVALENCE_LIBS)) \
+	  -o $$($(1)_EQUIVALENCE)/in/ref.v --findings $$($(1)_EQUIVALENCE)/in/ref.findings $(5) \
+	  > $$($(1)_EQUIVALENCE)/ref.log 2>&1 || { tail $$($(1)_EQUIVALENCE)/ref.log; exit 1; }
+	cp $(4) $$($(1)_EQUIVALENCE)/in/net.v
+	cp -r $$(BUILD)/flow_$(1)/synth/stages $$($(1)_EQUIVALENCE)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(2)"; \
+	  echo "verilog_design2_top: $(2)"; \
+	  echo "liberty_files: [$$(subst $$(space),$$(comma)$$(space),$$(strip $$($(1)_EQUIVALENCE_LIBS)))]"; \
+	  echo '$$(EQUIVALENCE_SETTINGS)' | tr '|' '\n' | sed 's/^ *//'; } > $$($(1)_EQUIVALENCE)/job.yaml
+	cd $$($(1)_EQUIVALENCE) && cd -P . && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep -o "Verdict: [A-Z]* (exit [0-9])" $$($(1)_EQUIVALENCE)/run.log
+	touch $$@
+
+.PHONY: equivalence-$(1)
+equivalence-$(1): $$($(1)_EQUIVALENCE)/pass
+endef
