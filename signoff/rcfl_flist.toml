@@ -29,3 +29,25 @@ sdc  = ["constraints/rcfl_flist.shift.sdc"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
+
+# ------------------------------------------------------------------------------
+# Partition pins: 70% of the period outside, as the top's budget gives
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.8232]
+output_ns = [0.0, 0.8232]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name    = "*"
+modes   = ["func", "shift"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

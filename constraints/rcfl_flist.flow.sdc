@@ -1,0 +1,13 @@
+# ==============================================================================
+# rcfl_flist.flow.sdc: free-list partition, constraints for layout
+# ==============================================================================
+
+source constraints/rcfl_flist.func.sdc
+
+# Scan enable is left free in layout, so that shift paths get their hold repair.
+unset_case_analysis [get_ports scan_en]
+
+# Scan enable is held in both modes and only changes with the clock stopped, so
+# layout gives its buffer tree the whole core period.
+set_input_delay {*}$outside -max 0.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]

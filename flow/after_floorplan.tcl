@@ -1,0 +1,8 @@
+# ==============================================================================
+# after_floorplan.tcl: supply check and views of the floorplan
+# ==============================================================================
+
+source $::env(RCFL_FLOW)/check_supply.tcl
+source $::env(RCFL_FLOW)/stage_util.tcl
+
+save_views 2_floorplan

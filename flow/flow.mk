@@ -1,0 +1,151 @@
+# ==============================================================================
+# flow.mk: synthesis and layout of the partitions
+# ==============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_THREADS ?= 3
+BUILD        ?= build
+
+# Repair keeps flops RVT, and adds no scan flops, clock gates, DFFHQx4 or xp cells.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
+
+PARTITIONS = cbank flist
+
+rtl_common = rtl/common/rcfl_pkg.sv $(filter-out rtl/common/rcfl_pkg.sv,$(wildcard rtl/common/*.sv))
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns for new content and never for a new date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stages of one partition
+# ------------------------------------------------------------------------------
+
+# $(1) short name, $(2) level, $(3) macro. The stock flow's steps of one stage
+# run in order, so its make gets -j1 whatever the outer make runs in parallel.
+define partition_rules
+
+$(1)_DIR     = $(BUILD)/flow_$(1)
+$(1)_RESULTS = $$($(1)_DIR)/results/asap7/$(2)/base
+$(1)_STAMPS  = $$($(1)_DIR)/stamps
+$(1)_RTL     = $$(rtl_common) $$(sort $$(wildcard rtl/$(1)/*.sv))
+$(1)_CONFIG  = flow/$(2).mk flow/partition.mk
+$(1)_ORFS    = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$$(abspath flow/$(2).mk) WORK_HOME=$$(abspath $$($(1)_DIR)) \
+               NUM_CORES=$$(FLOW_THREADS) OPENROAD_EXE=$$(PNR_EXE) \
+               DONT_USE_CELLS='$$(FLOW_DONT_USE)'
+
+# Synthesis
+$$($(1)_STAMPS)/synth.sha: $$($(1)_RTL) constraints/$(2).func.sdc tools/synth.tcl FORCE
+	$$(call content_stamp,$$(call SYNTHESIZE,$(2),constraints/$(2).func.sdc,,$$(FLOW_THREADS),$$($(1)_RTL)))
+
+$$($(1)_DIR)/synth/$(2).v: $$($(1)_STAMPS)/synth.sha
+	@mkdir -p $$(@D)
+	$$(call SYNTHESIZE,$(2),constraints/$(2).func.sdc,$$(@D),$$(FLOW_THREADS),$$($(1)_RTL)) > $$(@D)/synth.log 2>&1 \
+	  || { tail -20 $$(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $$(@D)/synth.log
+
+# Netlist into the layout database
+$$($(1)_STAMPS)/synth_odb.sha: $$($(1)_DIR)/synth/$(2).v constraints/$(2).flow.sdc constraints/$(2).func.sdc $$($(1)_CONFIG) FORCE
+	$$(call content_stamp,$$($(1)_ORFS))
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/synth_odb.sha
+	@mkdir -p $$(@D)
+	cp $$($(1)_DIR)/synth/$(2).v $$(@D)/1_2_yosys.v
+	cp constraints/$(2).flow.sdc $$(@D)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
+	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found\.' $$($(1)_DIR)/logs/asap7/$(2)/base/1_synth.log; then \
+	  echo "constraints name objects that do not exist"; rm -f $$@; exit 1; fi
+
+# Floorplan: outline, scan flops, macros, taps and power grid
+$$($(1)_STAMPS)/floorplan.sha: $$($(1)_RESULTS)/1_synth.odb flow/$(1)_macros.tcl flow/macro_util.tcl \
+    flow/before_floorplan.tcl flow/scan_swap.tcl flow/partition_pdn.tcl flow/check_supply.tcl flow/after_floorplan.tcl \
+    flow/stage_util.tcl $$($(1)_CONFIG) FORCE
+	$$(call content_stamp,$$($(1)_ORFS))
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/floorplan.sha
+	$$($(1)_ORFS) do-floorplan
+
+# Global placement, with the pins placed by interface between its two passes
+$$($(1)_STAMPS)/global_place.sha: $$($(1)_RESULTS)/2_floorplan.odb flow/$(1)_pins.tcl flow/pin_util.tcl \
+    flow/after_global_place.tcl flow/stage_util.tcl $$($(1)_CONFIG) FORCE
+	$$(call content_stamp,$$($(1)_ORFS))
+
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_STAMPS)/global_place.sha
+	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair and detailed placement
+$$($(1)_STAMPS)/place.sha: $$($(1)_RESULTS)/3_3_place_gp.odb flow/after_detail_place.tcl \
+    flow/stage_util.tcl $$($(1)_CONFIG) FORCE
+	$$(call content_stamp,$$($(1)_ORFS))
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place.sha
+	$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Timing views (one corner a session) and LEF of the placed partition
+$$($(1)_STAMPS)/abstract.sha: $$($(1)_RESULTS)/3_place.odb flow/write_abstract.tcl $$($(1)_CONFIG) FORCE
+	$$(call content_stamp,$$($(1)_ORFS))
+
+$$($(1)_RESULTS)/$(2).lef: $$($(1)_STAMPS)/abstract.sha
+	$$(foreach corner,slow fast,$$($(1)_ORFS) run CORNERS=$$(corner) ABSTRACT_STAGE=3_place \
+	  RUN_SCRIPT=$$(abspath flow/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$(corner) > /dev/null &&) true
+
+# Floorplan and scan targets of the placed partition
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $$($(1)_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py $(2) $$($(1)_RESULTS)/3_place.def
+
+# Picture of the placed partition, drawn by openroad from the DEF
+$$($(1)_DIR)/3_place.png: $$($(1)_RESULTS)/3_place.odb flow/picture.tcl
+	PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 ADDITIONAL_LEFS="$$(FLOW_HOME)/platforms/asap7/lef/$(3).lef" \
+	  PICTURE_DEF=$$($(1)_RESULTS)/3_place.def PICTURE_PNG=$$(abspath $$@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $$($(1)_DIR)/picture.log 2>&1
+
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) abstract-$(1) picture-$(1)
+synth-$(1):        $$($(1)_DIR)/synth/$(2).v
+floorplan-$(1):    $$($(1)_RESULTS)/2_floorplan.odb
+global-place-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
+place-$(1):        $$($(1)_RESULTS)/3_place.odb
+	@cat $$($(1)_DIR)/reports/asap7/$(2)/base/3_place.slack.txt
+abstract-$(1):     $$($(1)_RESULTS)/$(2).lef
+picture-$(1):      $$($(1)_DIR)/3_place.png
+
+endef
+
+$(eval $(call partition_rules,cbank,rcfl_cbank,fakeregfile_128x64))
+$(eval $(call partition_rules,flist,rcfl_flist,fakeram_256x128))
+
+.PHONY: synth floorplan place abstract
+synth:     $(addprefix synth-,$(PARTITIONS))
+floorplan: $(addprefix floorplan-,$(PARTITIONS))
+place:     $(addprefix place-,$(PARTITIONS))
+abstract:  $(addprefix abstract-,$(PARTITIONS))
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The count-bank partition through global and detailed placement, its floorplan
+# and scan targets, and the equivalence of its placed netlist to the RTL.
+# Keep-outs are judged on the legal placement, since global placement leaves
+# cells and its buffers off the rows.
+$(cbank_RESULTS)/3_place.v: $(cbank_RESULTS)/3_place.odb ;
+
+$(cbank_STAMPS)/equivalence.sha: $(cbank_RESULTS)/3_place.v $(cbank_RTL) FORCE
+	$(call content_stamp,$(EQUIVALENCE_JOB))
+
+$(eval $(call equivalence_rules,cbank,rcfl_cbank,fakeregfile_128x64,$(cbank_RESULTS)/3_place.v,$(cbank_RTL),$(cbank_STAMPS)/equivalence.sha))
+
+.PHONY: ci-flow
+ci-flow: check-floorplan-cbank equivalence-cbank

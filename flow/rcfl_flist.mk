@@ -1,0 +1,19 @@
+# ==============================================================================
+# rcfl_flist.mk: layout settings of the free-list partition
+# ==============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))partition.mk
+
+export DESIGN_NAME = rcfl_flist
+export SDC_FILE    = $(RCFL_ROOT)/constraints/rcfl_flist.flow.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Outline in um, sized for 43% utilization by the synthesized netlist
+export CORE_AREA = 1.08 1.08 319.086 111.51
+export DIE_AREA  = 0 0 320.166 112.59
+
+export MACRO_PLACEMENT_TCL  = $(RCFL_FLOW)/flist_macros.tcl
+export PRE_IO_PLACEMENT_TCL = $(RCFL_FLOW)/flist_pins.tcl
