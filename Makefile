@@ -9,6 +9,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 -include murphi/model.mk
+-include flow/top.mk
 
 LEVELS = rcfl_top rcfl_cbank rcfl_flist
 

@@ -82,7 +82,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/flow.mk",
+    "config": "flow/rcfl_top.mk",
     "sdc": [
       "constraints/rcfl_top.func.sdc"
     ]

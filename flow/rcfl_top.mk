@@ -1,0 +1,75 @@
+# ==============================================================================
+# rcfl_top.mk: layout settings of the top level
+# ==============================================================================
+
+export RCFL_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export RCFL_ROOT := $(abspath $(RCFL_FLOW)/..)
+
+export PLATFORM    = asap7
+export DESIGN_NAME = rcfl_top
+export SDC_FILE    = $(RCFL_ROOT)/constraints/rcfl_top.flow.sdc
+
+# ------------------------------------------------------------------------------
+# Partition views
+# ------------------------------------------------------------------------------
+
+# The placed partitions' abstracts, refreshed in place by the partition flow
+CBANK_VIEWS ?= $(RCFL_ROOT)/build/flow_cbank/results/asap7/rcfl_cbank/base/rcfl_cbank
+FLIST_VIEWS ?= $(RCFL_ROOT)/build/flow_flist/results/asap7/rcfl_flist/base/rcfl_flist
+
+export ADDITIONAL_LEFS = $(CBANK_VIEWS).lef $(FLIST_VIEWS).lef
+export ADDITIONAL_LIBS = $(CBANK_VIEWS)_slow.lib $(FLIST_VIEWS)_slow.lib
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CBANK_VIEWS)_slow.lib $(FLIST_VIEWS)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CBANK_VIEWS)_fast.lib $(FLIST_VIEWS)_fast.lib
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Strip and channel widths in um; the outline follows from the partition sizes.
+export TOP_WEST_STRIP      = 8.0
+export TOP_NORTH_STRIP     = 20.0
+export TOP_MIDDLE_CHANNEL  = 8.0
+export TOP_SOUTH_STRIP     = 8.0
+export TOP_BANK_CHANNEL    = 8.0
+export TOP_CORE_MARGIN     = 1.08
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+
+# Pins stand twelve tracks apart (0.576 um on M4 and M5), so that each
+# interface spreads over its span instead of packing at one end.
+export IO_PLACER_H     = M4
+export IO_PLACER_V     = M5
+export PLACE_PINS_ARGS = -min_distance 12 -min_distance_in_tracks
+
+# Rows stop 1.08 um short of each partition.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+export PRE_FLOORPLAN_TCL    = $(RCFL_FLOW)/top_outline.tcl
+export POST_FLOORPLAN_TCL   = $(RCFL_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(RCFL_FLOW)/top_partitions.tcl
+export POST_MACRO_PLACE_TCL = $(RCFL_FLOW)/top_channels.tcl
+export POST_TAPCELL_TCL     = $(RCFL_FLOW)/top_taps.tcl
+export PDN_TCL              = $(RCFL_FLOW)/top_pdn.tcl
+export POST_PDN_TCL         = $(RCFL_FLOW)/top_floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY   = 0.55
+export TNS_END_PERCENT = 100
+
+export PRE_IO_PLACEMENT_TCL  = $(RCFL_FLOW)/top_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(RCFL_FLOW)/top_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(RCFL_FLOW)/top_placed.tcl
