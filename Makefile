@@ -8,7 +8,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
--include murphi/model.mk
+include murphi/model.mk
 -include flow/top.mk
 
 LEVELS = rcfl_top rcfl_cbank rcfl_flist

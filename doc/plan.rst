@@ -614,15 +614,74 @@ outside CI. Their scope is given below.
 |              | cycle              | forwarding registers and write     |                                |
 +--------------+--------------------+------------------------------------+--------------------------------+
 
-The results of the runs, anything a model leaves out to finish within five
-minutes, and the bench case made from each counterexample are recorded below.
+The models were run with rumur 2025.02.02 on eight threads. Each run's size,
+state count and time are given below. The pipeline model runs at two sizes,
+because no single size that holds every collision finishes within five
+minutes.
 
-==============  ===========
-Model           Result
-==============  ===========
-message model   not run yet
-pipeline model  not run yet
-==============  ===========
+===============  =====================================================  ==========  ========  ======
+Model            Size                                                   States      Time (s)  Result
+===============  =====================================================  ==========  ========  ======
+message          2 cells, 2 dequeue ports, 1 set port, fan-out 2 to 3,  4,771,749   101-126   pass
+                 2 reads outstanding a port, 2 epochs, lane of 2,
+                 one core reset
+pipeline, one    bank 0 with 3 cells in 2 words, queue 3, credit        1,115,030   58-81     pass
+bank             return in 2 stages, set FIFO 2, 1 dequeue port
+pipeline, two    bank 0 with 2 cells in one word, queue 2, 2 dequeue    672,785     35-45     pass
+banks            ports, bank 1 with 1 cell and one credit
+===============  =====================================================  ==========  ========  ======
+
+The message model leaves out the allocation ports and the stack rotation,
+pools, the other fence lanes, the error counters and the register port, and
+takes the path to a bank as one ordered channel a cell. The pipeline model
+folds the port registers and the merge into acceptance and the two request
+bus registers into one stage, returns set credits on the same edge, lets the
+free path stop pops at any edge, and leaves out parity, error counters, the
+free FIFO, all but one set port and set counts other than 2. Rumur's liveness
+check is replaced by an invariant that the pipeline is empty 14 idle edges
+after the last request, because the liveness search took about 15 minutes.
+
+Each model was shown to catch a seeded fault, applied to a copy. The faults
+and the bench cases made from the resulting counterexamples are listed below.
+
+==============================================  =====================================================
+Seeded fault                                    Counterexample and bench case
+==============================================  =====================================================
+dequeue hold removed                            set of Y behind a credit-starved set of another bank,
+                                                dequeue of Y in the same cycle (credits)
+second forwarding register removed              update word w, one idle cycle, update another slot of
+                                                w (back_to_back)
+forwarding without the address compare          updates to words 0, 1, 0 in three cycles
+                                                (back_to_back)
+lanes written dequeue first                     set and dequeue of one cell in one cycle (same_cycle)
+underflow of a merged decrement as one error    count 1 dequeued on two ports in one cycle
+                                                (same_cycle)
+fence releasing one epoch early                 last copies on two ports, only one completed
+                                                (slow_fast)
+outstanding-count drop removed                  spurious completions, then a normal cell life
+                                                (core_reset)
+epoch closing only with an empty lane           deadlock
+queue keeping its last entry                    drain check
+==============================================  =====================================================
+
+The models also found two cases that the plan leaves open, and both are now
+settled in the interface specification. A completion of a read issued before
+a core reset is accepted if it arrives after the port has issued new reads,
+because it can't be told from a real one. An egress must therefore complete
+or drop every read issued before a core reset before its port reopens. A
+dequeue of a cell whose count is zero (an egress fault) that is held for
+credits can be overtaken by a later set of the same cell, because dispatch
+sends sets first. It is then applied to the new count without an underflow
+error, so the order of such a faulty dequeue and a later set is free.
+
+The models fixed the following details of the design. The issue pulse of a
+dequeue reaches the fence no later than any ID that the dequeue frees, and
+completions take the same delay. The open epoch closes only into a free
+slot, and otherwise stays open. The sticky bit is also evaluated at the close.
+The completion counters count modulo 64, above the 32 reads that may be
+outstanding. The bank never stalls between the read and the write, so back
+pressure from the free path stops only pops. A merged decrement of a by a
+count c leaves max(c - a, 0).
 
 15. Verification
 ================
