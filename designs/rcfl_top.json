@@ -64,13 +64,25 @@
       "tb/rcfl_ref_model.sv",
       "tb/rcfl_scoreboard.sv",
       "tb/rcfl_traffic.sv",
+      "tb/rcfl_requests.sv",
       "tb/rcfl_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=credits",
+      "+test=same_cycle",
+      "+test=back_to_back",
+      "+test=slow_fast",
+      "+test=long_latency",
+      "+test=core_reset",
+      "+test=resets",
+      "+test=registers",
+      "+test=one_port",
+      "+test=errors",
+      "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
@@ -78,7 +90,9 @@
   "model": "tb/rcfl_ref_model.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rcfl_cbank",
+    "rcfl_flist"
   ],
   "platform": "asap7",
   "flow": {

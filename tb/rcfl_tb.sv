@@ -1,0 +1,2211 @@
+// =============================================================================
+// rcfl_tb.sv: self-checking top-level testbench of rcfl_top
+// =============================================================================
+
+module rcfl_tb;
+
+  // ---------------------------------------------------------------------------
+  // Sizes and limits
+  // ---------------------------------------------------------------------------
+
+  localparam int IDS             = 16384;
+  localparam int DEQ_PORTS       = 8;
+  localparam int SET_PORTS       = 4;
+  localparam int ALLOC_PORTS     = 4;
+  localparam int OUTSTANDING_MAX = 32;
+  localparam int ALLOC_LATENCY   = 6;
+  localparam int INIT_MIN        = 128;
+  localparam int READY_FALL      = 4;
+  localparam int RESPONSE_FALL   = 5;
+  localparam int OPEN_LATEST     = 301;
+  localparam int UNANSWERED_MAX  = 8;
+  localparam int REG_TIMEOUT     = 400;
+  localparam int REG_ANSWER      = 9;
+  localparam int REG_SETTLE      = 3;
+  localparam int REG_LEAVE       = 4;
+  localparam int HISTORY         = 4096;
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+
+  localparam bit [9:0] CONTROL          = 10'h000;
+  localparam bit [9:0] STATUS           = 10'h001;
+  localparam bit [9:0] DEQ_ACCEPTED     = 10'h004;
+  localparam bit [9:0] DEQ_MERGED       = 10'h005;
+  localparam bit [9:0] SETS             = 10'h006;
+  localparam bit [9:0] ALLOCS           = 10'h007;
+  localparam bit [9:0] FREES            = 10'h008;
+  localparam bit [9:0] DISPATCH_STALL   = 10'h009;
+  localparam bit [9:0] FENCE_FULL       = 10'h00A;
+  localparam bit [9:0] ERR_UNDERFLOW    = 10'h010;
+  localparam bit [9:0] ERR_SET_BUSY     = 10'h011;
+  localparam bit [9:0] ERR_BAD_COUNT    = 10'h012;
+  localparam bit [9:0] ERR_PARITY_BANK  = 10'h013;
+  localparam bit [9:0] ERR_PARITY_STACK = 10'h014;
+  localparam bit [9:0] ERR_COMPLETION   = 10'h015;
+  localparam bit [9:0] ERR_FLAGS        = 10'h018;
+  localparam bit [9:0] ERR_WHERE        = 10'h019;
+  localparam bit [9:0] POOL_LIMIT       = 10'h020;
+  localparam bit [9:0] POOL_OCCUPANCY   = 10'h028;
+
+  // expectation of a counter that the model cannot predict exactly
+  localparam int ZERO = 0;
+  localparam int SOME = 1;
+  localparam int ANY  = 2;
+
+  // destination of allocated IDs
+  localparam int TO_TRAFFIC = 0;
+  localparam int TO_HELD    = 1;
+  localparam int TO_NOWHERE = 2;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  real  period_ns     = 1.176;
+  real  reg_period_ns = 10.0;
+  logic clk           = 1'b0;
+  logic reg_clk       = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The register clock starts off the core clock's grid, as the two are asynchronous
+  initial begin
+    #(0.313);
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  logic           rst_n           = 1'b0;
+  logic [7:0]     deq_valid       = '0;
+  logic [7:0]     deq_ready;
+  logic [111:0]   deq_id          = '0;
+  logic [23:0]    deq_pool        = '0;
+  logic [7:0]     cmp_valid       = '0;
+  logic [3:0]     set_valid       = '0;
+  logic [3:0]     set_ready;
+  logic [55:0]    set_id          = '0;
+  logic [27:0]    set_count       = '0;
+  logic [3:0]     alloc_valid     = '0;
+  logic [3:0]     alloc_ready;
+  logic [11:0]    alloc_pool      = '0;
+  logic [3:0]     alloc_rsp_valid;
+  logic [55:0]    alloc_rsp_id;
+  logic [3:0]     alloc_rsp_deny;
+  logic           reg_rst_n       = 1'b0;
+  logic           reg_req         = 1'b0;
+  logic           reg_ack;
+  logic           reg_wr          = 1'b0;
+  logic [9:0]     reg_addr        = '0;
+  logic [31:0]    reg_wdata       = '0;
+  logic [31:0]    reg_rdata;
+  logic           scan_en         = 1'b0;
+  logic           scan_mode       = 1'b0;
+  logic [15:0]    scan_in         = '0;
+  logic [15:0]    scan_out;
+
+  rcfl_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .deq_valid       (deq_valid),
+    .deq_ready       (deq_ready),
+    .deq_id          (deq_id),
+    .deq_pool        (deq_pool),
+    .cmp_valid       (cmp_valid),
+    .set_valid       (set_valid),
+    .set_ready       (set_ready),
+    .set_id          (set_id),
+    .set_count       (set_count),
+    .alloc_valid     (alloc_valid),
+    .alloc_ready     (alloc_ready),
+    .alloc_pool      (alloc_pool),
+    .alloc_rsp_valid (alloc_rsp_valid),
+    .alloc_rsp_id    (alloc_rsp_id),
+    .alloc_rsp_deny  (alloc_rsp_deny),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .reg_req         (reg_req),
+    .reg_ack         (reg_ack),
+    .reg_wr          (reg_wr),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Model, scoreboard and traffic
+  // ---------------------------------------------------------------------------
+
+  rcfl_random     rng;
+  rcfl_ref_model  model;
+  rcfl_scoreboard board;
+  rcfl_traffic    traffic;
+  rcfl_requests   requests;
+
+  string          test_name   = "workload";
+  int unsigned    seed        = 1;
+  int unsigned    errors      = 0;
+  int unsigned    cycle       = 0;
+  int unsigned    cycle_limit = 20000;
+  bit             verbose     = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    $error("cycle %0d: %s", cycle, message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Engine state
+  // ---------------------------------------------------------------------------
+
+  // allocation requests
+  int          alloc_want [ALLOC_PORTS];
+  int          alloc_period = 0;
+  int unsigned alloc_sent [ALLOC_PORTS][$];
+  int          alloc_route = TO_TRAFFIC;
+  int          backlog_limit = 1 << 30;
+  int          held [$];
+
+  // completions
+  int unsigned cmp_due     [DEQ_PORTS][$];
+  int unsigned cmp_last    [DEQ_PORTS];
+  bit          cmp_hold    [DEQ_PORTS];
+  int          cmp_extra   [DEQ_PORTS];
+  int          cmp_stale   [DEQ_PORTS];
+  int          latency_low [DEQ_PORTS];
+  int          latency_high[DEQ_PORTS];
+
+  // generated traffic
+  bit          traffic_on        = 1'b0;
+  bit [3:0]    traffic_set_ports = 4'hf;
+  bit [7:0]    traffic_deq_ports = 8'hff;
+  int          set_rate          = 4;
+  int          deq_rate          = 8;
+  bit          present_idle      = 1'b1;
+
+  // reset tracking
+  bit          model_active  = 1'b0;
+  bit          rst_n_last    = 1'b1;
+  bit          in_core_reset = 1'b0;
+  bit          reset_seen    = 1'b0;
+  bit          waiting_open  = 1'b0;
+  int unsigned reset_cycle   = 0;
+  int unsigned release_cycle = 0;
+  int unsigned open_cycle    = 0;
+
+  // events that a test must have seen
+  int unsigned set_waits      = 0;
+  int unsigned limit_hits     = 0;
+  int unsigned last_dequeue   = 0;
+
+  // measurement window
+  int unsigned window_from    = 0;
+  int unsigned window_to      = 0;
+  int unsigned window_deq     = 0;
+  int unsigned window_set     = 0;
+  int unsigned window_alloc   = 0;
+  real         window_from_ns = 0.0;
+  real         window_to_ns   = 0.0;
+
+  // counter history, for reads made while traffic runs
+  bit [31:0]   history_deq   [HISTORY];
+  bit [31:0]   history_sets  [HISTORY];
+  bit [31:0]   history_alloc [HISTORY];
+
+  initial begin
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      cmp_last[p]     = 0;
+      cmp_hold[p]     = 1'b0;
+      cmp_extra[p]    = 0;
+      cmp_stale[p]    = 0;
+      latency_low[p]  = 8;
+      latency_high[p] = 8;
+    end
+    for (int p = 0; p < ALLOC_PORTS; p++)
+      alloc_want[p] = 0;
+    for (int i = 0; i < HISTORY; i++) begin
+      history_deq[i]   = 0;
+      history_sets[i]  = 0;
+      history_alloc[i] = 0;
+    end
+  end
+
+  // ===========================================================================
+  // Cycle engine
+  // ===========================================================================
+
+  // Every core cycle the engine samples the outputs at the falling edge, checks
+  // them, decides the inputs for the next rising edge and updates the model with
+  // the transfers that this edge will make.
+  always @(negedge clk) engine();
+
+  task automatic engine();
+    logic [7:0]   deq_r;
+    logic [3:0]   set_r;
+    logic [3:0]   alloc_r;
+    logic [3:0]   rsp_v;
+    bit   [3:0]   alloc_go;
+    bit   [7:0]   cmp_go;
+    bit   [55:0]  set_ids;
+    bit   [27:0]  set_values;
+    bit   [111:0] deq_ids;
+    bit   [7:0]   set_known;
+
+    cycle++;
+    deq_r   = deq_ready;
+    set_r   = set_ready;
+    alloc_r = alloc_ready;
+    rsp_v   = alloc_rsp_valid;
+
+    watch_resets(deq_r, set_r, alloc_r, rsp_v);
+    if (model_active && !waiting_open) begin
+      if (alloc_rsp_deny !== 4'h0)
+        fail($sformatf("alloc_rsp_deny %b in the base revision", alloc_rsp_deny));
+      take_responses(rsp_v);
+      check_outstanding(deq_r);
+      check_progress();
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: test %s passed its limit of %0d cycles", test_name, cycle_limit));
+      $finish;
+    end
+
+    // requests
+    requests.load();
+    if (traffic_on)
+      fill_sets(set_r);
+    traffic.begin_cycle();
+    set_known = known({4'h0, set_r});
+    requests.gate(cycle, set_known[3:0], known(deq_r));
+    for (int p = 0; p < SET_PORTS; p++) begin
+      if (requests.set_go[p]) begin
+        traffic.note_arrival(requests.set_slot[p].id);
+        if (requests.set_slot[p].generated)
+          traffic.add_copies(requests.set_slot[p].id, requests.set_slot[p].value, cycle);
+      end
+      if (requests.set_show[p] && !requests.set_go[p])
+        set_waits++;
+    end
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      if (requests.deq_go[p])
+        traffic.note_arrival(requests.deq_slot[p].id);
+    end
+    if (traffic_on)
+      fill_dequeues(deq_r);
+    traffic.end_cycle();
+
+    // pins
+    for (int p = 0; p < SET_PORTS; p++) begin
+      set_ids[14*p +: 14]  = requests.set_slot[p].id;
+      set_values[7*p +: 7] = requests.set_slot[p].value;
+      set_valid[p]         = requests.set_show[p];
+      set_id[14*p +: 14]   = requests.set_show[p] ? requests.set_slot[p].id : 14'(rng.next());
+      set_count[7*p +: 7]  = requests.set_show[p] ? requests.set_slot[p].value : 7'(rng.next());
+    end
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      deq_ids[14*p +: 14] = requests.deq_slot[p].id;
+      deq_valid[p]        = requests.deq_show[p];
+      deq_id[14*p +: 14]  = requests.deq_show[p] ? requests.deq_slot[p].id : 14'(rng.next());
+    end
+    for (int p = 0; p < ALLOC_PORTS; p++) begin
+      alloc_valid[p] = alloc_want[p] != 0 && (alloc_period == 0 || cycle % alloc_period == 0) &&
+                       (alloc_route != TO_TRAFFIC || traffic.token_total + 4 * traffic.to_set.size() < backlog_limit);
+      alloc_go[p]    = alloc_valid[p] && alloc_r[p] === 1'b1;
+    end
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      cmp_go[p] = 1'b0;
+      if (!cmp_hold[p] && cmp_due[p].size() > 0 && cmp_due[p][0] <= cycle) begin
+        void'(cmp_due[p].pop_front());
+        cmp_go[p] = 1'b1;
+      end else if (cmp_extra[p] > 0 && cmp_due[p].size() == 0) begin
+        cmp_extra[p]--;
+        cmp_go[p] = 1'b1;
+      end
+      cmp_valid[p] = cmp_go[p];
+    end
+
+    // model
+    if (requests.deq_go != 8'h00)
+      last_dequeue = cycle;
+    if (model_active) begin
+      model.cycle(requests.set_go, set_ids, set_values, requests.deq_go, deq_ids, cmp_go);
+      for (int i = 0; i < model.freed_id.size(); i++)
+        check(board.release_cell(model.freed_id[i]));
+      for (int p = 0; p < DEQ_PORTS; p++) begin
+        if (requests.deq_go[p])
+          schedule_completion(p);
+      end
+      for (int p = 0; p < ALLOC_PORTS; p++) begin
+        if (alloc_go[p]) begin
+          alloc_sent[p].push_back(cycle);
+          if (alloc_want[p] > 0)
+            alloc_want[p]--;
+          if (alloc_sent[p].size() > UNANSWERED_MAX)
+            fail($sformatf("allocation port %0d took a request with %0d unanswered", p, UNANSWERED_MAX));
+        end
+      end
+    end
+
+    // window and history
+    if (cycle == window_from)
+      window_from_ns = $realtime;
+    if (cycle == window_to)
+      window_to_ns = $realtime;
+    if (cycle >= window_from && cycle < window_to) begin
+      window_deq     += $countones(requests.deq_go);
+      window_set     += $countones(requests.set_go);
+    end
+    if (verbose && cycle % 100 == 0)
+      $display("cycle %0d: accepted %0d sets %0d allocs %0d frees %0d, to set %0d copies %0d, live %0d fenced %0d, outstanding %0d %0d %0d %0d %0d %0d %0d %0d, ready %b %b %b",
+               cycle, model.deq_accepted, model.sets, model.allocs, model.frees, traffic.to_set.size(),
+               traffic.token_total, board.live_total, board.fenced_total, model.outstanding[0],
+               model.outstanding[1], model.outstanding[2], model.outstanding[3], model.outstanding[4],
+               model.outstanding[5], model.outstanding[6], model.outstanding[7], deq_r, set_r, alloc_r);
+    history_deq[cycle % HISTORY]   = model.deq_accepted;
+    history_sets[cycle % HISTORY]  = model.sets;
+    history_alloc[cycle % HISTORY] = model.allocs;
+    requests.retire();
+  endtask
+
+  // an unknown ready counts as low
+  function automatic bit [7:0] known(logic [7:0] value);
+    bit [7:0] result;
+    for (int i = 0; i < 8; i++)
+      result[i] = value[i] === 1'b1;
+    return result;
+  endfunction
+
+  function automatic void check(string message);
+    if (message != "")
+      fail(message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Engine steps
+  // ---------------------------------------------------------------------------
+
+  task automatic watch_resets(logic [7:0] deq_r, logic [3:0] set_r, logic [3:0] alloc_r, logic [3:0] rsp_v);
+    bit rst_n_now;
+    rst_n_now = rst_n === 1'b1;
+    if (rst_n_last && !rst_n_now)
+      core_reset_begin();
+    else if (!rst_n_last && rst_n_now)
+      core_reset_end();
+    rst_n_last = rst_n_now;
+
+    // no port may accept while its logic is in reset or initializing
+    if (reset_seen && (in_core_reset || cycle < release_cycle + INIT_MIN)) begin
+      if (cycle >= reset_cycle + READY_FALL && (deq_r !== 8'h00 || set_r !== 4'h0 || alloc_r !== 4'h0))
+        fail($sformatf("ready during core reset or initialization: deq_ready %b set_ready %b alloc_ready %b",
+                       deq_r, set_r, alloc_r));
+      if (cycle >= reset_cycle + RESPONSE_FALL && (rsp_v !== 4'h0 || alloc_rsp_deny !== 4'h0))
+        fail($sformatf("alloc_rsp_valid %b alloc_rsp_deny %b during core reset or initialization",
+                       rsp_v, alloc_rsp_deny));
+    end
+
+    // the ready outputs rise together
+    if (waiting_open && !in_core_reset) begin
+      if (deq_r !== 8'h00 || set_r !== 4'h0 || alloc_r !== 4'h0) begin
+        if (deq_r !== 8'hff || set_r !== 4'hf || alloc_r !== 4'hf)
+          fail($sformatf("ready outputs rise apart: deq_ready %b set_ready %b alloc_ready %b",
+                         deq_r, set_r, alloc_r));
+        waiting_open = 1'b0;
+        open_cycle   = cycle;
+      end else if (cycle > release_cycle + OPEN_LATEST) begin
+        fail($sformatf("ports still closed %0d cycles after the core reset ended", OPEN_LATEST));
+        $finish;
+      end
+    end
+  endtask
+
+  // Reads in flight at the reset have their completions kept back, for the test to drive later.
+  task automatic core_reset_begin();
+    model_active  = 1'b0;
+    in_core_reset = 1'b1;
+    reset_seen    = 1'b1;
+    waiting_open  = 1'b1;
+    reset_cycle   = cycle;
+    release_cycle = 32'hffff_0000;
+    traffic_on    = 1'b0;
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      cmp_stale[p] += cmp_due[p].size();
+      cmp_due[p].delete();
+      cmp_last[p] = 0;
+      cmp_hold[p] = 1'b0;
+    end
+    requests.reset();
+    for (int p = 0; p < ALLOC_PORTS; p++) begin
+      alloc_sent[p].delete();
+      alloc_want[p] = 0;
+    end
+    held.delete();
+    traffic.reset();
+  endtask
+
+  task automatic core_reset_end();
+    in_core_reset = 1'b0;
+    release_cycle = cycle;
+    model.reset();
+    board.reset();
+    model_active = 1'b1;
+  endtask
+
+  task automatic take_responses(logic [3:0] rsp_v);
+    int          id;
+    int unsigned sent;
+    if (rsp_v === 4'h0)
+      return;
+    if ($isunknown(rsp_v)) begin
+      fail($sformatf("alloc_rsp_valid is %b", rsp_v));
+      return;
+    end
+    for (int p = 0; p < ALLOC_PORTS; p++) begin
+      if (rsp_v[p]) begin
+        id = alloc_rsp_id[14*p +: 14];
+        if (alloc_sent[p].size() == 0) begin
+          fail($sformatf("allocation port %0d answered ID 0x%04h without a request", p, id));
+          continue;
+        end
+        sent = alloc_sent[p].pop_front();
+        if (cycle - sent > ALLOC_LATENCY && board.deep())
+          fail($sformatf("allocation port %0d answered %0d cycles after the request", p, cycle - sent));
+        if (cycle == sent)
+          fail($sformatf("allocation port %0d answered in the cycle of the request", p));
+        check(board.allocate(id));
+        model.allocs++;
+        if (cycle >= window_from && cycle < window_to)
+          window_alloc++;
+        if (alloc_route == TO_TRAFFIC)
+          traffic.to_set.push_back(id);
+        else if (alloc_route == TO_HELD)
+          held.push_back(id);
+      end
+    end
+  endtask
+
+  // Dequeues waiting with an idle egress must be taken within a long while
+  task automatic check_progress();
+    bit idle_egress;
+    idle_egress = 1'b1;
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      if (model.outstanding[p] != 0)
+        idle_egress = 1'b0;
+    end
+    if (requests.deq_show == 8'h00 || !idle_egress)
+      last_dequeue = cycle;
+    if (cycle - last_dequeue > 1000) begin
+      fail("no dequeue taken for 1000 cycles while dequeues wait and no read is outstanding");
+      last_dequeue = cycle;
+    end
+  endtask
+
+  task automatic check_outstanding(logic [7:0] deq_r);
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      if (model.outstanding[p] >= OUTSTANDING_MAX)
+        limit_hits++;
+      if (deq_r[p] === 1'b1 && model.outstanding[p] >= OUTSTANDING_MAX)
+        fail($sformatf("dequeue port %0d ready with %0d reads outstanding", p, model.outstanding[p]));
+    end
+  endtask
+
+  task automatic fill_sets(logic [3:0] set_r);
+    int going;
+    int id;
+    going = 0;
+    for (int p = 0; p < SET_PORTS; p++) begin
+      if (requests.set_slot[p].valid && requests.set_slot[p].generated && set_r[p] === 1'b1)
+        going++;
+    end
+    for (int p = 0; p < SET_PORTS; p++) begin
+      if (!traffic_set_ports[p] || !requests.set_free(p))
+        continue;
+      if (set_r[p] === 1'b1 && going >= set_rate)
+        continue;
+      if (set_r[p] !== 1'b1 && !present_idle)
+        continue;
+      id = traffic.next_set();
+      if (id < 0)
+        break;
+      requests.fill_set(p, id, traffic.fanout());
+      if (set_r[p] === 1'b1)
+        going++;
+    end
+  endtask
+
+  task automatic fill_dequeues(logic [7:0] deq_r);
+    int going;
+    int id;
+    bit ready;
+    going = 0;
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      if (requests.deq_go[p] && requests.deq_slot[p].generated)
+        going++;
+    end
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      if (!traffic_deq_ports[p] || !requests.deq_free(p))
+        continue;
+      ready = deq_r[p] === 1'b1;
+      if (ready && going >= deq_rate)
+        continue;
+      if (!ready && !present_idle)
+        continue;
+      id = traffic.pick(cycle, ready);
+      if (id < 0)
+        break;
+      requests.fill_deq(p, id);
+      requests.deq_show[p] = 1'b1;
+      if (ready) begin
+        requests.deq_go[p] = 1'b1;
+        going++;
+        // a second copy of the same cell on a later port merges with this one
+        for (int q = p + 1; q < DEQ_PORTS; q++) begin
+          if (!traffic_deq_ports[q] || !requests.deq_free(q) || deq_r[q] !== 1'b1)
+            continue;
+          if (going >= deq_rate || !rng.chance(traffic.merge_percent))
+            break;
+          if (traffic.pick_same(id, cycle)) begin
+            requests.fill_deq(q, id);
+            requests.deq_show[q] = 1'b1;
+            requests.deq_go[q]   = 1'b1;
+            going++;
+          end
+          break;
+        end
+      end
+    end
+  endtask
+
+  function automatic void schedule_completion(int p);
+    int unsigned due;
+    due = cycle + rng.range(latency_low[p], latency_high[p]) - 1;
+    if (due <= cmp_last[p])
+      due = cmp_last[p] + 1;
+    cmp_last[p] = due;
+    cmp_due[p].push_back(due);
+  endfunction
+
+  // ===========================================================================
+  // Register port
+  // ===========================================================================
+
+  // Register accesses are made by one process, which the tests feed through a
+  // queue. REG_CUT asserts reg_rst_n just before the edge that takes a write
+  // request and drops the request, REG_HOLD does the same to a read but keeps
+  // the request up through the reset.
+  localparam bit [1:0] REG_READ  = 2'd0;
+  localparam bit [1:0] REG_WRITE = 2'd1;
+  localparam bit [1:0] REG_CUT   = 2'd2;
+  localparam bit [1:0] REG_HOLD  = 2'd3;
+
+  typedef struct packed {
+    bit [1:0]  kind;
+    bit [9:0]  address;
+    bit [31:0] data;
+  } reg_op_t;
+
+  reg_op_t     reg_ops [$];
+  int unsigned reg_posted    = 0;
+  int unsigned reg_finished  = 0;
+  bit [31:0]   reg_value     = 0;
+  bit          reg_busy      = 1'b0;
+  bit          reg_watch     = 1'b0;
+  bit          reg_fresh     = 1'b0;
+  int unsigned reg_req_cycle = 0;
+  int unsigned reg_ack_cycle = 0;
+  int unsigned reg_low_count = 0;
+
+  // reg_ack only answers a request, and never while the front end is in reset
+  always @(negedge reg_clk) begin
+    if (reg_rst_n === 1'b1)
+      reg_low_count = 0;
+    else
+      reg_low_count++;
+    if (reg_watch) begin
+      if (reg_low_count > REG_SETTLE && reg_ack !== 1'b0)
+        fail("reg_ack high while reg_rst_n is low");
+      if (!reg_busy && reg_ack !== 1'b0)
+        fail("reg_ack high without a request");
+    end
+  end
+
+  function automatic bit core_up();
+    return model_active && !waiting_open && !in_core_reset;
+  endfunction
+
+  // Waits for reg_ack to reach a level, failing past the limit that the core's state allows
+  task automatic reg_wait(input logic level, input int limit, input bit [9:0] address);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited == limit + 1 && core_up())
+        fail($sformatf("reg_ack not %b %0d reg_clk cycles into the access to 0x%03h", level, limit, address));
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("reg_ack never %b in the access to 0x%03h", level, address));
+        $finish;
+      end
+    end while (reg_ack !== level);
+  endtask
+
+  task automatic reg_release();
+    repeat (REG_SETTLE + 3) @(negedge reg_clk);
+    #(2.3);
+    reg_rst_n = 1'b1;
+  endtask
+
+  initial begin : register_port
+    reg_op_t op;
+    int      limit;
+    forever begin
+      @(negedge reg_clk);
+      if (reg_ops.size() == 0)
+        continue;
+      op            = reg_ops.pop_front();
+      reg_wr        = op.kind == REG_WRITE || op.kind == REG_CUT;
+      reg_addr      = op.address;
+      reg_wdata     = op.data;
+      reg_req       = 1'b1;
+      reg_busy      = 1'b1;
+      reg_req_cycle = cycle;
+      limit         = REG_ANSWER + (reg_fresh ? REG_LEAVE : 0);
+      reg_fresh     = 1'b0;
+
+      if (op.kind == REG_CUT || op.kind == REG_HOLD) begin
+        #(reg_period_ns / 2.0 - 0.1);
+        reg_rst_n = 1'b0;
+        if (op.kind == REG_CUT) begin
+          @(negedge reg_clk);
+          reg_req = 1'b0;
+          reg_release();
+          reg_busy      = 1'b0;
+          reg_fresh     = 1'b1;
+          reg_finished++;
+          continue;
+        end
+        reg_release();
+        reg_req_cycle = cycle;
+        limit         = REG_ANSWER + REG_LEAVE;
+      end
+
+      reg_wait(1'b1, limit, op.address);
+      reg_value     = reg_rdata;
+      reg_ack_cycle = cycle;
+      if (!reg_wr && $isunknown(reg_rdata))
+        fail($sformatf("reg_rdata %h unknown for 0x%03h", reg_rdata, op.address));
+      reg_req   = 1'b0;
+      reg_wr    = rng.next();
+      reg_addr  = rng.next();
+      reg_wdata = rng.next();
+      reg_wait(1'b0, REG_ANSWER, op.address);
+      reg_busy = 1'b0;
+      reg_finished++;
+    end
+  end
+
+  task automatic reg_access(input bit [1:0] kind, input bit [9:0] address, input bit [31:0] data,
+                            output bit [31:0] value);
+    int unsigned ticket;
+    reg_op_t     op;
+    op.kind    = kind;
+    op.address = address;
+    op.data    = data;
+    reg_ops.push_back(op);
+    reg_posted++;
+    ticket = reg_posted;
+    while (reg_finished < ticket)
+      @(posedge clk);
+    value = reg_value;
+  endtask
+
+  task automatic reg_read(input bit [9:0] address, output bit [31:0] value);
+    reg_access(REG_READ, address, 32'h0, value);
+  endtask
+
+  task automatic reg_write(input bit [9:0] address, input bit [31:0] data);
+    bit [31:0] ignored;
+    reg_access(REG_WRITE, address, data, ignored);
+  endtask
+
+  task automatic expect_reg(input bit [9:0] address, input bit [31:0] expected, input string name);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register %s (0x%03h) reads %0d (0x%08h), model %0d (0x%08h)",
+                     name, address, value, value, expected, expected));
+  endtask
+
+  task automatic write_control(input bit [1:0] value);
+    reg_write(CONTROL, {30'd0, value});
+    model.control = value;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Whole register image
+  // ---------------------------------------------------------------------------
+
+  int stall_kind = ANY;
+  int fence_kind = ANY;
+
+  // Merges are only certain without a dispatch hold, since a held port can pair
+  // with a later transfer of another port.
+  task automatic check_registers();
+    bit [9:0]  address  [$];
+    bit [31:0] expected [$];
+    string     name     [$];
+    bit [31:0] value;
+    bit [31:0] stall;
+    bit [31:0] where;
+    bit [31:0] flags;
+
+    address  = '{STATUS, CONTROL, DEQ_ACCEPTED, SETS, ALLOCS, FREES, ERR_UNDERFLOW,
+                 ERR_SET_BUSY, ERR_BAD_COUNT, ERR_PARITY_BANK, ERR_COMPLETION, DEQ_MERGED};
+    expected = '{32'h1, {30'd0, model.control}, model.deq_accepted, model.sets, model.allocs,
+                 model.frees, model.err_underflow, model.err_set_busy, model.err_bad_count,
+                 model.err_parity_bank, model.err_completion, model.deq_merged};
+    name     = '{"STATUS", "CONTROL", "DEQ_ACCEPTED", "SETS", "ALLOCS", "FREES", "ERR_UNDERFLOW",
+                 "ERR_SET_BUSY", "ERR_BAD_COUNT", "ERR_PARITY_BANK", "ERR_COMPLETION", "DEQ_MERGED"};
+    reg_read(DISPATCH_STALL, stall);
+    check_kind(stall, stall_kind, "DISPATCH_STALL");
+    foreach (address[i]) begin
+      if (address[i] == DEQ_MERGED && stall != 0)
+        continue;
+      reg_read(address[i], value);
+      if (value !== expected[i])
+        fail($sformatf("register %s reads %0d (0x%08h), model %0d (0x%08h)",
+                       name[i], value, value, expected[i], expected[i]));
+    end
+    reg_read(FENCE_FULL, value);
+    check_kind(value, fence_kind, "FENCE_FULL");
+    reg_read(ERR_PARITY_STACK, value);
+    if (value < model.stack_parity_low || value > model.stack_parity_high)
+      fail($sformatf("register ERR_PARITY_STACK reads %0d, expected %0d to %0d",
+                     value, model.stack_parity_low, model.stack_parity_high));
+
+    reg_read(ERR_FLAGS, flags);
+    if (flags[31:6] != 0 || flags[3:0] != model.flags[3:0] || flags[5] != model.flags[5])
+      fail($sformatf("register ERR_FLAGS reads 0x%02h, model 0x%02h", flags, model.flags));
+    if (model.stack_parity_low > 0 && !flags[4])
+      fail("ERR_FLAGS misses the stack parity flag");
+    if (model.stack_parity_high == 0 && flags[4])
+      fail("ERR_FLAGS shows a stack parity error that never happened");
+
+    reg_read(ERR_WHERE, where);
+    if (where[3:0] != model.where_bank)
+      fail($sformatf("register ERR_WHERE names bank %0d, model %0d", where[3:0], model.where_bank));
+    if (model.where_lane >= 0 && where[9:8] != model.where_lane[1:0])
+      fail($sformatf("register ERR_WHERE names lane %0d, model %0d", where[9:8], model.where_lane));
+    if (where[31:10] != 0 || where[7:4] != 0)
+      fail($sformatf("register ERR_WHERE reads 0x%08h", where));
+  endtask
+
+  function automatic void check_kind(bit [31:0] value, int kind, string name);
+    if (kind == ZERO && value != 0)
+      fail($sformatf("register %s reads %0d, expected 0", name, value));
+    if (kind == SOME && value == 0)
+      fail($sformatf("register %s reads 0, expected a count", name));
+  endfunction
+
+  // Counters restart from zero together, so that DEQ_MERGED stays comparable.
+  // After each clear the next counter must still hold its value.
+  task automatic clear_counters();
+    bit [9:0]  counters [$];
+    bit [31:0] recorded [$];
+    bit [31:0] value;
+    counters = '{DEQ_ACCEPTED, DEQ_MERGED, SETS, ALLOCS, FREES, DISPATCH_STALL, FENCE_FULL,
+                 ERR_UNDERFLOW, ERR_SET_BUSY, ERR_BAD_COUNT, ERR_PARITY_BANK, ERR_PARITY_STACK,
+                 ERR_COMPLETION, ERR_FLAGS};
+    foreach (counters[i]) begin
+      reg_read(counters[i], value);
+      recorded.push_back(value);
+    end
+    foreach (counters[i]) begin
+      reg_write(counters[i], counters[i] == ERR_FLAGS ? 32'h3f : rng.next());
+      expect_reg(counters[i], 32'h0, "a cleared counter");
+      if (i + 1 < counters.size())
+        expect_reg(counters[i + 1], recorded[i + 1], "the counter after a cleared one");
+    end
+    model.deq_accepted      = 0;
+    model.deq_merged        = 0;
+    model.sets              = 0;
+    model.allocs            = 0;
+    model.frees             = 0;
+    model.err_underflow     = 0;
+    model.err_set_busy      = 0;
+    model.err_bad_count     = 0;
+    model.err_parity_bank   = 0;
+    model.err_completion    = 0;
+    model.stack_parity_low  = 0;
+    model.stack_parity_high = 0;
+    model.flags             = 6'd0;
+  endtask
+
+  // A read made while traffic runs returns a value between the count some
+  // cycles before the request and the count when the answer was seen.
+  function automatic bit [31:0] history(int which, int unsigned at);
+    int unsigned index;
+    index = at % HISTORY;
+    case (which)
+      0:       return history_deq[index];
+      1:       return history_sets[index];
+      default: return history_alloc[index];
+    endcase
+  endfunction
+
+  // A clearing write made in traffic moves the base of DEQ_ACCEPTED to a value
+  // between these two counts.
+  bit [31:0] cleared_low  = 0;
+  bit [31:0] cleared_high = 0;
+
+  task automatic read_in_traffic(input bit [9:0] address, input int which, input string name);
+    bit [31:0] value;
+    reg_read(address, value);
+    check_in_traffic(value, which, name);
+  endtask
+
+  // Takes the request and answer cycles of the last access
+  task automatic check_in_traffic(input bit [31:0] value, input int which, input string name);
+    bit [31:0]   low;
+    bit [31:0]   high;
+    int unsigned from;
+    int unsigned answered;
+    from     = reg_req_cycle;
+    answered = reg_ack_cycle;
+    repeat (8) @(posedge clk);
+    low  = history(which, from - 16);
+    high = history(which, answered + 8);
+    if (which == 0) begin
+      low  = low - cleared_high;
+      high = high - cleared_low;
+    end
+    if (value < low || value > high)
+      fail($sformatf("register %s read in traffic gives %0d, outside %0d to %0d", name, value, low, high));
+  endtask
+
+  // ===========================================================================
+  // Test helpers
+  // ===========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_directed(input string what);
+    int waited;
+    waited = 0;
+    while (!requests.directed_done()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("%s: directed requests not accepted after 5000 cycles", what));
+        $finish;
+      end
+    end
+  endtask
+
+  function automatic bit answers_pending();
+    for (int p = 0; p < ALLOC_PORTS; p++) begin
+      if (alloc_sent[p].size() > 0 || alloc_want[p] != 0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit reads_pending();
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      if (cmp_due[p].size() > 0 || cmp_extra[p] > 0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic set_latency(int low, int high);
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      latency_low[p]  = low;
+      latency_high[p] = high;
+    end
+  endtask
+
+  task automatic stop_allocations();
+    for (int p = 0; p < ALLOC_PORTS; p++)
+      alloc_want[p] = 0;
+    alloc_period = 0;
+  endtask
+
+  // Allocates IDs for directed use, spread over the given ports
+  task automatic allocate_held(input int count, input bit [3:0] ports);
+    int ways;
+    int index;
+    int waited;
+    alloc_route = TO_HELD;
+    ways        = $countones(ports);
+    index       = 0;
+    for (int p = 0; p < ALLOC_PORTS; p++) begin
+      if (ports[p]) begin
+        alloc_want[p] = count / ways + (index < count % ways ? 1 : 0);
+        index++;
+      end
+    end
+    waited = 0;
+    while (answers_pending()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4 * count + 2000) begin
+        fail($sformatf("allocations still unanswered after %0d cycles", waited));
+        $finish;
+      end
+    end
+  endtask
+
+  // Takes a held ID, from one bank or any (bank -1)
+  function automatic int take_cell(int bank);
+    int id;
+    for (int i = 0; i < held.size(); i++) begin
+      if (bank < 0 || (held[i] & 15) == bank) begin
+        id = held[i];
+        held.delete(i);
+        return id;
+      end
+    end
+    fail($sformatf("testbench holds no ID of bank %0d", bank));
+    return 0;
+  endfunction
+
+  // Stops allocating and lets every generated cell finish with its reads
+  task automatic drain(input string what);
+    int        waited;
+    bit [31:0] value;
+    stop_allocations();
+    waited = 0;
+    while (answers_pending() || !traffic.idle() || !requests.empty() || reads_pending() ||
+           cmp_hold_any()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 6000) begin
+        reg_read(FREES, value);
+        fail($sformatf("%s: traffic stuck with %0d cells to set and %0d copies to dequeue, FREES %0d of %0d",
+                       what, traffic.to_set.size(), traffic.token_total, value, model.frees));
+        $finish;
+      end
+    end
+    traffic_on = 1'b0;
+    wait_cycles(72);
+  endtask
+
+  function automatic bit cmp_hold_any();
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      if (cmp_hold[p] && cmp_due[p].size() > 0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The fence lets IDs go some time after their reads complete
+  task automatic wait_frees(input string what);
+    bit [31:0] value;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      reg_read(FREES, value);
+      if (value == model.frees)
+        return;
+      if (value > model.frees) begin
+        fail($sformatf("%s: FREES reads %0d, model %0d", what, value, model.frees));
+        return;
+      end
+    end
+    fail($sformatf("%s: FREES stays at %0d, model %0d: the fence holds IDs", what, value, model.frees));
+  endtask
+
+  // Every ID that is not live must come back through allocation, exactly once
+  task automatic account_ids();
+    int expected;
+    int waited;
+    expected    = board.available();
+    alloc_route = TO_NOWHERE;
+    for (int p = 0; p < ALLOC_PORTS; p++)
+      alloc_want[p] = expected / ALLOC_PORTS + (p < expected % ALLOC_PORTS ? 1 : 0);
+    waited = 0;
+    while (board.live_total < IDS) begin
+      @(posedge clk);
+      waited++;
+      if (waited > expected + 4000) begin
+        fail($sformatf("%0d IDs never came back through allocation", IDS - board.live_total));
+        $finish;
+      end
+    end
+    for (int p = 0; p < ALLOC_PORTS; p++)
+      alloc_want[p] = 1;
+    wait_cycles(64);
+    $display("all %0d IDs accounted for after %0d cycles", IDS, waited);
+  endtask
+
+  task automatic print_window(string prefix);
+    real cycles;
+    cycles = real'(window_to - window_from);
+    $display("FIGURE %sdecrements_per_cycle %0.3f", prefix, real'(window_deq) / cycles);
+    $display("FIGURE %ssets_per_cycle %0.3f", prefix, real'(window_set) / cycles);
+    $display("FIGURE %sallocations_per_cycle %0.3f", prefix, real'(window_alloc) / cycles);
+  endtask
+
+  task automatic measure(int unsigned length);
+    window_from    = cycle + 1;
+    window_to      = window_from + length;
+    window_deq     = 0;
+    window_set     = 0;
+    window_alloc   = 0;
+    while (cycle < window_to)
+      @(posedge clk);
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  task automatic wait_open();
+    while (waiting_open || in_core_reset)
+      @(posedge clk);
+  endtask
+
+  // Each reset is held for more than four cycles of its own clock
+  task automatic power_on_reset();
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_cycles(24);
+    repeat (REG_SETTLE + 3) @(negedge reg_clk);
+    #(1.7);
+    reg_rst_n = 1'b1;
+    wait_cycles(3);
+    #(period_ns / 3.0);
+    rst_n = 1'b1;
+    repeat (REG_SETTLE + 2) @(negedge reg_clk);
+    reg_watch = 1'b1;
+    wait_open();
+    @(posedge clk);
+  endtask
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload
+  // ---------------------------------------------------------------------------
+
+  // Four allocations, four sets of fan-out 2 and eight dequeues a cycle, with
+  // completions 32 cycles after the transfer. A lower rate during the first
+  // cycles builds a reserve of cells, so that the window measures the block.
+  task automatic test_workload();
+    bit [31:0] value;
+    set_latency(32, 32);
+    traffic.fanout_low    = 2;
+    traffic.fanout_high   = 2;
+    traffic.merge_percent = 3;
+    traffic.delay_high    = 2;
+    alloc_route           = TO_TRAFFIC;
+    for (int p = 0; p < ALLOC_PORTS; p++)
+      alloc_want[p] = -1;
+    set_rate   = 3;
+    deq_rate   = 5;
+    traffic_on = 1'b1;
+    wait_cycles(400);
+
+    set_rate = 4;
+    deq_rate = 8;
+    wait_cycles(64);
+    board.clear_banks();
+    measure(4400);
+    print_window("");
+    $display("FIGURE steady_start_ns %0.1f", window_from_ns);
+    $display("FIGURE steady_end_ns %0.1f", window_to_ns);
+    check_spread(window_alloc, "workload");
+
+    drain("workload");
+    reg_read(DISPATCH_STALL, value);
+    $display("FIGURE dispatch_stall_cycles %0d", value);
+    reg_read(FENCE_FULL, value);
+    $display("FIGURE fence_full_cycles %0d", value);
+    check_registers();
+    clear_counters();
+    if (board.reused == 0)
+      fail("no freed ID came back through allocation");
+    $display("%0d allocations returned an ID freed earlier in the run", board.reused);
+    account_ids();
+  endtask
+
+  // No partition gives more than 40% of the IDs and every bank gets some
+  task automatic check_spread(input int unsigned total, input string what);
+    for (int s = 0; s < 4; s++) begin
+      if (board.partition_share(s) * 5 > total * 2)
+        fail($sformatf("%s: partition %0d gave %0d of %0d IDs", what, s, board.partition_share(s), total));
+    end
+    if (board.fewest_in_bank() * 64 < total)
+      fail($sformatf("%s: a bank got only %0d of %0d IDs", what, board.fewest_in_bank(), total));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sets held for credits
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_set_taken(int port);
+    while (!requests.set_taken(port))
+      @(posedge clk);
+  endtask
+
+  // Bank histogram of the held IDs, and the fullest bank not yet used
+  int held_count [16];
+
+  task automatic count_held();
+    for (int b = 0; b < 16; b++)
+      held_count[b] = 0;
+    foreach (held[i])
+      held_count[held[i] & 15]++;
+  endtask
+
+  function automatic int fullest_bank(bit [15:0] used);
+    int best;
+    best = -1;
+    for (int b = 0; b < 16; b++) begin
+      if (!used[b] && (best < 0 || held_count[b] > held_count[best]))
+        best = b;
+    end
+    return best;
+  endfunction
+
+  // Five sets a port to one bank use up its credits, so that the next set, of
+  // a cell in another bank, waits in the set FIFO while a dequeue of that cell
+  // follows. Each round ends the dequeues of the late cell differently.
+  task automatic test_credits();
+    bit [15:0]   used;
+    int          bank;
+    int          id;
+    int          late;
+    int          group;
+    int          width;
+    int          burst [$];
+    int          pressed [$];
+    int          taken_copies [20];
+    int unsigned at;
+
+    set_latency(6, 6);
+    allocate_held(2048, 4'hf);
+    count_held();
+    used = 16'h0;
+
+    for (int round = 0; round < 4; round++) begin
+      bank       = fullest_bank(used);
+      used[bank] = 1'b1;
+      burst.delete();
+      for (int i = 0; i < 20; i++) begin
+        id = take_cell(bank);
+        burst.push_back(id);
+        requests.queue_set(i % SET_PORTS, id, 2);
+      end
+      late = take_cell((bank + 1 + round) % 16);
+      case (round)
+        0: begin
+          group = requests.new_group(2);
+          requests.queue_set(0, late, 2, group);
+          requests.queue_deq(0, late, group);
+          requests.queue_deq(1, late);
+        end
+        1: begin
+          requests.queue_set(1, late, 2);
+          wait_set_taken(1);
+          requests.queue_deq(2, late);
+          requests.queue_deq(3, late);
+        end
+        2: begin
+          requests.queue_set(2, late, 3);
+          wait_set_taken(2);
+          at = cycle + 2;
+          requests.queue_deq(4, late, 0, at);
+          requests.queue_deq(5, late, 0, at);
+          requests.queue_deq(6, late, 0, at + 1);
+        end
+        default: begin
+          requests.queue_set(3, late, 2);
+          wait_set_taken(3);
+          group = requests.new_group(2);
+          requests.queue_deq(6, late, group);
+          requests.queue_deq(7, late, group);
+        end
+      endcase
+      wait_directed("held set");
+
+      // both copies of every burst cell, 8, 3, 5 or 7 cells a cycle to the same
+      // bank, so that the credits run out part way through a cycle's lanes
+      width = round == 0 ? 8 : 2 * round + 1;
+      for (int copy = 0; copy < 2; copy++) begin
+        foreach (burst[i])
+          requests.queue_deq(i % width, burst[i]);
+      end
+      wait_directed("same-bank dequeue burst");
+    end
+
+    // sets and dequeues of one bank share the same cycles
+    bank       = fullest_bank(used);
+    used[bank] = 1'b1;
+    burst.delete();
+    for (int i = 0; i < 24; i++) begin
+      id = take_cell(bank);
+      burst.push_back(id);
+      requests.queue_set(i % SET_PORTS, id, 3);
+    end
+    wait_directed("sets of the mixed burst");
+    for (int i = 0; i < 24; i++) begin
+      id = take_cell(bank);
+      requests.queue_set(i % SET_PORTS, id, 2);
+      requests.queue_deq(i % 6, id);
+      requests.queue_deq(i % 6 + 2, id);
+      requests.queue_deq((i + 1) % DEQ_PORTS, burst[i]);
+      requests.queue_deq((i + 4) % DEQ_PORTS, burst[i]);
+      requests.queue_deq((i + 6) % DEQ_PORTS, burst[i]);
+    end
+    wait_directed("mixed burst");
+
+    // every pair of dequeue ports presses on one bank for 40 cycles, so that
+    // each pair in turn shares the last credit
+    bank       = fullest_bank(used);
+    used[bank] = 1'b1;
+    pressed.delete();
+    for (int i = 0; i < 20; i++) begin
+      pressed.push_back(take_cell(bank));
+      taken_copies[i] = 0;
+      requests.queue_set(i % SET_PORTS, pressed[i], 127);
+    end
+    wait_directed("sets of the pressed cells");
+    for (int first = 0; first < DEQ_PORTS; first++) begin
+      for (int second = first + 1; second < DEQ_PORTS; second++) begin
+        for (int k = 0; k < 40; k++) begin
+          id = (2 * k) % 20;
+          requests.queue_deq(first, pressed[id]);
+          requests.queue_deq(second, pressed[id + 1]);
+          taken_copies[id]++;
+          taken_copies[id + 1]++;
+        end
+        wait_directed("a pair of ports on one bank");
+      end
+    end
+    foreach (pressed[i]) begin
+      for (int k = taken_copies[i]; k < 127; k++)
+        requests.queue_deq(k % DEQ_PORTS, pressed[i]);
+    end
+    wait_directed("the rest of the pressed cells");
+
+    // a longer burst fills the set FIFOs, so set_ready falls
+    bank = fullest_bank(used);
+    burst.delete();
+    set_waits = 0;
+    for (int i = 0; i < 64; i++) begin
+      id = take_cell(bank);
+      burst.push_back(id);
+      requests.queue_set(i % SET_PORTS, id, 2);
+    end
+    late = take_cell((bank + 5) % 16);
+    requests.queue_set(0, late, 2);
+    wait_set_taken(0);
+    requests.queue_deq(0, late);
+    requests.queue_deq(1, late);
+    wait_directed("long set burst");
+    if (set_waits == 0)
+      fail("set_ready never fell during a same-bank set burst");
+    foreach (burst[i]) begin
+      requests.queue_deq(i % DEQ_PORTS, burst[i]);
+      requests.queue_deq((i + 3) % DEQ_PORTS, burst[i]);
+    end
+    wait_directed("long dequeue burst");
+
+    drain("credits");
+    stall_kind = SOME;
+    check_registers();
+    clear_counters();
+    account_ids();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sets and dequeues in one cycle
+  // ---------------------------------------------------------------------------
+
+  task automatic test_same_cycle();
+    int cells [4];
+    int group;
+    int id;
+
+    set_latency(5, 9);
+    allocate_held(256, 4'hf);
+
+    // every set port sets a cell and the same cycle dequeues it twice
+    group = requests.new_group(12);
+    for (int p = 0; p < SET_PORTS; p++) begin
+      cells[p] = take_cell(-1);
+      requests.queue_set(p, cells[p], 3, group);
+      requests.queue_deq(2 * p, cells[p], group);
+      requests.queue_deq(2 * p + 1, cells[p], group);
+    end
+    wait_directed("sets with their first dequeues");
+    for (int p = 0; p < SET_PORTS; p++)
+      requests.queue_deq(p + 4, cells[p]);
+    wait_directed("last dequeues");
+
+    // each set port alone, with one dequeue, and with two that free the cell at once
+    for (int p = 0; p < SET_PORTS; p++) begin
+      id    = take_cell(-1);
+      group = requests.new_group(2);
+      requests.queue_set(p, id, 2, group);
+      requests.queue_deq(7 - p, id, group);
+      requests.queue_deq(p, id);
+      wait_directed("set port alone");
+      id    = take_cell(-1);
+      group = requests.new_group(3);
+      requests.queue_set(p, id, 2, group);
+      requests.queue_deq(p, id, group);
+      requests.queue_deq(p + 4, id, group);
+      wait_directed("set freed in its own cycle");
+    end
+
+    // a set and the first dequeue of another cell of the same bank in one cycle
+    for (int p = 0; p < SET_PORTS; p++) begin
+      cells[0] = take_cell(-1);
+      cells[1] = take_cell(cells[0] & 15);
+      requests.queue_set(p, cells[0], 2);
+      wait_directed("first cell");
+      group = requests.new_group(2);
+      requests.queue_set(p, cells[1], 2, group);
+      requests.queue_deq(p, cells[0], group);
+      requests.queue_deq(p + 4, cells[1]);
+      requests.queue_deq(p + 4, cells[0]);
+      requests.queue_deq(p, cells[1]);
+      wait_directed("set beside a dequeue of its bank");
+    end
+
+    // count 1 dequeued on ports 0 and 3 in one cycle: freed once, one underflow
+    id = take_cell(-1);
+    requests.queue_set(1, id, 2);
+    wait_set_taken(1);
+    requests.queue_deq(5, id);
+    wait_directed("first copy");
+    group = requests.new_group(2);
+    requests.queue_deq(0, id, group);
+    requests.queue_deq(3, id, group);
+    wait_directed("merged pair on count 1");
+
+    // count 3 dequeued on all eight ports in one cycle: freed once, underflow 5
+    id = take_cell(-1);
+    requests.queue_set(2, id, 3);
+    wait_set_taken(2);
+    group = requests.new_group(8);
+    for (int p = 0; p < DEQ_PORTS; p++)
+      requests.queue_deq(p, id, group);
+    wait_directed("merged eight on count 3");
+    if (model.err_underflow != 6)
+      fail("testbench: merged underflow cases do not add up to 6");
+
+    drain("same cycle");
+    stall_kind = ZERO;
+    check_registers();
+    account_ids();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Back-to-back updates of one count and of one word
+  // ---------------------------------------------------------------------------
+
+  task automatic test_back_to_back();
+    int          id;
+    int          group;
+    int          words [int];
+    int          best_key;
+    int          key;
+    int          word [$];
+    int          remaining [8];
+    int          ops;
+    int          index;
+    int          port;
+    int          last;
+    bit [7:0]    used;
+    int unsigned at;
+
+    set_latency(5, 9);
+    allocate_held(2048, 4'hf);
+
+    // one count from 127 to zero, singles, merges of eight and of three
+    id = take_cell(-1);
+    requests.queue_set(0, id, 127);
+    wait_set_taken(0);
+    for (int i = 0; i < 20; i++)
+      requests.queue_deq(0, id);
+    for (int i = 0; i < 5; i++) begin
+      group = requests.new_group(8);
+      for (int p = 0; p < DEQ_PORTS; p++)
+        requests.queue_deq(p, id, group);
+    end
+    for (int i = 0; i < 10; i++) begin
+      group = requests.new_group(3);
+      requests.queue_deq(1, id, group);
+      requests.queue_deq(4, id, group);
+      requests.queue_deq(6, id, group);
+    end
+    for (int i = 0; i < 37; i++)
+      requests.queue_deq(3, id);
+    wait_directed("one count");
+
+    // the held IDs of one bank and word
+    foreach (held[i]) begin
+      key        = {held[i][13:7], held[i][3:0]};
+      words[key] = words.exists(key) ? words[key] + 1 : 1;
+    end
+    best_key = -1;
+    foreach (words[k]) begin
+      if (best_key < 0 || words[k] > words[best_key])
+        best_key = k;
+    end
+    for (int i = held.size() - 1; i >= 0; i--) begin
+      if ({held[i][13:7], held[i][3:0]} == best_key && word.size() < 8) begin
+        word.push_back(held[i]);
+        held.delete(i);
+      end
+    end
+    if (word.size() < 3)
+      fail($sformatf("no word holds three allocated IDs (best %0d)", word.size()));
+    $display("one word: %0d cells of bank %0d, word %0d", word.size(), best_key & 15, best_key >> 4);
+
+    // sets of every slot but the last, one a cycle
+    last = word.size() - 1;
+    foreach (word[i]) begin
+      remaining[i] = i == last ? 0 : 30 + i;
+      if (i != last)
+        requests.queue_set(0, word[i], remaining[i]);
+    end
+    wait_directed("sets of one word");
+
+    // 0 to 3 slots a cycle, with merges, gaps of 1 to 3 cycles, and the last
+    // slot set in the same cycle as a decrement of another
+    at = cycle + 4;
+    for (int t = 0; t < 240; t++) begin
+      ops = rng.below(4);
+      if (t == 60) begin
+        remaining[last] = 25;
+        group = requests.new_group(2);
+        requests.queue_set(1, word[last], 25, group, at + t);
+        requests.queue_deq(0, word[0], group, at + t);
+        remaining[0]--;
+        continue;
+      end
+      if (ops == 0)
+        continue;
+      group = requests.new_group(0);
+      used  = 8'd0;
+      for (int k = 0; k < ops; k++) begin
+        index = rng.below(word.size());
+        if (remaining[index] == 0)
+          continue;
+        do port = rng.below(DEQ_PORTS); while (used[port]);
+        used[port] = 1'b1;
+        requests.queue_deq(port, word[index], group, at + t);
+        requests.group_size[group]++;
+        remaining[index]--;
+        if (remaining[index] > 0 && rng.chance(25)) begin
+          do port = rng.below(DEQ_PORTS); while (used[port]);
+          used[port] = 1'b1;
+          requests.queue_deq(port, word[index], group, at + t);
+          requests.group_size[group]++;
+          remaining[index]--;
+        end
+      end
+      if (requests.group_size[group] == 0)
+        requests.group_size.delete(group);
+    end
+    foreach (word[i]) begin
+      while (remaining[i] > 0) begin
+        requests.queue_deq(i % DEQ_PORTS, word[i]);
+        remaining[i]--;
+      end
+    end
+    wait_directed("one word");
+
+    drain("back to back");
+    check_registers();
+    account_ids();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One slow and one fast egress port
+  // ---------------------------------------------------------------------------
+
+  task automatic test_slow_fast();
+    int          waiting;
+    int          fast [4];
+    int          behind [8];
+    int unsigned fast_before;
+
+    set_latency(4, 4);
+    allocate_held(256, 4'hf);
+
+    // a read on slow port 0 keeps an ID waiting while fast port 1 issues and
+    // completes 400 reads, and allocations go on
+    waiting = take_cell(-1);
+    requests.queue_set(0, waiting, 2);
+    for (int i = 0; i < 4; i++) begin
+      fast[i] = take_cell(-1);
+      requests.queue_set(i, fast[i], 127);
+    end
+    for (int i = 0; i < 8; i++) begin
+      behind[i] = take_cell(-1);
+      requests.queue_set(i % SET_PORTS, behind[i], 2);
+    end
+    wait_directed("fence sets");
+    cmp_hold[0]     = 1'b1;
+    latency_low[1]  = 3;
+    latency_high[1] = 3;
+    requests.queue_deq(1, waiting);
+    wait_directed("first copy");
+    requests.queue_deq(0, waiting);
+    wait_directed("last copy on the slow port");
+    fast_before = model.completed[1];
+    for (int k = 0; k < 400; k++)
+      requests.queue_deq(1, fast[k % 4]);
+    for (int i = 0; i < 8; i++) begin
+      requests.queue_deq(2, behind[i]);
+      requests.queue_deq(3, behind[i]);
+    end
+    alloc_period  = 8;
+    alloc_want[2] = 50;
+    wait_directed("fast reads");
+    while (answers_pending())
+      @(posedge clk);
+    alloc_period = 0;
+    wait_cycles(16);
+    if (model.completed[1] - fast_before < 400)
+      fail("testbench: fast port completed too few reads");
+    cmp_hold[0] = 1'b0;
+    wait_cycles(16);
+    wait_frees("slow port completed");
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 27; k++)
+        requests.queue_deq(4 + i, fast[i]);
+    end
+    wait_directed("fast cells");
+
+    // a slow read on port 0 holds every release while seven ports free cells,
+    // until the fence lanes are full and hold the banks back; then everything drains
+    fence_full_episode();
+    drain("fence full");
+    fence_kind = SOME;
+    stall_kind = SOME;
+    check_registers();
+
+    // the same episode, but traffic goes on after the slow read completes
+    fence_full_episode();
+    wait_cycles(1500);
+    drain("traffic after a full fence");
+    check_registers();
+    account_ids();
+  endtask
+
+  task automatic fence_full_episode();
+    int id;
+    allocate_held(1, 4'h1);
+    id = take_cell(-1);
+    requests.queue_set(0, id, 2);
+    wait_set_taken(0);
+    set_latency(6, 6);
+    cmp_hold[0] = 1'b1;
+    requests.queue_deq(0, id);
+    wait_directed("slow copy");
+    requests.queue_deq(1, id);
+    wait_directed("fast copy");
+    traffic.fanout_low  = 2;
+    traffic.fanout_high = 2;
+    traffic_deq_ports   = 8'hfe;
+    alloc_route         = TO_TRAFFIC;
+    for (int p = 0; p < ALLOC_PORTS; p++)
+      alloc_want[p] = -1;
+    traffic_on = 1'b1;
+    wait_cycles(400);
+    cmp_hold[0] = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Long completion latency
+  // ---------------------------------------------------------------------------
+
+  task automatic test_long_latency();
+    set_latency(100, 100);
+    backlog_limit       = 600;
+    traffic.fanout_low  = 2;
+    traffic.fanout_high = 4;
+    alloc_route         = TO_TRAFFIC;
+    for (int p = 0; p < ALLOC_PORTS; p++)
+      alloc_want[p] = -1;
+    traffic_on = 1'b1;
+    limit_hits = 0;
+    wait_cycles(1000);
+    if (limit_hits == 0)
+      fail("no dequeue port reached 32 reads outstanding at 100-cycle latency");
+
+    // longer still, on half the ports
+    for (int p = 0; p < DEQ_PORTS; p += 2) begin
+      latency_low[p]  = 180;
+      latency_high[p] = 220;
+    end
+    wait_cycles(800);
+    drain("long latency");
+    check_registers();
+    account_ids();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    bit [31:0] value;
+    int        stale;
+    int        id;
+
+    set_latency(20, 20);
+    traffic.fanout_low  = 2;
+    traffic.fanout_high = 4;
+    alloc_route         = TO_TRAFFIC;
+    for (int p = 0; p < ALLOC_PORTS; p++)
+      alloc_want[p] = -1;
+    traffic_on = 1'b1;
+    wait_cycles(500);
+
+    // rst_n falls between clock edges, with reads in flight
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(RESPONSE_FALL + 2);
+    stale = 0;
+    for (int p = 0; p < DEQ_PORTS; p++)
+      stale += cmp_stale[p];
+    if (stale == 0)
+      fail("testbench: no reads in flight at the core reset");
+    $display("core reset with %0d reads in flight", stale);
+
+    // requests held on every port through reset and initialization, and
+    // completions during the reset, which are not counted
+    for (int p = 0; p < DEQ_PORTS; p++)
+      requests.queue_deq(p, rng.below(IDS));
+    for (int p = 0; p < SET_PORTS; p++)
+      requests.queue_set(p, rng.below(IDS), p % 2);
+    alloc_route = TO_HELD;
+    for (int p = 0; p < ALLOC_PORTS; p++)
+      alloc_want[p] = 1;
+    cmp_extra[3] = 1;
+    cmp_extra[6] = 2;
+
+    fork
+      begin
+        wait_cycles(30);
+        #(period_ns * 0.55);
+        rst_n = 1'b1;
+        wait_cycles(16);
+        // completions of the reads issued before the reset arrive during initialization
+        for (int p = 0; p < DEQ_PORTS; p++) begin
+          cmp_extra[p] += cmp_stale[p];
+          cmp_stale[p]  = 0;
+        end
+      end
+    join_none
+
+    // a register read during the reset is answered after initialization
+    reg_read(CONTROL, value);
+    if (value != 0)
+      fail($sformatf("CONTROL reads 0x%08h after the core reset", value));
+    if (in_core_reset || reg_ack_cycle < release_cycle + INIT_MIN)
+      fail("reg_ack during the core reset or initialization");
+    wait_open();
+    $display("ports open %0d cycles after the core reset", open_cycle - release_cycle);
+    wait_directed("first cycle after the core reset");
+    while (answers_pending() || reads_pending())
+      @(posedge clk);
+    if (model.err_completion != stale)
+      fail($sformatf("testbench: %0d of %0d stale completions counted", model.err_completion, stale));
+
+    // a completion without a read, then a read on that port that must keep its ID
+    cmp_extra[7] = 1;
+    wait_cycles(4);
+    allocate_held(4, 4'hf);
+    id = take_cell(-1);
+    requests.queue_set(0, id, 2);
+    wait_set_taken(0);
+    cmp_hold[7] = 1'b1;
+    requests.queue_deq(0, id);
+    wait_directed("copy on port 0");
+    requests.queue_deq(7, id);
+    wait_directed("copy on port 7");
+    traffic_deq_ports = 8'h7f;
+    alloc_route       = TO_TRAFFIC;
+    for (int p = 0; p < ALLOC_PORTS; p++)
+      alloc_want[p] = -1;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    cmp_hold[7] = 1'b0;
+    drain("after the core reset");
+    check_registers();
+    account_ids();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reg_rst_n alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_resets();
+    bit [31:0] value;
+
+    set_latency(8, 20);
+    traffic.fanout_low  = 2;
+    traffic.fanout_high = 6;
+    alloc_route         = TO_TRAFFIC;
+    for (int p = 0; p < ALLOC_PORTS; p++)
+      alloc_want[p] = -1;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    write_control(2'b00);
+    read_in_traffic(DEQ_ACCEPTED, 0, "DEQ_ACCEPTED");
+
+    // reg_rst_n falls just before the edge that takes a write request to an
+    // unmapped address, and the first access after the reset starts in its
+    // first cycle
+    reg_access(REG_CUT, 10'h3ff, 32'h0000_0003, value);
+    read_in_traffic(DEQ_ACCEPTED, 0, "DEQ_ACCEPTED after the register port reset");
+    expect_reg(CONTROL, 32'h0, "CONTROL after the register port reset");
+
+    // a read request held up through the reset is done once the front end leaves it
+    reg_access(REG_HOLD, DEQ_ACCEPTED, 32'h0, value);
+    check_in_traffic(value, 0, "DEQ_ACCEPTED held through the register port reset");
+    reg_access(REG_CUT, CONTROL, 32'h0000_0000, value);
+    expect_reg(CONTROL, 32'h0, "CONTROL after a write cut by the reset");
+    read_in_traffic(SETS, 1, "SETS after the register port reset");
+    read_in_traffic(ALLOCS, 2, "ALLOCS after the register port reset");
+
+    drain("register port reset");
+    check_registers();
+    account_ids();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register port
+  // ---------------------------------------------------------------------------
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] final_count;
+    bit [9:0]  unmapped [$];
+    int        id;
+
+    // every register after reset
+    stall_kind = ZERO;
+    fence_kind = ZERO;
+    check_registers();
+    expect_reg(POOL_LIMIT, 32'h0, "POOL_LIMIT");
+    expect_reg(POOL_OCCUPANCY + 7, 32'h0, "POOL_OCCUPANCY");
+    unmapped = '{10'h002, 10'h003, 10'h00B, 10'h00F, 10'h016, 10'h01A, 10'h01F, 10'h030,
+                 10'h3FF, 10'h204, 10'h104, 10'h084, 10'h044, 10'h024, 10'h00C};
+    reg_write(10'h3FF, 32'hffff_ffff);
+    reg_write(POOL_LIMIT + 3, 32'h0000_5a5a);
+    reg_write(STATUS, 32'h0);
+    foreach (unmapped[i])
+      expect_reg(unmapped[i], 32'h0, $sformatf("unmapped 0x%03h", unmapped[i]));
+    expect_reg(POOL_LIMIT + 3, 32'h0, "POOL_LIMIT");
+    expect_reg(STATUS, 32'h1, "STATUS");
+    reg_write(CONTROL, 32'hffff_ffff);
+    model.control = 2'b11;
+    expect_reg(CONTROL, 32'h3, "CONTROL");
+    for (int v = 2; v >= 0; v--) begin
+      write_control(v);
+      expect_reg(CONTROL, v, "CONTROL");
+    end
+
+    // reads while the counters move
+    set_latency(8, 20);
+    traffic.fanout_low  = 2;
+    traffic.fanout_high = 6;
+    alloc_route         = TO_TRAFFIC;
+    for (int p = 0; p < ALLOC_PORTS; p++)
+      alloc_want[p] = -1;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    for (int i = 0; i < 2; i++) begin
+      read_in_traffic(DEQ_ACCEPTED, 0, "DEQ_ACCEPTED");
+      read_in_traffic(SETS, 1, "SETS");
+      read_in_traffic(ALLOCS, 2, "ALLOCS");
+    end
+
+    // a clearing write while dequeues are accepted keeps the events after it
+    reg_write(DEQ_ACCEPTED, 32'h0);
+    cleared_low  = history(0, reg_req_cycle - 16);
+    cleared_high = history(0, reg_ack_cycle);
+    wait_cycles(100);
+    read_in_traffic(DEQ_ACCEPTED, 0, "DEQ_ACCEPTED after a clear");
+
+    drain("registers");
+    reg_read(DEQ_ACCEPTED, final_count);
+    low  = model.deq_accepted - cleared_high;
+    high = model.deq_accepted - cleared_low;
+    if (final_count < low || final_count > high)
+      fail($sformatf("DEQ_ACCEPTED after a clear in traffic ends at %0d, outside %0d to %0d",
+                     final_count, low, high));
+    model.deq_accepted = final_count;
+    cleared_low        = 0;
+    cleared_high       = 0;
+    stall_kind         = ANY;
+    fence_kind         = ANY;
+    check_registers();
+
+    // addresses one bit away from counters that now hold values, and from CONTROL set
+    write_control(2'b11);
+    foreach (unmapped[i])
+      expect_reg(unmapped[i], 32'h0, $sformatf("unmapped 0x%03h", unmapped[i]));
+    for (int bit_index = 4; bit_index < 10; bit_index++) begin
+      expect_reg(DEQ_ACCEPTED | (10'h1 << bit_index), bit_index == 4 ? model.stack_parity_low : 32'h0,
+                 "an address next to DEQ_ACCEPTED");
+      expect_reg(CONTROL | (10'h1 << bit_index), bit_index == 4 ? model.err_underflow : 32'h0,
+                 "an address next to CONTROL");
+    end
+    write_control(2'b00);
+
+    // sticky flags clear by writing ones
+    allocate_held(1, 4'h1);
+    id = take_cell(-1);
+    requests.queue_set(2, id, 1);
+    wait_directed("bad count");
+    cmp_extra[5] = 1;
+    wait_cycles(20);
+    expect_reg(ERR_FLAGS, 32'h24, "ERR_FLAGS");
+    reg_write(ERR_FLAGS, 32'h0);
+    expect_reg(ERR_FLAGS, 32'h24, "ERR_FLAGS after writing zero");
+    reg_write(ERR_FLAGS, 32'h4);
+    model.flags[2] = 1'b0;
+    expect_reg(ERR_FLAGS, 32'h20, "ERR_FLAGS after clearing bit 2");
+    reg_write(ERR_FLAGS, 32'hffff_ffdf);
+    expect_reg(ERR_FLAGS, 32'h20, "ERR_FLAGS after clearing other bits");
+    reg_write(ERR_FLAGS, 32'h20);
+    model.flags[5] = 1'b0;
+    check_registers();
+
+    // every counter clears on a write
+    clear_counters();
+    check_registers();
+    account_ids();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Allocation through one port
+  // ---------------------------------------------------------------------------
+
+  task automatic test_one_port();
+    int unsigned from;
+
+    // one request every fourth cycle spreads over all stacks and banks
+    alloc_route  = TO_HELD;
+    alloc_period = 4;
+    board.clear_banks();
+    alloc_want[0] = 512;
+    while (answers_pending())
+      @(posedge clk);
+    alloc_period = 0;
+    $display("one request every fourth cycle: %0d %0d %0d %0d IDs from partitions 0 to 3",
+             board.partition_share(0), board.partition_share(1), board.partition_share(2),
+             board.partition_share(3));
+    check_spread(512, "one request every fourth cycle");
+
+    // more than 4,096 IDs live at once, all through port 0
+    board.clear_banks();
+    from          = cycle;
+    alloc_want[0] = 4200;
+    while (answers_pending())
+      @(posedge clk);
+    $display("FIGURE one_port_hold_allocations_per_cycle %0.3f", 4200.0 / real'(cycle - from));
+    check_spread(4200, "4,200 allocations of one port");
+
+    // a multicast burst of one port's cells keeps eight dequeue ports busy
+    set_latency(16, 16);
+    traffic.fanout_low  = 12;
+    traffic.fanout_high = 12;
+    traffic.delay_high  = 2;
+    alloc_route         = TO_TRAFFIC;
+    alloc_want[0]       = -1;
+    traffic_on          = 1'b1;
+    wait_cycles(300);
+    measure(900);
+    print_window("one_port_");
+    if (real'(window_deq) / 900.0 < 7.0)
+      fail($sformatf("one-port burst reaches %0.2f decrements a cycle", real'(window_deq) / 900.0));
+
+    drain("one port");
+    check_registers();
+    account_ids();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Error counters, flags and parity inversion
+  // ---------------------------------------------------------------------------
+
+  task automatic test_errors();
+    int        id;
+    int        twice;
+    int        group;
+    int        pair [2];
+    int        lane_cells [$];
+    int        words;
+    bit [31:0] value;
+
+    set_latency(6, 6);
+    stall_kind = ZERO;
+    fence_kind = ZERO;
+    allocate_held(256, 4'hf);
+
+    // underflow: a zero count, then three merged copies of it
+    id = take_cell(-1);
+    requests.queue_deq(0, id);
+    wait_directed("zero count");
+    group = requests.new_group(3);
+    for (int p = 1; p <= 3; p++)
+      requests.queue_deq(p, id, group);
+    wait_directed("merged zero count");
+
+    // set on a busy count, also from two ports in one cycle
+    id = take_cell(-1);
+    requests.queue_set(0, id, 5);
+    wait_set_taken(0);
+    requests.queue_set(1, id, 7);
+    wait_set_taken(1);
+    for (int i = 0; i < 5; i++)
+      requests.queue_deq(i, id);
+    twice = take_cell(-1);
+    group = requests.new_group(2);
+    requests.queue_set(2, twice, 4, group);
+    requests.queue_set(3, twice, 9, group);
+    wait_directed("two sets in one cycle");
+    for (int i = 0; i < 4; i++)
+      requests.queue_deq(7 - i, twice);
+    wait_directed("busy sets");
+
+    // bad counts are dropped at the port, so the cell keeps count 0
+    id = take_cell(-1);
+    requests.queue_set(0, id, 0);
+    requests.queue_set(1, id, 1);
+    wait_directed("bad counts");
+    requests.queue_deq(4, id);
+    wait_directed("count after bad sets");
+    requests.queue_set(2, id, 127);
+    wait_set_taken(2);
+    for (int i = 0; i < 15; i++) begin
+      group = requests.new_group(8);
+      for (int p = 0; p < DEQ_PORTS; p++)
+        requests.queue_deq(p, id, group);
+    end
+    for (int i = 0; i < 7; i++)
+      requests.queue_deq(i, id);
+    wait_directed("full count");
+
+    // completions without a read, one beside a transfer on an idle port
+    cmp_extra[6] = 1;
+    cmp_extra[7] = 2;
+    wait_cycles(20);
+    id = take_cell(-1);
+    requests.queue_set(3, id, 2);
+    wait_set_taken(3);
+    group = requests.new_group(1);
+    requests.queue_deq(5, id, group, cycle + 3);
+    requests.queue_deq(4, id);
+    wait_cycles(2);
+    cmp_extra[5] = 1;
+    wait_directed("transfer beside a completion");
+    wait_cycles(20);
+    if (model.err_underflow != 5 || model.err_set_busy != 2 || model.err_bad_count != 2 || model.err_completion != 4)
+      fail($sformatf("testbench: error cases give %0d %0d %0d %0d", model.err_underflow, model.err_set_busy,
+                     model.err_bad_count, model.err_completion));
+
+    // count parity inverted by the set, found by the next decrement, which
+    // still updates the count; then two errors in one cycle name the lower bank
+    for (int round = 0; round < 3; round++) begin
+      pair[0] = take_cell(round == 0 ? 1 : 12);
+      pair[1] = take_cell(round == 2 ? 5 : 13);
+      write_control(2'b01);
+      requests.queue_set(0, pair[0], 3);
+      if (round == 2)
+        requests.queue_set(1, pair[1], 3);
+      wait_directed("set with inverted parity");
+      wait_cycles(8);
+      write_control(2'b00);
+      group = requests.new_group(round == 2 ? 2 : 1);
+      requests.queue_deq(0, pair[0], group);
+      if (round == 2)
+        requests.queue_deq(1, pair[1], group);
+      for (int i = 1; i < 3; i++) begin
+        requests.queue_deq(i + 1, pair[0]);
+        if (round == 2)
+          requests.queue_deq(i + 4, pair[1]);
+      end
+      wait_directed("decrements after a parity error");
+      wait_cycles(20);
+      if (round < 2)
+        held.push_back(pair[1]);
+    end
+    if (model.err_parity_bank != 4 || model.where_bank != 5)
+      fail($sformatf("testbench: parity cases give %0d errors, bank %0d", model.err_parity_bank, model.where_bank));
+    drain("errors");
+    check_registers();
+
+    // stack parity inverted on the spill of lane 2, found at the fill; the IDs
+    // are still used
+    allocate_held(256, 4'hf);
+    for (int i = held.size() - 1; i >= 0; i--) begin
+      if (held[i][3:2] == 2) begin
+        lane_cells.push_back(held[i]);
+        held.delete(i);
+      end
+    end
+    write_control(2'b10);
+    stall_kind = ANY;
+    fence_kind = ANY;
+    foreach (lane_cells[i]) begin
+      requests.queue_set(i % SET_PORTS, lane_cells[i], 2);
+      requests.queue_deq(i % DEQ_PORTS, lane_cells[i], 0, cycle + 8 + i);
+      requests.queue_deq((i + 1) % DEQ_PORTS, lane_cells[i], 0, cycle + 8 + i);
+    end
+    wait_directed("frees into lane 2");
+    drain("lane 2 frees");
+    write_control(2'b00);
+    words                   = lane_cells.size() / 8 + 2;
+    model.stack_parity_low  = 1;
+    model.stack_parity_high = words;
+    model.where_lane        = 2;
+    allocate_held(1024, 4'hf);
+    check_registers();
+    account_ids();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random traffic
+  // ---------------------------------------------------------------------------
+
+  // Most IDs stay allocated, so that the traffic uses IDs from deep in the
+  // stacks, which reuse near their tops would never reach.
+  task automatic test_random();
+    int low;
+    allocate_held(9000 + rng.below(2000), 4'hf);
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      low             = rng.range(2, 20);
+      latency_low[p]  = low;
+      latency_high[p] = low + rng.range(0, 30);
+    end
+    traffic.fanout_low         = 2;
+    traffic.fanout_high        = 8;
+    traffic.fanout_top_percent = 3;
+    traffic.merge_percent      = 15;
+    traffic.same_cycle_percent = 15;
+    traffic.delay_high         = 4;
+    alloc_route                = TO_TRAFFIC;
+    traffic_on                 = 1'b1;
+
+    for (int phase = 0; phase < 10; phase++) begin
+      traffic_set_ports = 4'(rng.range(1, 15));
+      traffic_deq_ports = 8'(rng.range(1, 255));
+      set_rate          = rng.range(1, 4);
+      deq_rate          = rng.range(1, 8);
+      present_idle      = rng.chance(50);
+      for (int p = 0; p < ALLOC_PORTS; p++)
+        alloc_want[p] = (traffic.to_set.size() < 200 && rng.chance(60)) ? -1 : 0;
+      if (rng.chance(30))
+        traffic.burst_bank = rng.below(16);
+      if (rng.chance(30))
+        cmp_hold[rng.below(DEQ_PORTS)] = 1'b1;
+      if (rng.chance(30))
+        cmp_extra[rng.below(DEQ_PORTS)] += 1;
+      wait_cycles(40);
+      traffic.burst_bank = -1;
+      if (rng.chance(50))
+        read_in_traffic(DEQ_ACCEPTED, 0, "DEQ_ACCEPTED");
+      wait_cycles(rng.range(60, 200));
+      for (int p = 0; p < DEQ_PORTS; p++)
+        cmp_hold[p] = 1'b0;
+    end
+
+    traffic_set_ports = 4'hf;
+    traffic_deq_ports = 8'hff;
+    set_rate          = 4;
+    deq_rate          = 8;
+    drain("random");
+    check_registers();
+    account_ids();
+  endtask
+
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    rng     = new(seed);
+    model   = new();
+    board   = new(model);
+    traffic  = new(rng);
+    requests = new();
+    $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":     cycle_limit = 20000;
+      "credits":      cycle_limit = 16000;
+      "same_cycle":   cycle_limit = 10000;
+      "back_to_back": cycle_limit = 12000;
+      "slow_fast":    cycle_limit = 14000;
+      "long_latency": cycle_limit = 14000;
+      "core_reset":   cycle_limit = 12000;
+      "resets":       cycle_limit = 12000;
+      "registers":    cycle_limit = 26000;
+      "one_port":     cycle_limit = 16000;
+      "errors":       cycle_limit = 14000;
+      "random":       cycle_limit = 16000;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+
+    void'($value$plusargs("cycles=%d", cycle_limit));
+    power_on_reset();
+
+    case (test_name)
+      "workload":     test_workload();
+      "credits":      test_credits();
+      "same_cycle":   test_same_cycle();
+      "back_to_back": test_back_to_back();
+      "slow_fast":    test_slow_fast();
+      "long_latency": test_long_latency();
+      "core_reset":   test_core_reset();
+      "resets":       test_resets();
+      "registers":    test_registers();
+      "one_port":     test_one_port();
+      "errors":       test_errors();
+      "random":       test_random();
+      default:        ;
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
