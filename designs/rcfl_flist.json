@@ -37,6 +37,7 @@
       "rtl/cbank/rcfl_cbank_update.sv",
       "rtl/top/rcfl_alloc_port.sv",
       "rtl/top/rcfl_counter.sv",
+      "rtl/top/rcfl_deq_order.sv",
       "rtl/top/rcfl_deq_port.sv",
       "rtl/top/rcfl_dispatch.sv",
       "rtl/top/rcfl_event_sum.sv",

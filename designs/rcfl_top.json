@@ -20,6 +20,7 @@
     "rtl/flist/rcfl_flist_stack.sv",
     "rtl/top/rcfl_alloc_port.sv",
     "rtl/top/rcfl_counter.sv",
+    "rtl/top/rcfl_deq_order.sv",
     "rtl/top/rcfl_deq_port.sv",
     "rtl/top/rcfl_dispatch.sv",
     "rtl/top/rcfl_event_sum.sv",

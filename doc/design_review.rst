@@ -8,24 +8,25 @@ Abaya-RCFL design review
 The plan was reviewed against the requirements before any design work, and the
 faults found are listed below with the case that shows each. Rows R1 to R10
 come from that review. Rows S1 to S3 come from a second review of the plan,
-made by reading it against the requirements. Bench runs are named as in the
+made by reading it against the requirements. Rows D1 to D3 were found later,
+D1 by the bench and D2 and D3 by the Murphi models. Bench runs are named as in the
 testbench, and a cover marked (planned) has not been run yet.
 
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
 +======+==========================================+==========+====================================+========================+
 | R1   | Sets to one bank use up its credits, and | serious  | Each set port has an eight-entry   | ``credits``, pipeline  |
-|      | a set waits at dispatch. A later set on  |          | FIFO at dispatch, with credits     | model (planned)        |
-|      | the same port, for cell X in another     |          | back to its port register. The     |                        |
-|      | bank, waits behind it. A dequeue of X    |          | dequeue lanes hold while any set   |                        |
-|      | accepted after that set reaches X's bank |          | FIFO holds an entry.               |                        |
+|      | a set waits at dispatch. A later set on  |          | FIFO at dispatch, with credits     | model                  |
+|      | the same port, for cell X in another     |          | back to its port register. A       |                        |
+|      | bank, waits behind it. A dequeue of X    |          | dequeue waits until every set of   |                        |
+|      | accepted after that set reaches X's bank |          | its cycle or earlier is sent (D1). |                        |
 |      | first and finds a zero count. X is set   |          |                                    |                        |
 |      | afterwards, never reaches zero, and its  |          |                                    |                        |
 |      | ID is lost.                              |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | R2   | The set path had one register more than  | serious  | The middle-channel register is the | ``same_cycle``,        |
 |      | the dequeue path. A set and the first    |          | set's P1, so both paths reach      | message model          |
-|      | dequeue of one cell accepted in the same |          | dispatch two edges after           | (planned)              |
+|      | dequeue of one cell accepted in the same |          | dispatch two edges after           |                        |
 |      | cycle reached dispatch a cycle apart,    |          | acceptance. Sets use lanes 0 to 3, |                        |
 |      | and the decrement met a zero count.      |          | which enter the bank queues first. |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
@@ -62,26 +63,26 @@ testbench, and a cover marked (planned) has not been run yet.
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | R7   | Recording eight issue counts for each    | serious  | Issue counts are recorded once per | first synthesis of     |
 |      | fence entry takes about 10,000 flops,    |          | epoch for the four lanes, and each | ``rcfl_flist``         |
-|      | and with the stack heads the free-list   |          | ID carries an epoch tag. The       | (planned)              |
+|      | and with the stack heads the free-list   |          | ID carries an epoch tag. The       | (run p01)              |
 |      | flops alone pass 48% utilization of the  |          | outline is sized from the first    |                        |
 |      | planned outline.                         |          | synthesis.                         |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | R8   | A north strip 10 um deep gives about 480 | serious  | The north strip is 20 um deep. It  | top-level global route |
-|      | usable horizontal tracks for the request |          | lies along the die edge, so the    | (planned)              |
+|      | usable horizontal tracks for the request |          | lies along the die edge, so the    | (trial global route)   |
 |      | bus of about 320 wires, the dequeue      |          | 12 um channel limit does not apply |                        |
 |      | wiring and about 6,000 cells of merge    |          | to it.                             |                        |
 |      | and dispatch.                            |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | R9   | Partition signal pins on M6, a           | serious  | Signal pins are on M5 on the north | partition floorplan    |
 |      | horizontal layer, cannot stand on the    |          | and south edges and on M4 on the   | runs and the floorplan |
-|      | north and south edges, and pin placement |          | east and west edges. Supply pins   | check in CI (planned)  |
+|      | north and south edges, and pin placement |          | east and west edges. Supply pins   | check in CI            |
 |      | fails.                                   |          | are on M6.                         |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | R10  | The bank loop was budgeted at 690 ps     | serious  | The macro read is registered       | ``back_to_back``,      |
 |      | without OCV and with light logic delays. |          | first, and the loop starts from    | placed timing of       |
 |      | With RVT cells at SS and the macro read  |          | flops, with two forwarding         | ``rcfl_cbank`` at SS   |
-|      | inside the loop it takes about 1,140 ps  |          | registers for the words written    | (planned), pipeline    |
-|      | against the 1,176 ps period.             |          | one and two cycles before. The     | model (planned)        |
+|      | inside the loop it takes about 1,140 ps  |          | registers for the words written    | (run p01), pipeline    |
+|      | against the 1,176 ps period.             |          | one and two cycles before. The     | model                  |
 |      |                                          |          | budget is about 955 ps with OCV.   |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | S1   | Port 0 asks for an ID every fourth cycle | serious  | The cycle count is replaced by a   | ``one_port``, with a   |
@@ -114,6 +115,27 @@ testbench, and a cover marked (planned) has not been run yet.
 |      | a cycle apart free it and count one      |          |                                    |                        |
 |      | error. The RTL and the reference model   |          |                                    |                        |
 |      | could therefore differ.                  |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| D1   | After a full fence has held the banks,   | serious  | Each dequeue lane entry counts the | ``slow_fast``,         |
+|      | each set FIFO keeps a backlog that       |          | sets of its cycle or earlier still | ``credits``            |
+|      | drains one set a cycle as fast as sets   |          | waiting, and goes once at most the |                        |
+|      | arrive. Dispatch held dequeues until     |          | head set of each port is ahead of  |                        |
+|      | every set FIFO was empty, so no dequeue  |          | it. Later sets never hold it back. |                        |
+|      | went for over 1,000 cycles.              |          | About 2,200 cells at the top.      |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| D2   | A port dequeues X and the core is reset  | serious  | None in the design, since a late   | message model,         |
+|      | with the read outstanding. After         |          | completion can't be told from a    | ``core_reset``         |
+|      | initialization the port dequeues Y, and  |          | real one. The interface            |                        |
+|      | the late completion of X is counted      |          | specification requires an egress   |                        |
+|      | against Y's read, so Y can leave the     |          | to complete or drop every read     |                        |
+|      | fence with its read outstanding.         |          | issued before a core reset before  |                        |
+|      |                                          |          | its port reopens.                  |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| D3   | A dequeue of X while X's count is zero   | minor    | None: the decrement is an egress   | pipeline model         |
+|      | (an egress fault) is held for credits,   |          | error. The interface specification |                        |
+|      | and a later set of X goes first, so the  |          | states that the order of such a    |                        |
+|      | decrement meets the new count without    |          | dequeue and a later set is free.   |                        |
+|      | an underflow error.                      |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
 2. Checked and found sound

@@ -148,9 +148,22 @@ the same cycle.
 
 A set accepted in cycle t must be applied before every decrement of its cell
 accepted in cycle t or later. Sets and dequeues both reach dispatch two edges
-after acceptance, and dispatch sends no decrement while any set waits there. A
-set that finds no credit waits in its port's eight-entry FIFO at dispatch.
-That FIFO returns credits to the set port register in the south strip.
+after acceptance. A set that finds no credit waits in its port's eight-entry
+FIFO at dispatch. That FIFO returns credits to the set port register in the
+south strip. Each entry of a dequeue lane's queue counts, for every set port,
+the sets that were transferred in its cycle or earlier and have not been
+sent. The count is loaded with the set FIFO's occupancy when the dequeue
+enters and falls with each set sent from that port. A dequeue goes once at
+most the head set of each port is ahead of it. That set then goes in the
+same cycle, because it is a lower lane and ranks first for its bank, or it
+is for another bank and so for another cell.
+
+Dispatch first held every dequeue until every set FIFO was empty, as the
+architecture plan states. Under a steady four sets a cycle after a stall,
+each set FIFO kept a backlog that drained exactly as fast as sets arrived,
+and no dequeue was sent for over 1,000 cycles (bench run ``slow_fast``). The
+per-entry counts wait only for older sets, at a cost of about 2,200 cells at
+the top.
 
 Dispatch keeps one credit counter per bank, loaded with ``BANK_QUEUE_DEPTH``.
 It spends a credit per request and gets one back for each entry popped. A
@@ -673,6 +686,8 @@ dequeue of a cell whose count is zero (an egress fault) that is held for
 credits can be overtaken by a later set of the same cell, because dispatch
 sends sets first. It is then applied to the new count without an underflow
 error, so the order of such a faulty dequeue and a later set is free.
+
+The pipeline model holds every dequeue while any set waits at dispatch, the rule that dispatch first used. It has not been changed to the per-entry set counts that replaced that rule (section 4.1). The new rule is covered by the bench runs ``credits`` and ``slow_fast`` and by an assertion in dispatch that a dequeue sent to a bank is never ahead of a set head of that bank.
 
 The models fixed the following details of the design. The issue pulse of a
 dequeue reaches the fence no later than any ID that the dequeue frees, and

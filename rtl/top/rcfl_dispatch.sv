@@ -34,30 +34,36 @@ module rcfl_dispatch
   localparam int CREDIT_W = $clog2(BANK_QUEUE_DEPTH + 1);
   localparam int RANK_W   = $clog2(LANES);
   localparam int LANE_Q   = 3;
+  localparam int AHEAD_W  = $clog2(SET_FIFO_DEPTH + 1);
+  localparam int TAKEN_W  = $clog2(LANES + 1);
 
   logic [SET_PORTS-1:0][SET_FIFO_DEPTH-1:0]   set_level;
   logic [SET_PORTS-1:0][COUNT_W+ID_W-1:0]     set_head;
   logic [DEQ_PORTS-1:0][LANE_Q-1:0]           deq_level;
   logic [DEQ_PORTS-1:0][AMOUNT_W+ID_W-1:0]    deq_head;
+  logic [SET_PORTS-1:0][AHEAD_W-1:0]          set_count;
+  logic [SET_PORTS-1:0][AHEAD_W-1:0]          set_count_next;
+  logic [DEQ_PORTS-1:0]                       in_order;
 
   logic [LANES-1:0]                           lane_valid;
   logic [LANES-1:0][ID_W-1:0]                 lane_id;
   logic [LANES-1:0][COUNT_W-1:0]              lane_value;
   logic [LANES-1:0][3:0]                      lane_bank;
   logic [LANES-1:0][RANK_W-1:0]               rank;
+  logic [LANES-1:0]                           request;
   logic [LANES-1:0]                           fit;
   logic [LANES-1:0]                           send;
-  logic [SET_PORTS-1:0]                       set_clear;
-  logic                                       deq_go;
 
   logic [LANES-1:0][BANKS-1:0]                lane_hit;
   logic [LANES-1:0][LANES-1:0]                lane_same;
   logic [BANKS-1:0][CREDIT_W-1:0]             credit;
-  logic [BANKS-1:0][CREDIT_W-1:0]             credit_next;
+  logic [BANKS-1:0][CREDIT_W-1:0]             credit_kept;
+  logic [BANKS-1:0][TAKEN_W-1:0]              credit_taken;
   logic [BANKS-1:0]                           credit_return;
   logic [BANKS-1:0][LANES-1:0]                bank_hit;
-  logic [BANKS-1:0][CREDIT_W+1:0]             left_set;
-  logic [BANKS-1:0][CREDIT_W+1:0]             left_all;
+  logic [BANKS-1:0][LANES-1:0]                bank_sent;
+  logic [BANKS-1:0][TAKEN_W-1:0]              wanted;
+  logic [BANKS-1:0][TAKEN_W-1:0]              taken;
 
   // ---------------------------------------------------------------------------
   // Set FIFOs and dequeue lane queues
@@ -84,6 +90,19 @@ module rcfl_dispatch
     assign lane_value[s] = set_head[s][ID_W +: COUNT_W];
   end
 
+  // Sets held in each FIFO after this cycle
+  for (genvar s = 0; s < SET_PORTS; s++) begin : g_set_count
+    assign set_count_next[s] = set_count[s] + AHEAD_W'(set_push[s]) - AHEAD_W'(send[s]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_count <= '0;
+    end else begin
+      set_count <= set_count_next;
+    end
+  end
+
   // Three entries cover the merge register in flight, so that the merge
   // can decide from registers alone.
   for (genvar d = 0; d < DEQ_PORTS; d++) begin : g_deq
@@ -106,6 +125,18 @@ module rcfl_dispatch
     assign lane_valid[SET_PORTS + d] = deq_level[d][0];
     assign lane_id[SET_PORTS + d]    = deq_head[d][ID_W-1:0];
     assign lane_value[SET_PORTS + d] = COUNT_W'(deq_head[d][ID_W +: AMOUNT_W]);
+
+    rcfl_deq_order #(
+      .DEPTH (LANE_Q)
+    ) u_order (
+      .clk            (clk),
+      .rst            (rst),
+      .push           (deq_push[d]),
+      .pop            (send[SET_PORTS + d]),
+      .set_count_next (set_count_next),
+      .set_pop        (send[SET_PORTS-1:0]),
+      .clear          (in_order[d])
+    );
   end
 
   // ---------------------------------------------------------------------------
@@ -117,32 +148,29 @@ module rcfl_dispatch
     assign lane_hit[l]  = lane_valid[l] ? BANKS'(1) << lane_bank[l] : '0;
   end
 
-  // Rank among the lower lanes to the same bank
+  // A dequeue requests once at most one set of each port is ahead of it. That
+  // set is the head of its FIFO: of another bank it holds another cell, and of
+  // the same bank it ranks first, so it fits whenever the dequeue fits.
+  for (genvar l = 0; l < LANES; l++) begin : g_request
+    if (l < SET_PORTS) begin : g_set_lane
+      assign request[l] = lane_valid[l];
+    end else begin : g_deq_lane
+      assign request[l] = lane_valid[l] & in_order[l - SET_PORTS];
+    end
+  end
+
+  // Rank among the lower requesting lanes to the same bank
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int m = 0; m < LANES; m++) begin
-        lane_same[l][m] = m < l && lane_valid[m] && lane_bank[m] == lane_bank[l];
+        lane_same[l][m] = m < l && request[m] && lane_bank[m] == lane_bank[l];
       end
       rank[l] = RANK_W'($countones(lane_same[l]));
       fit[l]  = credit[lane_bank[l]] > CREDIT_W'(rank[l]);
     end
   end
 
-  // Dequeues go only in a cycle that empties every set FIFO, because a set
-  // waiting for credit may be followed by a set of a cell being dequeued.
-  for (genvar s = 0; s < SET_PORTS; s++) begin : g_clear
-    assign set_clear[s] = ~set_level[s][0] | (~set_level[s][1] & fit[s]);
-  end
-
-  assign deq_go = &set_clear;
-
-  for (genvar l = 0; l < LANES; l++) begin : g_send
-    if (l < SET_PORTS) begin : g_set_lane
-      assign send[l] = lane_valid[l] & fit[l];
-    end else begin : g_deq_lane
-      assign send[l] = lane_valid[l] & fit[l] & deq_go;
-    end
-  end
+  assign send = request & fit;
 
   // ---------------------------------------------------------------------------
   // Credit counters
@@ -156,36 +184,35 @@ module rcfl_dispatch
     end
   end
 
-  // A bank sends its first requesting lanes, up to its credit, so the credit
-  // left is the credit less the requests, floored at zero. The return is
-  // added in the same sum and the floor becomes the return itself.
+  // The requests of a cycle are taken off the credit at the start of the
+  // next, from a register of their own, so that counting them and subtracting
+  // them are not in series
+  for (genvar b = 0; b < BANKS; b++) begin : g_credit
+    assign credit[b] = credit_kept[b] - CREDIT_W'(credit_taken[b]);
+  end
+
+  // A bank sends its first requesting lanes, up to its credit
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int l = 0; l < LANES; l++) begin
-        bank_hit[b][l] = lane_hit[l][b];
+        bank_hit[b][l] = lane_hit[l][b] & request[l];
       end
-      left_set[b] = (CREDIT_W + 2)'(credit[b]) + (CREDIT_W + 2)'(credit_return[b]) - (CREDIT_W + 2)'($countones(bank_hit[b][SET_PORTS-1:0]));
-      left_all[b] = (CREDIT_W + 2)'(credit[b]) + (CREDIT_W + 2)'(credit_return[b]) - (CREDIT_W + 2)'($countones(bank_hit[b]));
-      credit_next[b] = CREDIT_W'(credit_return[b]);
-      if (deq_go) begin
-        if ($signed(left_all[b]) > $signed((CREDIT_W + 2)'(credit_return[b]))) begin
-          credit_next[b] = CREDIT_W'(left_all[b]);
-        end
-      end else begin
-        if ($signed(left_set[b]) > $signed((CREDIT_W + 2)'(credit_return[b]))) begin
-          credit_next[b] = CREDIT_W'(left_set[b]);
-        end
-      end
+      wanted[b] = TAKEN_W'($countones(bank_hit[b]));
+      taken[b]  = CREDIT_W'(wanted[b]) < credit[b] ? wanted[b] : TAKEN_W'(credit[b]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || load_credits) begin
       for (int b = 0; b < BANKS; b++) begin
-        credit[b] <= CREDIT_W'(BANK_QUEUE_DEPTH);
+        credit_kept[b] <= CREDIT_W'(BANK_QUEUE_DEPTH);
       end
+      credit_taken <= '0;
     end else begin
-      credit <= credit_next;
+      for (int b = 0; b < BANKS; b++) begin
+        credit_kept[b] <= credit[b] + CREDIT_W'(credit_return[b]);
+      end
+      credit_taken <= taken;
     end
   end
 
@@ -205,7 +232,7 @@ module rcfl_dispatch
         end
       end
       set_credit <= send[SET_PORTS-1:0];
-      stall      <= |(lane_valid & ~fit);
+      stall      <= |(request & ~fit);
     end
   end
 
@@ -213,6 +240,41 @@ module rcfl_dispatch
     for (int l = 0; l < LANES; l++) begin
       req_value[l] <= lane_value[l];
       req_lid[l]   <= {lane_id[l][ID_W-1:4], lane_id[l][1:0]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        bank_sent[b][l] = lane_hit[l][b] & send[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !load_credits) begin
+      for (int b = 0; b < BANKS; b++) begin
+        assert ($countones(bank_sent[b]) <= int'(credit[b]))
+          else $error("bank %0d sent more requests than it has credits", b);
+        assert (int'(taken[b]) == $countones(bank_sent[b]))
+          else $error("bank %0d credit does not follow the requests sent", b);
+        assert (credit[b] <= CREDIT_W'(BANK_QUEUE_DEPTH))
+          else $error("bank %0d got more credits back than it spent", b);
+      end
+      for (int s = 0; s < SET_PORTS; s++) begin
+        assert (int'(set_count[s]) == $countones(set_level[s]))
+          else $error("set FIFO %0d count disagrees with its level", s);
+        assert (!set_push[s] || !set_level[s][SET_FIFO_DEPTH-1] || send[s])
+          else $error("set FIFO %0d overflow", s);
+        for (int d = 0; d < DEQ_PORTS; d++) begin
+          assert (!send[SET_PORTS + d] || !lane_valid[s] || lane_bank[s] != lane_bank[SET_PORTS + d] || send[s])
+            else $error("dequeue lane %0d sent past set port %0d to the same bank", d, s);
+        end
+      end
     end
   end
 

@@ -85,6 +85,8 @@ module rcfl_fifo #(
   if (EARLY_W > 0) begin : g_early
     logic [EARLY_W-1:0] early;
     logic [EARLY_W-1:0] following;
+    logic [EARLY_W-1:0] early_kept;
+    logic [EARLY_W-1:0] early_popped;
 
     always_comb begin
       following = slot[0][EARLY_W-1:0];
@@ -95,12 +97,12 @@ module rcfl_fifo #(
       end
     end
 
+    // Both outcomes are ready before the pop, which picks one last
+    assign early_kept   = level[0] ? early : push_data[EARLY_W-1:0];
+    assign early_popped = level[1] ? following : push_data[EARLY_W-1:0];
+
     always_ff @(posedge clk) begin
-      if (!kept[0]) begin
-        early <= push_data[EARLY_W-1:0];
-      end else if (pop) begin
-        early <= following;
-      end
+      early <= pop ? early_popped : early_kept;
     end
 
     if (EARLY_W < WIDTH) begin : g_late
