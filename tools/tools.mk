@@ -17,6 +17,15 @@ SYNTHESIZE = gatesyn $(RCFL_TOOLS)/synth.tcl $(1) $(2) $(3) $(4) $(5)
 
 PNR_EXE = /usr/local/bin/laypnr
 
+# The tree builder spends skew on setup unless it is bounded (ps).
+PNR_CTS_OPTIONS = -max_skew 30
+
+# ------------------------------------------------------------------------------
+# Simulation (poppy) of netlists, four-state, without cell delays
+# ------------------------------------------------------------------------------
+
+SIMULATE = poppy sim -nospecify --timescale 1ns/1ps
+
 # ------------------------------------------------------------------------------
 # Equivalence (eqcheck) of a layout netlist against the RTL
 # ------------------------------------------------------------------------------
@@ -28,10 +37,10 @@ EQUIVALENCE_LIBS = $(foreach vt,RVT LVT SLVT, \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-# Scan enable is held off, since the scan inputs of unstitched flops read their
-# own outputs. The reference holds x where a FIFO read can pass its last entry,
-# so an x of the RTL lets any value pass. The partition registers its reset at
-# the pin, so three clocks of reset bring both designs to their reset state.
+# Scan enable is held off, so that the scan muxes pass functional data. The
+# reference holds x where a FIFO read can pass its last entry, so an x of the
+# RTL lets any value pass. The partition registers its reset at the pin, so
+# three clocks of reset bring both designs to their reset state.
 EQUIVALENCE_SETTINGS = \
   mode: replace| \
   reset: {rst: 1}| \
@@ -52,6 +61,10 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
+# The stitched chains drive the scan outputs, which the RTL ties low, so they
+# are taken off both designs.
+EQUIVALENCE_REMOVED_PORTS = scan_out
+
 # $(1) short name, $(2) level, $(3) macro, $(4) netlist, $(5) sources, $(6) stamp.
 # eqcheck refuses links and inputs in its own folder: it runs in the real
 # folder, with its inputs one folder below.
@@ -62,9 +75,11 @@ $(1)_EQUIVALENCE_LIBS = $$(EQUIVALENCE_LIBS) $$(FLOW_HOME)/platforms/asap7/lib/N
 $$($(1)_EQUIVALENCE)/pass: $(6)
 	rm -rf $$($(1)_EQUIVALENCE) && mkdir -p $$($(1)_EQUIVALENCE)/in
 	gatesyn ref --top $(2) $$(addprefix --lib ,$$($(1)_EQUIVALENCE_LIBS)) \
+	  $$(addprefix --remove-port ,$$(EQUIVALENCE_REMOVED_PORTS)) \
 	  -o $$($(1)_EQUIVALENCE)/in/ref.v --findings $$($(1)_EQUIVALENCE)/in/ref.findings $(5) \
 	  > $$($(1)_EQUIVALENCE)/ref.log 2>&1 || { tail $$($(1)_EQUIVALENCE)/ref.log; exit 1; }
-	cp $(4) $$($(1)_EQUIVALENCE)/in/net.v
+	perl -0pe '$$(foreach port,$$(EQUIVALENCE_REMOVED_PORTS),s/\s*,\s*$$(port)(?=\s*[,\x29])//; s/^(\s*)output(\s*\[\d+:\d+\])?\s*$$(port);/$$$$1wire$$$$2 $$(port);/m;)' \
+	  $(4) > $$($(1)_EQUIVALENCE)/in/net.v
 	cp -r $$(BUILD)/flow_$(1)/synth/stages $$($(1)_EQUIVALENCE)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
