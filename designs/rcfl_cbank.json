@@ -74,7 +74,7 @@
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_cbank0"
+    "instance": "dut.g_cbank[0].u_cbank"
   },
   "spec": "doc/interface.rst",
   "model": "tb/rcfl_ref_model.sv",

@@ -23,9 +23,20 @@ set height [macro_height [lindex $banks 0]]
 set upper  [snap_down [expr {$north - $height}]]
 set lower  [snap_up   $south]
 
+# The pins stand 0.144 um apart on the macros' edge, so the router meets
+# them from M5 vias. The east column is moved west until its pins sit on the
+# M5 tracks as the mirrored west column's do, since the router left spacing
+# faults at the pins of an east column off that phase.
+set units  [$block getDbUnitsPerMicron]
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] origin count step
+set phase  [expr {(round(($west + $width) * $units) - $origin) % $step}]
+set target [expr {round(($east - $width) * $units)}]
+set shift  [expr {($target - $origin + $phase) % $step}]
+set inner  [expr {double($target - $shift) / $units}]
+
 place_macro -macro_name [[lindex $banks 0] getName] -location [list $west $upper] -orientation MY -exact
 place_macro -macro_name [[lindex $banks 1] getName] -location [list $west $lower] -orientation MY -exact
-place_macro -macro_name [[lindex $banks 2] getName] -location [list [expr {$east - $width}] $upper] -orientation R0 -exact
-place_macro -macro_name [[lindex $banks 3] getName] -location [list [expr {$east - $width}] $lower] -orientation R0 -exact
+place_macro -macro_name [[lindex $banks 2] getName] -location [list $inner $upper] -orientation R0 -exact
+place_macro -macro_name [[lindex $banks 3] getName] -location [list $inner $lower] -orientation R0 -exact
 
 fix_and_check $banks

@@ -11,18 +11,18 @@ export PLATFORM = asap7
 # Libraries and corners
 # ------------------------------------------------------------------------------
 
-export ASAP7_USE_VT   = RVT LVT SLVT
-export CORNER         = WC
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT      = RVT LVT SLVT
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
 
 export IO_PLACER_H = M4
@@ -45,3 +45,5 @@ export TNS_END_PERCENT        = 100
 
 export POST_GLOBAL_PLACE_TCL = $(RCFL_FLOW)/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RCFL_FLOW)/after_detail_place.tcl
+
+include $(RCFL_FLOW)/partition_route.mk

@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.tcl: image of a placed partition from its DEF
+# picture.tcl: image of a routed partition from its DEF
 # ==============================================================================
 
 set platform $::env(PLATFORM_DIR)
@@ -12,10 +12,15 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Layers/M6" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/M5" visible false
-save_image -width 1000 $::env(PICTURE_PNG)
+# Display controls act only while the viewer runs, so the image is drawn in
+# a viewer that is never shown. Signal routing stays, supply wiring, filler
+# and M1 go.
+gui::show {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Layers/M1" visible false
+  gui::fit
+  save_image -width 700 $::env(PICTURE_PNG)
+  gui::hide
+} false

@@ -6,6 +6,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))partition.mk
 
 export DESIGN_NAME = rcfl_cbank
 export SDC_FILE    = $(RCFL_ROOT)/constraints/rcfl_cbank.flow.sdc
+export LAYOUT_SDC  = $(RCFL_ROOT)/constraints/rcfl_cbank.flow.sdc
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib

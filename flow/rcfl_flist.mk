@@ -6,6 +6,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))partition.mk
 
 export DESIGN_NAME = rcfl_flist
 export SDC_FILE    = $(RCFL_ROOT)/constraints/rcfl_flist.flow.sdc
+export LAYOUT_SDC  = $(RCFL_ROOT)/constraints/rcfl_flist.flow.sdc
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib

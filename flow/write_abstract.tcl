@@ -1,5 +1,5 @@
 # ==============================================================================
-# write_abstract.tcl: timing view and LEF of a placed partition
+# write_abstract.tcl: timing view and LEF of a routed partition
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -18,7 +18,8 @@ close $source
 close $target
 
 load_design $stage.odb $stage.abstract.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/$stage.spef
 
 # The top balances its tree against the partition's own insertion delay.
 set_clock_latency -source 0 [all_clocks]

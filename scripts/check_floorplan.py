@@ -284,12 +284,28 @@ def check_layers(report, design, config, level):
 
 
 def check_chains(report, design, require):
-    flops = {c[0] for c in design["components"] if c[1].startswith("SDFH")}
+    masters = {c[0]: c[1] for c in design["components"]}
+    flops = {name for name, master in masters.items() if master.startswith("SDFH")}
     driver = {}
+    inputs = {}
     for net, ends in design["nets"].items():
         for instance, pin in ends:
-            if pin == "QN" and instance in flops:
+            if pin in ("QN", "Y") and instance in masters:
                 driver[net] = instance
+            if pin == "A" and masters.get(instance, "").startswith(("BUF", "INV")):
+                inputs[instance] = net
+
+    # The flop behind a net, through buffers and inverters
+    def source_flop(net):
+        for _ in range(64):
+            instance = driver.get(net)
+            if instance in flops:
+                return instance
+            if instance not in inputs:
+                return None
+            net = inputs[instance]
+        return None
+
     own_loops = 0
     outputs = {}
     for net, ends in design["nets"].items():
@@ -298,7 +314,7 @@ def check_chains(report, design, require):
                 own_loops += 1
             if instance == "PIN" and pin.startswith("scan_out"):
                 outputs[pin] = net
-    stitched = own_loops == 0 and outputs and all(net in driver for net in outputs.values())
+    stitched = own_loops == 0 and outputs and all(source_flop(net) for net in outputs.values())
     if not stitched:
         text = f"{len(flops)} scan flops, {own_loops} scan inputs still read their own flop: chains not stitched"
         if require:

@@ -23,12 +23,38 @@ name = "shift"
 sdc  = ["constraints/rcfl_cbank.shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Tied-off pins and scan
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["free_pool"]
+reason = "pool of each freed ID, a pin of the final revision that the base revision ties low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_pool"]
+reason = "pool of each request, a pin of the final revision that the base revision does not read"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after global placement, where the RTL leaves the scan inputs unread and ties the scan outputs low"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# The bench tests the partition inside the top, so it needs the model of
+# the free list's memory too.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
 
 # ------------------------------------------------------------------------------
 # Partition pins: 70% of the period outside, as the top's budget gives
@@ -51,3 +77,12 @@ name    = "*"
 modes   = ["func", "shift"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Power: the steady window of the workload run
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
