@@ -1077,10 +1077,14 @@ module rcfl_tb;
   endtask
 
   // Each reset is held for more than four cycles of its own clock
+  // The design's own assertions are off until the reset has reached every
+  // register, because a netlist run starts from random register values.
   task automatic power_on_reset();
+    $assertoff;
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
     wait_cycles(24);
+    $asserton;
     repeat (REG_SETTLE + 3) @(negedge reg_clk);
     #(1.7);
     reg_rst_n = 1'b1;
