@@ -13,25 +13,29 @@ top_CONFIG  = flow/rcfl_top.mk flow/top_util.tcl
 top_PARTITION_PORTS = rtl/cbank/rcfl_cbank.sv rtl/flist/rcfl_flist.sv
 top_RTL    = $(rtl_common) $(top_PARTITION_PORTS) $(sort $(wildcard rtl/top/*.sv))
 top_BOXES  = -blackbox rcfl_cbank -blackbox rcfl_flist
-top_VIEWS  = $(cbank_RESULTS)/rcfl_cbank.lef $(cbank_RESULTS)/rcfl_cbank_slow.lib $(cbank_RESULTS)/rcfl_cbank_fast.lib \
-             $(flist_RESULTS)/rcfl_flist.lef $(flist_RESULTS)/rcfl_flist_slow.lib $(flist_RESULTS)/rcfl_flist_fast.lib
+top_CBANK_VIEWS ?= $(cbank_RESULTS)/rcfl_cbank
+top_FLIST_VIEWS ?= $(flist_RESULTS)/rcfl_flist
+top_VIEWS  = $(foreach view,$(top_CBANK_VIEWS) $(top_FLIST_VIEWS),$(view).lef $(view)_slow.lib $(view)_fast.lib $(view)_typical.lib)
+top_LAYOUTS = $(cbank_RESULTS)/6_final.gds $(flist_RESULTS)/6_final.gds
+top_ROUTE  = $(top_CONFIG) flow/stage_util.tcl
 
-top_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(abspath flow/rcfl_top.mk) WORK_HOME=$(abspath $(top_DIR)) \
-           NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
-           DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-           CBANK_VIEWS=$(abspath $(cbank_RESULTS)/rcfl_cbank) FLIST_VIEWS=$(abspath $(flist_RESULTS)/rcfl_flist)
+top_STAGE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(abspath flow/rcfl_top.mk) WORK_HOME=$(abspath $(top_DIR)) \
+            OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' \
+            CBANK_LAYOUT=$(abspath $(cbank_RESULTS)/6_final.gds) FLIST_LAYOUT=$(abspath $(flist_RESULTS)/6_final.gds) \
+            CBANK_VIEWS=$(abspath $(top_CBANK_VIEWS)) FLIST_VIEWS=$(abspath $(top_FLIST_VIEWS))
+top_ORFS  = $(top_STAGE) NUM_CORES=$(FLOW_THREADS)
 
 # The timing views come with the LEF of their partition.
-$(cbank_RESULTS)/rcfl_cbank_slow.lib $(cbank_RESULTS)/rcfl_cbank_fast.lib: $(cbank_RESULTS)/rcfl_cbank.lef ;
-$(flist_RESULTS)/rcfl_flist_slow.lib $(flist_RESULTS)/rcfl_flist_fast.lib: $(flist_RESULTS)/rcfl_flist.lef ;
+$(cbank_RESULTS)/rcfl_cbank_slow.lib $(cbank_RESULTS)/rcfl_cbank_fast.lib $(cbank_RESULTS)/rcfl_cbank_typical.lib: $(cbank_RESULTS)/rcfl_cbank.lef ;
+$(flist_RESULTS)/rcfl_flist_slow.lib $(flist_RESULTS)/rcfl_flist_fast.lib $(flist_RESULTS)/rcfl_flist_typical.lib: $(flist_RESULTS)/rcfl_flist.lef ;
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
 $(top_STAMPS)/synth.sha: $(top_RTL) constraints/rcfl_top.func.sdc tools/synth.tcl FORCE
-	$(call content_stamp,$(call SYNTHESIZE,rcfl_top,constraints/rcfl_top.func.sdc,,$(FLOW_THREADS),$(top_BOXES) $(top_RTL)))
+	$(call content_stamp,$(call SYNTHESIZE,rcfl_top,constraints/rcfl_top.func.sdc,,threads,$(top_BOXES) $(top_RTL)))
 
 $(top_DIR)/synth/rcfl_top.v: $(top_STAMPS)/synth.sha
 	@mkdir -p $(@D)
@@ -46,7 +50,7 @@ $(top_DIR)/synth/rcfl_top.v: $(top_STAMPS)/synth.sha
 # Netlist into the layout database, with the partitions' views
 $(top_STAMPS)/synth_odb.sha: $(top_DIR)/synth/rcfl_top.v constraints/rcfl_top.flow.sdc constraints/rcfl_top.func.sdc \
     $(top_VIEWS) $(top_CONFIG) FORCE
-	$(call content_stamp,$(top_ORFS))
+	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/1_synth.odb: $(top_STAMPS)/synth_odb.sha
 	@mkdir -p $(@D)
@@ -60,15 +64,15 @@ $(top_RESULTS)/1_synth.odb: $(top_STAMPS)/synth_odb.sha
 $(top_STAMPS)/floorplan.sha: $(top_RESULTS)/1_synth.odb flow/top_outline.tcl flow/before_floorplan.tcl \
     flow/scan_swap.tcl flow/top_partitions.tcl flow/top_channels.tcl flow/top_taps.tcl flow/top_pdn.tcl \
     flow/top_floorplan.tcl flow/after_floorplan.tcl flow/check_supply.tcl flow/stage_util.tcl $(top_CONFIG) FORCE
-	$(call content_stamp,$(top_ORFS))
+	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/2_floorplan.odb: $(top_STAMPS)/floorplan.sha
 	$(top_ORFS) do-floorplan
 
 # Global placement, with the pins placed by interface between its two passes
 $(top_STAMPS)/global_place.sha: $(top_RESULTS)/2_floorplan.odb flow/top_pins.tcl flow/pin_util.tcl \
-    flow/top_global_place.tcl flow/stage_util.tcl $(top_CONFIG) FORCE
-	$(call content_stamp,$(top_ORFS))
+    flow/top_global_place.tcl flow/top_scan.tcl flow/stage_util.tcl $(top_CONFIG) FORCE
+	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/3_3_place_gp.odb: $(top_STAMPS)/global_place.sha
 	$(top_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -76,19 +80,64 @@ $(top_RESULTS)/3_3_place_gp.odb: $(top_STAMPS)/global_place.sha
 # Repair, detailed placement, then setup repair and legalization again
 $(top_STAMPS)/place.sha: $(top_RESULTS)/3_3_place_gp.odb flow/top_placed.tcl flow/check_supply.tcl \
     flow/stage_util.tcl $(top_CONFIG) FORCE
-	$(call content_stamp,$(top_ORFS))
+	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/3_place.odb: $(top_STAMPS)/place.sha
 	$(top_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(top_RESULTS)/3_place.def: $(top_RESULTS)/3_place.odb ;
 
+# Partition clock drivers and the tree, then timing repair against it
+$(top_STAMPS)/cts.sha: $(top_RESULTS)/3_place.odb flow/top_before_cts.tcl flow/top_after_cts.tcl \
+    flow/top_util.tcl constraints/rcfl_top.flow.sdc constraints/rcfl_top.func.sdc $(top_ROUTE) FORCE
+	$(call content_stamp,$(top_STAGE))
+
+$(top_RESULTS)/4_cts.odb: $(top_STAMPS)/cts.sha
+	$(top_ORFS) do-cts
+	@cat $(top_REPORTS)/4_cts.slack.txt
+
+# Global route, with repair on its parasitics
+$(top_STAMPS)/global_route.sha: $(top_RESULTS)/4_cts.odb $(top_RESULTS)/4_cts.sdc flow/top_global_route.tcl $(top_ROUTE) FORCE
+	$(call content_stamp,$(top_STAGE))
+
+$(top_RESULTS)/5_1_grt.odb: $(top_STAMPS)/global_route.sha
+	$(top_ORFS) do-5_1_grt
+	@cat $(top_REPORTS)/5_1_grt.slack.txt
+
+# Detailed route and filler cells
+$(top_STAMPS)/route.sha: $(top_RESULTS)/5_1_grt.odb $(top_RESULTS)/5_1_grt.sdc $(top_ROUTE) FORCE
+	$(call content_stamp,$(top_STAGE))
+
+$(top_RESULTS)/5_route.odb: $(top_STAMPS)/route.sha
+	$(top_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist, parasitics and reports
+$(top_STAMPS)/final.sha: $(top_RESULTS)/5_route.odb $(top_RESULTS)/5_route.sdc flow/top_final_report.tcl $(top_ROUTE) FORCE
+	$(call content_stamp,$(top_STAGE))
+
+$(top_RESULTS)/6_final.def: $(top_STAMPS)/final.sha
+	$(top_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@cat $(top_REPORTS)/6_final.slack.txt
+
+# Files written with the database of their stage
+$(top_RESULTS)/4_cts.sdc: $(top_RESULTS)/4_cts.odb ;
+$(top_RESULTS)/5_1_grt.sdc: $(top_RESULTS)/5_1_grt.odb ;
+$(top_RESULTS)/5_route.sdc: $(top_RESULTS)/5_route.odb ;
+$(top_RESULTS)/6_final.v $(top_RESULTS)/6_final.spef: $(top_RESULTS)/6_final.def ;
+
+# GDS with the partitions' layouts merged in
+$(top_STAMPS)/gds.sha: $(top_RESULTS)/6_final.def $(top_LAYOUTS) FORCE
+	$(call content_stamp,$(top_STAGE))
+
+$(top_RESULTS)/6_final.gds: $(top_STAMPS)/gds.sha
+	$(top_ORFS) do-gds
+
 # ------------------------------------------------------------------------------
 # Picture and early sign-off
 # ------------------------------------------------------------------------------
 
-# Picture of the placed top, drawn by openroad from the DEF
-$(top_DIR)/picture.png: $(top_RESULTS)/3_place.def flow/top_picture.tcl
+# Picture of the routed top, drawn by openroad from the DEF
+$(top_DIR)/picture.png: $(top_RESULTS)/6_final.def flow/top_picture.tcl
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  ADDITIONAL_LEFS="$(abspath $(cbank_RESULTS)/rcfl_cbank.lef $(flist_RESULTS)/rcfl_flist.lef)" \
 	  PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
@@ -104,10 +153,60 @@ early-top: $(top_DIR)/synth/rcfl_top.v
 early-top-placed: $(top_RESULTS)/3_place.def
 	signoff run signoff/rcfl_top.toml --early $< --out $(BUILD)/signoff/rcfl_top.early_placed
 
+# ------------------------------------------------------------------------------
+# Own checks of the routed top
+# ------------------------------------------------------------------------------
+
+# Shift through every chain, partitions included, on the routed netlists
+.PHONY: scan-shift-top
+scan-shift-top: $(top_RESULTS)/6_final.def
+	python3 scripts/top_scan_shift.py --netlist $(top_RESULTS)/6_final.v \
+	  --chains $(top_REPORTS)/scan_chains.tsv \
+	  --partition rcfl_cbank=$(cbank_RESULTS)/6_final.v,$(cbank_DIR)/reports/asap7/rcfl_cbank/base/scan_chains.tsv \
+	  --partition rcfl_flist=$(flist_RESULTS)/6_final.v,$(flist_DIR)/reports/asap7/rcfl_flist/base/scan_chains.tsv \
+	  --model models/fakeregfile_128x64.v --model models/fakeram_256x128.v \
+	  --work $(top_DIR)/scan_shift --simulator '$(SIMULATE)'
+
+# Skew of the top's registers, and each partition's registers against them
+.PHONY: check-clock-top
+check-clock-top: $(top_RESULTS)/6_final.def
+	python3 scripts/top_clock.py $(top_REPORTS)/6_final.clock.tsv \
+	  $(foreach corner,slow fast,--view rcfl_cbank:$(corner)=$(top_CBANK_VIEWS)_$(corner).lib \
+	                             --view rcfl_flist:$(corner)=$(top_FLIST_VIEWS)_$(corner).lib)
+
+# Channels between partitions, and the M7 tracks kept for the chip
+.PHONY: check-layout-top
+check-layout-top: $(top_RESULTS)/6_final.def
+	python3 scripts/top_channels.py $< --lef $(top_CBANK_VIEWS).lef --lef $(top_FLIST_VIEWS).lef
+	python3 scripts/top_m7_tracks.py $< --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+# Setup and hold across the hierarchy, each partition copy with its own parasitics
+top_COPIES = $(foreach bank,0 1 2 3,--partition 'g_cbank\[$(bank)\].u_cbank=$(cbank_RESULTS)/6_final.v,$(cbank_RESULTS)/6_final.spef') \
+             --partition u_flist=$(flist_RESULTS)/6_final.v,$(flist_RESULTS)/6_final.spef
+
+.PHONY: flat-timing-top
+flat-timing-top: $(top_RESULTS)/6_final.def
+	python3 scripts/top_flat_timing.py --netlist $(top_RESULTS)/6_final.v --spef $(top_RESULTS)/6_final.spef \
+	  $(top_COPIES) --sdc func=constraints/rcfl_top.func.sdc --sdc shift=constraints/rcfl_top.shift.sdc \
+	  --work $(top_DIR)/flat_timing --jobs $(FLOW_THREADS)
+
+# IR drop of the top and the worst partition added, from each level's sign-off
+.PHONY: ir-drop-top
+ir-drop-top:
+	python3 scripts/top_ir_drop.py --top $(BUILD)/signoff/rcfl_top \
+	  --partition rcfl_cbank=$(BUILD)/signoff/rcfl_cbank --partition rcfl_flist=$(BUILD)/signoff/rcfl_flist
+
 .PHONY: synth-top floorplan-top global-place-top place-top picture-top
+.PHONY: cts-top global-route-top route-top final-top gds-top checks-top
 synth-top:        $(top_DIR)/synth/rcfl_top.v
 floorplan-top:    $(top_RESULTS)/2_floorplan.odb
 global-place-top: $(top_RESULTS)/3_3_place_gp.odb
 place-top:        $(top_RESULTS)/3_place.odb
 	@cat $(top_REPORTS)/3_place.slack.txt
 picture-top:      $(top_DIR)/picture.png
+cts-top:          $(top_RESULTS)/4_cts.odb
+global-route-top: $(top_RESULTS)/5_1_grt.odb
+route-top:        $(top_RESULTS)/5_route.odb
+final-top:        $(top_RESULTS)/6_final.def
+gds-top:          $(top_RESULTS)/6_final.gds
+checks-top:       scan-shift-top check-clock-top check-layout-top flat-timing-top ir-drop-top

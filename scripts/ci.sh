@@ -55,9 +55,16 @@ launch place_flist make place-flist
 launch synth_top make synth-top
 wait_all
 
-# Early sign-off: partitions on their placed DEF, the top on its netlist
+# Early sign-off of the partitions on their placed DEF, beside the partitions'
+# routing and timing views, which the top's early sign-off reads
 launch early_rcfl_cbank make early-rcfl_cbank
 launch early_rcfl_flist make early-rcfl_flist
+wait_all
+launch views_cbank make abstract-cbank
+launch views_flist make abstract-flist
+wait_all
+
+# Early sign-off of the top on its netlist
 launch early_rcfl_top make early-top
 wait_all
 
