@@ -79,7 +79,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/rcfl_ref_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {

@@ -79,6 +79,7 @@
   "spec": "doc/interface.rst",
   "model": "tb/rcfl_ref_model.sv",
   "macros": [
+    "fakeregfile_128x64",
     "fakeram_256x128"
   ],
   "platform": "asap7",
