@@ -91,8 +91,12 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # reg_rst_n is released through the register front end's own synchronizer, so
 # it is bounded to one register-clock period.
 set_max_delay $register_period -ignore_clock_latency -from [get_ports reg_rst_n]
-# An asynchronous reset has no hold relation to the clock that it resets.
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# Layout keeps the resets' hold check, since shift mode times both resets as
+# tester inputs.
+if {![info exists ::layout_keeps_reset_hold]} {
+  # An asynchronous reset has no hold relation to the clock that it resets.
+  set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+}
 
 # Register port (west, reg_clk)
 set register_inputs  [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
@@ -102,14 +106,17 @@ set_input_delay  {*}$register_outside -min 0.0    $register_inputs
 set_output_delay {*}$register_outside -max 4000.0 $register_outputs
 set_output_delay {*}$register_outside -min 0.0    $register_outputs
 
-# Scan (west): chains 0 to 14 on clk, chain 15 on reg_clk
+# Scan (west): chains 0 to 14 on clk, chain 15 on reg_clk. In functional
+# mode the chains carry no data, and their ports get the north edge's budget,
+# the tightest on the core clock.
+set scan_budget 470.0
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay  {*}$core_outside     -max 4000.0 $core_scan_inputs
-set_input_delay  {*}$core_outside     -min 0.0    $core_scan_inputs
-set_output_delay {*}$core_outside     -max 4000.0 $core_scan_outputs
-set_output_delay {*}$core_outside     -min 0.0    $core_scan_outputs
-set_input_delay  {*}$register_outside -max 4000.0 [get_ports {scan_in[15]}]
-set_input_delay  {*}$register_outside -min 0.0    [get_ports {scan_in[15]}]
-set_output_delay {*}$register_outside -max 4000.0 [get_ports {scan_out[15]}]
-set_output_delay {*}$register_outside -min 0.0    [get_ports {scan_out[15]}]
+set_input_delay  {*}$core_outside     -max $scan_budget $core_scan_inputs
+set_input_delay  {*}$core_outside     -min 0.0          $core_scan_inputs
+set_output_delay {*}$core_outside     -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside     -min 0.0          $core_scan_outputs
+set_input_delay  {*}$register_outside -max $scan_budget [get_ports {scan_in[15]}]
+set_input_delay  {*}$register_outside -min 0.0          [get_ports {scan_in[15]}]
+set_output_delay {*}$register_outside -max $scan_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$register_outside -min 0.0          [get_ports {scan_out[15]}]

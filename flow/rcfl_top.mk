@@ -17,6 +17,9 @@ export SDC_FILE    = $(RCFL_ROOT)/constraints/rcfl_top.flow.sdc
 CBANK_VIEWS ?= $(RCFL_ROOT)/build/flow_cbank/results/asap7/rcfl_cbank/base/rcfl_cbank
 FLIST_VIEWS ?= $(RCFL_ROOT)/build/flow_flist/results/asap7/rcfl_flist/base/rcfl_flist
 
+CBANK_LAYOUT ?= $(RCFL_ROOT)/build/flow_cbank/results/asap7/rcfl_cbank/base/6_final.gds
+FLIST_LAYOUT ?= $(RCFL_ROOT)/build/flow_flist/results/asap7/rcfl_flist/base/6_final.gds
+
 export ADDITIONAL_LEFS = $(CBANK_VIEWS).lef $(FLIST_VIEWS).lef
 export ADDITIONAL_LIBS = $(CBANK_VIEWS)_slow.lib $(FLIST_VIEWS)_slow.lib
 
@@ -52,8 +55,9 @@ export IO_PLACER_V     = M5
 export PLACE_PINS_ARGS = -min_distance 12 -min_distance_in_tracks
 
 # Rows stop 1.08 um short of each partition.
-export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+export TOP_PARTITION_HALO = 1.08
+export MACRO_ROWS_HALO_X  = $(TOP_PARTITION_HALO)
+export MACRO_ROWS_HALO_Y  = $(TOP_PARTITION_HALO)
 
 export PRE_FLOORPLAN_TCL    = $(RCFL_FLOW)/top_outline.tcl
 export POST_FLOORPLAN_TCL   = $(RCFL_FLOW)/scan_swap.tcl
@@ -73,3 +77,40 @@ export TNS_END_PERCENT = 100
 export PRE_IO_PLACEMENT_TCL  = $(RCFL_FLOW)/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCFL_FLOW)/top_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RCFL_FLOW)/top_placed.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER = M5
+
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $(PNR_CTS_OPTIONS)
+
+# Timing is repaired in the hook after the tree, once the constraints are read
+# again with port delays that follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(RCFL_FLOW)/top_before_cts.tcl
+export POST_CTS_TCL           = $(RCFL_FLOW)/top_after_cts.tcl
+export LAYOUT_SDC             = $(SDC_FILE)
+
+# Hold margin in ps, twice the partitions'. At 10 ps, sign-off read 0.5 ps of
+# hold at the fast corner on a set port's input register.
+export HOLD_SLACK_MARGIN = 20
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(RCFL_FLOW)/top_global_route.tcl
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# The partitions' layouts are merged into the top's GDS. Their register files
+# have no layout of their own.
+export ADDITIONAL_GDS  = $(CBANK_LAYOUT) $(FLIST_LAYOUT)
+export GDS_ALLOW_EMPTY = fake.*
+
+export POST_FINAL_REPORT_TCL = $(RCFL_FLOW)/top_final_report.tcl

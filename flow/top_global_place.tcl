@@ -1,8 +1,9 @@
 # ==============================================================================
-# top_global_place.tcl: endpoint check and views of global placement
+# top_global_place.tcl: scan chains, endpoint check and views
 # ==============================================================================
 
 source $::env(RCFL_FLOW)/stage_util.tcl
+source $::env(RCFL_FLOW)/top_scan.tcl
 
 require_constrained_endpoints
 save_views 3_3_place_gp

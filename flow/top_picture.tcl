@@ -1,5 +1,5 @@
 # ==============================================================================
-# top_picture.tcl: image of the placed top from its DEF
+# top_picture.tcl: image of the top from its DEF
 # ==============================================================================
 
 set platform $::env(PLATFORM_DIR)
