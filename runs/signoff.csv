@@ -1,0 +1,49 @@
+name,figure,value
+rcfl_cbank,bench_allocations_per_cycle,4
+rcfl_cbank,bench_cycles,14658
+rcfl_cbank,bench_decrements_per_cycle,8
+rcfl_cbank,bench_dispatch_stall_cycles,0
+rcfl_cbank,bench_fence_full_cycles,45
+rcfl_cbank,bench_one_port_allocations_per_cycle,1
+rcfl_cbank,bench_one_port_decrements_per_cycle,8
+rcfl_cbank,bench_one_port_hold_allocations_per_cycle,0.999
+rcfl_cbank,bench_one_port_sets_per_cycle,1
+rcfl_cbank,bench_sets_per_cycle,4
+rcfl_cbank,bench_steady_end_ns,6121.1
+rcfl_cbank,bench_steady_start_ns,946.7
+rcfl_cbank,cell_area_um2,2947.97
+rcfl_cbank,core_area_um2,8985.77
+rcfl_cbank,die_area_um2,9415.47
+rcfl_cbank,excepted_endpoints,0
+rcfl_cbank,exceptions,2
+rcfl_cbank,hold_slack_ns,0.009713
+rcfl_cbank,period_ns,1.176
+rcfl_cbank,power_mw,41.5937
+rcfl_cbank,setup_slack_ns,0.081661
+rcfl_cbank,synth_cells,16628
+rcfl_cbank,timed_endpoints,13376
+rcfl_cbank,wire_length_um,187317
+rcfl_flist,bench_allocations_per_cycle,4
+rcfl_flist,bench_cycles,14658
+rcfl_flist,bench_decrements_per_cycle,8
+rcfl_flist,bench_dispatch_stall_cycles,0
+rcfl_flist,bench_fence_full_cycles,45
+rcfl_flist,bench_one_port_allocations_per_cycle,1
+rcfl_flist,bench_one_port_decrements_per_cycle,8
+rcfl_flist,bench_one_port_hold_allocations_per_cycle,0.999
+rcfl_flist,bench_one_port_sets_per_cycle,1
+rcfl_flist,bench_sets_per_cycle,4
+rcfl_flist,bench_steady_end_ns,6121.1
+rcfl_flist,bench_steady_start_ns,946.7
+rcfl_flist,cell_area_um2,4132.63
+rcfl_flist,core_area_um2,35117.4
+rcfl_flist,die_area_um2,36047.5
+rcfl_flist,excepted_endpoints,0
+rcfl_flist,exceptions,2
+rcfl_flist,hold_slack_ns,0.009464
+rcfl_flist,period_ns,1.176
+rcfl_flist,power_mw,73.3641
+rcfl_flist,setup_slack_ns,0.086811
+rcfl_flist,synth_cells,18178
+rcfl_flist,timed_endpoints,28188
+rcfl_flist,wire_length_um,213014
