@@ -15,6 +15,6 @@ p01-partitions-placed   rcfl_cbank  detailed place     +73.6     0        +4.9  
 p01-partitions-placed   rcfl_flist  detailed place     +126.7    0        +0.2     n/a       n/a    see record  7253657
 b01-dequeue-starvation  rcfl_top    bench              n/a       n/a      n/a      n/a       n/a    n/a         6f9a357
 r01-partitions-routed   rcfl_cbank  sign-off PASS      +81.7     0        +9.7     0         0      2,948       5263334
-r01-partitions-routed   rcfl_flist  sign-off           +86.8     0        +9.5     0         0      4,133       5263334
+r01-partitions-routed   rcfl_flist  sign-off PASS      +86.8     0        +9.5     0         0      4,133       5263334
 t01 (flow report)       rcfl_top    routed             +85.5     0        +12.5    n/a       0      n/a         5263334
 ======================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
