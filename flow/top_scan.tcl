@@ -51,31 +51,47 @@ proc port_buffer {master name pin_box} {
   return $inst
 }
 
-# The RTL ties a partition's scan input low and leaves its scan output open.
-# The tie cell goes with the net it drove when nothing else reads it.
+# A net that has lost its last load goes, with the tie cell or buffer that
+# drove it, back to where something else still reads the signal.
+proc release {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  set input NULL
+  if {$driver ne "NULL"} {
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input [[$driver findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      return
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  release $input
+}
+
+# The RTL ties a partition's scan input low, or wires it to a port or to
+# another partition; the stitch takes it over.
 proc free_input {iterm} {
   set net [$iterm getNet]
   $iterm disconnect
-  if {$net eq "NULL"} return
-  set loads 0
-  set ties {}
-  foreach other [$net getITerms] {
-    if {[string match TIE* [[[$other getInst] getMaster] getName]]} {
-      lappend ties [$other getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {!$loads && ![llength [$net getBTerms]]} {
-    foreach tie $ties {
-      odb::dbInst_destroy $tie
-    }
-    odb::dbNet_destroy $net
-  }
+  release $net
 }
 
+# A scan output's own net, apart from any port that it drove in the RTL
 proc output_net {iterm name} {
   set net [$iterm getNet]
+  if {$net ne "NULL" && [llength [$net getBTerms]]} {
+    $iterm disconnect
+    set net NULL
+  }
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $iterm connect $net
@@ -136,8 +152,14 @@ proc stitch {chain order partitions core_chains record} {
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
   set out_net   [$out_bterm getNet]
   foreach iterm [$out_net getITerms] {
-    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$iterm getInst]
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match BUF* $master]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      release $input
     } else {
       $iterm disconnect
     }

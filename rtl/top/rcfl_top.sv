@@ -106,7 +106,6 @@ module rcfl_top
   logic [BANKS-1:0]                       bank_set_busy;
   logic [BANKS-1:0]                       bank_parity;
   logic [PARTITIONS-1:0]                  cbank_init_done;
-  logic [PARTITIONS-1:0][CORE_CHAINS-1:0] cbank_scan_unused;
   logic [ALLOC_PORTS-1:0]                 alloc_request;
   logic [ALLOC_PORTS-1:0]                 alloc_response;
   logic [ALLOC_PORTS-1:0][ID_W-1:0]       alloc_response_id;
@@ -115,7 +114,6 @@ module rcfl_top
   logic [PARTITIONS-1:0]                  fence_full;
   logic [PARTITIONS-1:0]                  stack_parity;
   logic                                   flist_init_done;
-  logic [CORE_CHAINS-1:0]                 flist_scan_unused;
 
   // Register block
   logic                                   reg_request;
@@ -147,9 +145,17 @@ module rcfl_top
   logic                                   scan_unused;
 
   assign pool_unused    = ^{deq_pool, alloc_pool};
-  assign scan_unused    = ^scan_in;
-  assign scan_out       = '0;
   assign alloc_rsp_deny = '0;
+
+  // Scan: core chain i enters the free-list partition's chain i, runs through
+  // chain i of each count bank in turn, and leaves on scan_out[i]. Layout
+  // adds the top's own flops to these chains and to the register-clock
+  // chain, whose output is tied low here.
+  logic [PARTITIONS+1:0][CORE_CHAINS-1:0] scan_link;
+
+  assign scan_link[0]  = scan_in[CORE_CHAINS-1:0];
+  assign scan_out      = {1'b0, scan_link[PARTITIONS+1]};
+  assign scan_unused   = scan_in[CORE_CHAINS];
 
   // ===========================================================================
   // Resets
@@ -315,8 +321,8 @@ module rcfl_top
       .par_invert    (bank_par_invert),
       .init_done     (cbank_init_done[p]),
       .scan_en       (scan_en),
-      .scan_in       ('0),
-      .scan_out      (cbank_scan_unused[p])
+      .scan_in       (scan_link[p+1]),
+      .scan_out      (scan_link[p+2])
     );
   end
 
@@ -339,8 +345,8 @@ module rcfl_top
     .par_invert      (stack_par_invert),
     .init_done       (flist_init_done),
     .scan_en         (scan_en),
-    .scan_in         ('0),
-    .scan_out        (flist_scan_unused)
+    .scan_in         (scan_link[0]),
+    .scan_out        (scan_link[1])
   );
 
   // ===========================================================================
