@@ -6,7 +6,7 @@ include = "signoff/rcfl_top.limits.toml"
 design  = "designs/rcfl_top.json"
 
 [files]
-synth = "build/flow_top/synth/rcfl_top.v"
+synth = "build/flow_top/results/asap7/rcfl_top/base/1_2_yosys.v"
 def   = "build/flow_top/results/asap7/rcfl_top/base/6_final.def"
 gds   = "build/flow_top/results/asap7/rcfl_top/base/6_final.gds"
 
@@ -21,6 +21,72 @@ sdc  = ["constraints/rcfl_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rcfl_top.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Pins of the final revision, and scan
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["deq_pool", "alloc_pool"]
+reason = "pool of each dequeue and allocation, pins of the final revision that the base revision does not read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "write data above bit 5: no register of the base revision's map has them; the final revision's pool limits take them"
+
+[[allow]]
+what   = "constant_output"
+names  = ["alloc_rsp_deny"]
+reason = "allocation denied by a pool limit, a pin of the final revision that the base revision ties low"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's flops join the chains after global placement; the RTL threads only the partitions' chains and ties the register-clock chain's output low"
+
+# ------------------------------------------------------------------------------
+# Crossings between clk and reg_clk, and the resets
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_frontend.request", "u_reg_core.done"]
+reason = "four-phase register handshake: the request into clk, done back into reg_clk, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_frontend.write", "u_reg_frontend.address", "u_reg_frontend.write_data"]
+reason = "held by the front end while its request is high; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_core.read_data"]
+reason = "held by the core while done is high; the front end takes them on the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so that the tester holds the resets directly; shift paths are checked by the scan shift simulation"
+
+# ------------------------------------------------------------------------------
+# Scan ports in functional mode: the same budget as the dequeue pins
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
 
 # ------------------------------------------------------------------------------
 # Macros
