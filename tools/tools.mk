@@ -21,10 +21,13 @@ PNR_EXE = /usr/local/bin/laypnr
 PNR_CTS_OPTIONS = -max_skew 30
 
 # ------------------------------------------------------------------------------
-# Simulation (poppy) of netlists, four-state, without cell delays
+# Simulation (poppy), four-state, without cell delays
 # ------------------------------------------------------------------------------
 
 SIMULATE = poppy sim -nospecify --timescale 1ns/1ps
+
+# $(call SIMULATE_BENCH,top,defines,files)
+SIMULATE_BENCH = $(SIMULATE) $(addprefix -D ,$(2)) $(3) --top $(1)
 
 # ------------------------------------------------------------------------------
 # Equivalence (eqcheck) of a layout netlist against the RTL
