@@ -23,6 +23,8 @@ help:
 	@echo "make function    lock, design, bench and mutants at every level"
 	@echo "make model       Murphi models of the ordering rules"
 	@echo "make synth place abstract   partition flow through placement"
+	@echo "make xcheck      four-state check of the control outputs on the RTL"
+	@echo "make xcheck-netlist   the same on the routed netlists"
 
 ci:
 	scripts/ci.sh
@@ -42,3 +44,79 @@ early-rcfl_cbank: place-cbank
 
 early-rcfl_flist: place-flist
 	signoff run signoff/rcfl_flist.toml --early $(flist_RESULTS)/3_place.def --out $(BUILD)/signoff/rcfl_flist.early
+
+# ------------------------------------------------------------------------------
+# Four-state check: no control output unknown after reset
+# ------------------------------------------------------------------------------
+
+XCHECK_DIR    = $(BUILD)/xcheck
+XCHECK_BENCH  = tb/rcfl_xcheck.sv
+XCHECK_RTL    = $(rtl_common) $(foreach level,cbank flist top,$(sort $(wildcard rtl/$(level)/*.sv)))
+XCHECK_MODELS = $(sort $(wildcard models/*.v))
+
+# The simulator exits non-zero on any error, and the log must hold the pass line.
+define xcheck_run
+	@mkdir -p $(1)
+	timeout 600 $(call SIMULATE_BENCH,rcfl_xcheck,$(2),$(3) $(XCHECK_BENCH)) > $(1)/simulation.log 2>&1 \
+	  || { tail -30 $(1)/simulation.log; echo "xcheck failed: see $(1)/simulation.log"; exit 1; }
+	@grep -q "^XCHECK PASS" $(1)/simulation.log || { tail -30 $(1)/simulation.log; echo "xcheck: no pass line"; exit 1; }
+	@grep -E "^(FIGURE|traffic|checked|outputs|XCHECK)" $(1)/simulation.log
+endef
+
+.PHONY: xcheck
+xcheck:
+	$(call xcheck_run,$(XCHECK_DIR),,$(XCHECK_MODELS) $(XCHECK_RTL))
+
+# The same bench on the routed top and partition netlists, with the kit's
+# cell models. The netlists are only checked for, never built from here.
+XCHECK_NETLISTS = $(top_RESULTS)/6_final.v $(cbank_RESULTS)/6_final.v $(flist_RESULTS)/6_final.v
+XCHECK_MACROS   = models/fakeregfile_128x64.v models/fakeram_256x128.v
+
+.PHONY: xcheck-netlist
+xcheck-netlist:
+	@for netlist in $(XCHECK_NETLISTS); do \
+	  test -f $$netlist || { echo "xcheck-netlist: missing $$netlist"; exit 1; }; done
+	@mkdir -p $(XCHECK_DIR)/netlist
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); import scan_shift; scan_shift.write_cell_library(sys.argv[1])' \
+	  $(XCHECK_DIR)/netlist/cells.v
+	$(call xcheck_run,$(XCHECK_DIR)/netlist,RCFL_XCHECK_NETLIST,$(XCHECK_DIR)/netlist/cells.v $(XCHECK_MACROS) $(XCHECK_NETLISTS))
+
+# ------------------------------------------------------------------------------
+# Whole sign-off of each level
+# ------------------------------------------------------------------------------
+
+# Each run empties its own folder, which the top's IR-drop sum reads.
+.PHONY: signoff signoff-rcfl_cbank signoff-rcfl_flist signoff-rcfl_top
+signoff: $(addprefix signoff-,$(LEVELS))
+
+signoff-rcfl_cbank: gds-cbank
+	signoff run signoff/rcfl_cbank.toml --out $(BUILD)/signoff/rcfl_cbank
+
+signoff-rcfl_flist: gds-flist
+	signoff run signoff/rcfl_flist.toml --out $(BUILD)/signoff/rcfl_flist
+
+signoff-rcfl_top: gds-top abstract-cbank abstract-flist
+	signoff run signoff/rcfl_top.toml -j 4 --out $(BUILD)/signoff/rcfl_top
+
+# ------------------------------------------------------------------------------
+# Hand-off views for chip integration
+# ------------------------------------------------------------------------------
+
+# GDS, LEF, timing views, netlist, parasitics and constraints of each level
+HANDOFF = $(BUILD)/handoff
+
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(2)
+	cp $(1)/6_final.gds $(HANDOFF)/$(2)/$(2).gds
+	cp $(1)/6_final.v $(HANDOFF)/$(2)/$(2).v
+	cp $(1)/6_final.spef $(HANDOFF)/$(2)/$(2).spef
+	cp $(1)/$(2).lef $(HANDOFF)/$(2)/$(2).lef
+	cp $(foreach corner,slow fast typical,$(1)/$(2)_$(corner).lib) $(HANDOFF)/$(2)/
+	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(HANDOFF)/$(2)/
+endef
+
+.PHONY: handoff
+handoff: gds-cbank abstract-cbank gds-flist abstract-flist gds-top abstract-top
+	$(call handoff_level,$(cbank_RESULTS),rcfl_cbank)
+	$(call handoff_level,$(flist_RESULTS),rcfl_flist)
+	$(call handoff_level,$(top_RESULTS),rcfl_top)

@@ -27,11 +27,12 @@ export ADDITIONAL_LIBS = $(CBANK_VIEWS)_slow.lib $(FLIST_VIEWS)_slow.lib
 # Libraries and corners
 # ------------------------------------------------------------------------------
 
-export ASAP7_USE_VT   = RVT LVT SLVT
-export CORNER         = WC
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CBANK_VIEWS)_slow.lib $(FLIST_VIEWS)_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CBANK_VIEWS)_fast.lib $(FLIST_VIEWS)_fast.lib
+export ASAP7_USE_VT      = RVT LVT SLVT
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(CBANK_VIEWS)_slow.lib $(FLIST_VIEWS)_slow.lib
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(CBANK_VIEWS)_fast.lib $(FLIST_VIEWS)_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(CBANK_VIEWS)_typical.lib $(FLIST_VIEWS)_typical.lib
 
 # ------------------------------------------------------------------------------
 # Floorplan

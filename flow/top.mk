@@ -132,6 +132,14 @@ $(top_STAMPS)/gds.sha: $(top_RESULTS)/6_final.def $(top_LAYOUTS) FORCE
 $(top_RESULTS)/6_final.gds: $(top_STAMPS)/gds.sha
 	$(top_ORFS) do-gds
 
+# Timing views, one corner a session, and LEF of the routed top for the chip
+$(top_STAMPS)/abstract.sha: $(top_RESULTS)/6_final.def flow/write_abstract.tcl $(top_CONFIG) FORCE
+	$(call content_stamp,$(top_STAGE))
+
+$(top_RESULTS)/rcfl_top.lef: $(top_STAMPS)/abstract.sha
+	$(foreach corner,slow fast typical,$(top_ORFS) run CORNERS=$(corner) ABSTRACT_STAGE=6_final \
+	  RUN_SCRIPT=$(abspath flow/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract_$(corner) > /dev/null &&) true
+
 # ------------------------------------------------------------------------------
 # Picture and early sign-off
 # ------------------------------------------------------------------------------
@@ -196,7 +204,7 @@ ir-drop-top:
 	python3 scripts/top_ir_drop.py --top $(BUILD)/signoff/rcfl_top \
 	  --partition rcfl_cbank=$(BUILD)/signoff/rcfl_cbank --partition rcfl_flist=$(BUILD)/signoff/rcfl_flist
 
-.PHONY: synth-top floorplan-top global-place-top place-top picture-top
+.PHONY: synth-top floorplan-top global-place-top place-top picture-top abstract-top
 .PHONY: cts-top global-route-top route-top final-top gds-top checks-top
 synth-top:        $(top_DIR)/synth/rcfl_top.v
 floorplan-top:    $(top_RESULTS)/2_floorplan.odb
@@ -209,4 +217,5 @@ global-route-top: $(top_RESULTS)/5_1_grt.odb
 route-top:        $(top_RESULTS)/5_route.odb
 final-top:        $(top_RESULTS)/6_final.def
 gds-top:          $(top_RESULTS)/6_final.gds
+abstract-top:     $(top_RESULTS)/rcfl_top.lef
 checks-top:       scan-shift-top check-clock-top check-layout-top flat-timing-top ir-drop-top

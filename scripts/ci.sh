@@ -46,6 +46,7 @@ wait_all
 for level in rcfl_top rcfl_cbank rcfl_flist; do
   launch "function_${level}" signoff run "signoff/${level}.toml" --only "$checks" -j 5 --out "build/ci/signoff_${level}"
 done
+launch xcheck make xcheck
 wait_all
 
 # Count-bank flow through placement, with equivalence and the floorplan check,
