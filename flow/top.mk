@@ -182,10 +182,12 @@ check-clock-top: $(top_RESULTS)/6_final.def
 	  $(foreach corner,slow fast,--view rcfl_cbank:$(corner)=$(top_CBANK_VIEWS)_$(corner).lib \
 	                             --view rcfl_flist:$(corner)=$(top_FLIST_VIEWS)_$(corner).lib)
 
-# Channels between partitions, and the M7 tracks kept for the chip
+# Channels between partitions, the M7 tracks kept for the chip, and the top's
+# own cells
 .PHONY: check-layout-top
 check-layout-top: $(top_RESULTS)/6_final.def
 	python3 scripts/top_channels.py $< --lef $(top_CBANK_VIEWS).lef --lef $(top_FLIST_VIEWS).lef
+	python3 scripts/check_cells.py $< --partition-lef $(top_CBANK_VIEWS).lef --partition-lef $(top_FLIST_VIEWS).lef
 	python3 scripts/top_m7_tracks.py $< --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Setup and hold across the hierarchy, each partition copy with its own parasitics
