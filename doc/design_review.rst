@@ -8,8 +8,8 @@ Abaya-RCFL design review
 The plan was reviewed against the requirements before any design work, and the
 faults found are listed below with the case that shows each. Rows R1 to R10
 come from that review. Rows S1 to S3 come from a second review of the plan,
-made by reading it against the requirements. Rows D1 to D3 were found later,
-D1 by the bench and D2 and D3 by the Murphi models. Bench runs are named as in the
+made by reading it against the requirements. Rows D1 to D5 were found later,
+D1 by the bench and D2 to D5 by the Murphi models. Bench runs are named as in the
 testbench, and a cover marked (planned) has not been run yet.
 
 +------+------------------------------------------+----------+------------------------------------+------------------------+
@@ -136,6 +136,18 @@ testbench, and a cover marked (planned) has not been run yet.
 |      | and a later set of X goes first, so the  |          | states that the order of such a    |                        |
 |      | decrement meets the new count without    |          | dequeue and a later set is free.   |                        |
 |      | an underflow error.                      |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| D4   | A dequeue of bank B waits for a credit,  | minor    | None: sets rank ahead of dequeues  | pipeline model, with   |
+|      | and a set of another cell of B arrives   |          | at the credit check, as the plan's | an added assertion in  |
+|      | one cycle later. When one credit comes   |          | dispatch stage states. Results are | a copy; no bench run   |
+|      | back the set takes it, so the dequeue's  |          | unchanged, and allocation spreads  |                        |
+|      | wait is bounded only by the set traffic  |          | IDs over the banks.                |                        |
+|      | to B.                                    |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| D5   | A dequeue held in its port's skid buffer | minor    | None: it only waits longer, at     | pipeline model with a  |
+|      | or merge register is counted at          |          | most for the eight sets a port's   | skid buffer, in a copy |
+|      | dispatch, so its set count can hold sets |          | FIFO holds, and its result is that |                        |
+|      | transferred after it.                    |          | of the transfer order.             |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
 2. Checked and found sound

@@ -208,11 +208,13 @@ section 11.
 |                                | count.                                                     |
 +--------------------------------+------------------------------------------------------------+
 | A set that waits for bank      | It waits in its port's FIFO at dispatch. Later sets of the |
-| credits                        | port stay behind it. A dequeue waits until every set       |
-|                                | transferred in its cycle or earlier has been sent, so the  |
-|                                | results are those of the transfer order. Sets transferred  |
-|                                | later never hold it back. ``set_ready`` and ``deq_ready``  |
-|                                | may fall meanwhile, and no request is lost.                |
+| credits                        | port stay behind it. A dequeue is applied after every set  |
+|                                | of its bank transferred in its cycle or earlier, so the    |
+|                                | results are those of the transfer order. Sets take a       |
+|                                | bank's credits before dequeues, so a set transferred later |
+|                                | can delay a dequeue but never changes its result.          |
+|                                | ``set_ready`` and ``deq_ready`` may fall meanwhile, and no |
+|                                | request is lost.                                           |
 +--------------------------------+------------------------------------------------------------+
 | Two sets of one cell           | The first applied sets the count and the other is a set on |
 |                                | busy. In one cycle the lower set port is applied first. On |

@@ -638,9 +638,9 @@ Model            Size                                                   States  
 message          2 cells, 2 dequeue ports, 1 set port, fan-out 2 to 3,  4,771,749   101-126   pass
                  2 reads outstanding a port, 2 epochs, lane of 2,
                  one core reset
-pipeline, one    bank 0 with 3 cells in 2 words, queue 3, credit        1,115,030   58-81     pass
+pipeline, one    bank 0 with 3 cells in 2 words, queue 3, credit        1,215,686   67        pass
 bank             return in 2 stages, set FIFO 2, 1 dequeue port
-pipeline, two    bank 0 with 2 cells in one word, queue 2, 2 dequeue    672,785     35-45     pass
+pipeline, two    bank 0 with 2 cells in one word, queue 2, 2 dequeue    955,433     50        pass
 banks            ports, bank 1 with 1 cell and one credit
 ===============  =====================================================  ==========  ========  ======
 
@@ -687,7 +687,23 @@ credits can be overtaken by a later set of the same cell, because dispatch
 sends sets first. It is then applied to the new count without an underflow
 error, so the order of such a faulty dequeue and a later set is free.
 
-The pipeline model holds every dequeue while any set waits at dispatch, the rule that dispatch first used. It has not been changed to the per-entry set counts that replaced that rule (section 4.1). The new rule is covered by the bench runs ``credits`` and ``slow_fast`` and by an assertion in dispatch that a dequeue sent to a bank is never ahead of a set head of that bank.
+The pipeline model follows dispatch's per-entry set counts (section 4.1).
+Each dequeue carries the count of sets from its own edge or earlier that still
+wait, and goes once at most one of them is ahead. The model also keeps its
+own record of the arrival order, and checks against it that a waiting dequeue
+is held by two earlier sets and never by a later one, and that no decrement
+is sent while an earlier set of its bank waits. Three seeded faults (the
+earlier rule of holding every dequeue while any set waits, a count loaded
+without the same edge's set, and a dequeue let go with two sets ahead) each
+broke the new invariant at both sizes.
+
+The model also showed two ways in which a later set delays a dequeue. Both
+are listed in the review (rows D4 and D5), and neither changes a result. At
+the credit check the set lanes rank ahead of the dequeue lanes, so a set
+transferred after a waiting dequeue can take its bank's last credit first.
+A dequeue that waits in its port's skid buffer or merge register is counted
+at dispatch, so its count can hold sets transferred after it. The model
+folds those registers into acceptance and can't show the second case.
 
 The models fixed the following details of the design. The issue pulse of a
 dequeue reaches the fence no later than any ID that the dequeue frees, and

@@ -10,6 +10,10 @@
 -- path lets the bank pop is a free choice each edge. Parity, the error
 -- counters and the free FIFO are left out.
 --
+-- A dequeue is offered only in an edge that sends every held one, so none
+-- waits in a skid buffer. In the design such a dequeue loads its set count
+-- when it reaches dispatch, and it can then count sets accepted after it.
+--
 -- Bank 0 is modelled in full. Bank 1 keeps only its credit counter, with
 -- credits coming back at any edge, so that a set held at the FIFO head for
 -- bank 0 credits can block a later set for bank 1.
@@ -37,22 +41,25 @@ const
   DRAIN_EDGES    : 14;
 
 type
-  Cell      : 0..CELLS-1;
-  Bank      : 0..1;
-  Slot      : 0..SLOTS-1;
-  WordIndex : 0..WORDS-1;
-  Count     : 0..SET_MAX;
-  Value     : 1..SET_MAX;
-  Lane      : 0..LANES-1;
-  Word      : array[Slot] of Count;
+  Cell        : 0..CELLS-1;
+  Bank        : 0..1;
+  Slot        : 0..SLOTS-1;
+  WordIndex   : 0..WORDS-1;
+  Count       : 0..SET_MAX;
+  Value       : 1..SET_MAX;
+  Lane        : 0..LANES-1;
+  DequeueLane : 0..1;
+  Word        : array[Slot] of Count;
 
   Op : record
     valid    : boolean;
     isSet    : boolean;
     cell     : Cell;
     value    : Value;
-    expected : Count;      -- plain counter before this request
-    afterSet : boolean;    -- a set of the cell was waiting at acceptance
+    expected : Count;                         -- plain counter before this request
+    afterSet : boolean;                       -- a set of the cell was waiting at acceptance
+    ahead    : 0..SET_FIFO_DEPTH;             -- dequeue: sets of its edge or earlier at dispatch
+    aheadOf  : array[DequeueLane] of boolean; -- set: accepted no later than that lane's dequeue
   end;
 
   Stage : record
@@ -72,7 +79,7 @@ var
   setRegister  : Op;
   setFifo      : array[0..SET_FIFO_DEPTH-1] of Op;
   setLength    : 0..SET_FIFO_DEPTH;
-  dequeues     : array[0..1] of Op;
+  dequeues     : array[DequeueLane] of Op;
   credits      : 0..QUEUE_DEPTH;
   otherCredits : 0..OTHER_DEPTH;
   creditPipe   : array[0..CREDIT_STAGES-1] of boolean;
@@ -191,7 +198,7 @@ end;
 
 procedure SetApplied(c: Cell);
 begin
-  for i: 0..1 do ClearAfterSet(dequeues[i], c); end;
+  for i: DequeueLane do ClearAfterSet(dequeues[i], c); end;
   for l: Lane do ClearAfterSet(bus[l], c); end;
   for i: 0..QUEUE_DEPTH-1 do
     if i < queueLength then ClearAfterSet(queue[i], c); end;
@@ -224,21 +231,38 @@ begin
   return n;
 end;
 
+-- A dequeue requests once at most one set of its edge or earlier is left at
+-- dispatch. That set is the FIFO head, which ranks first for its bank.
+function Eligible(i: DequeueLane): boolean;
+begin
+  return dequeues[i].ahead <= 1;
+end;
+
+-- Sets at dispatch accepted no later than the dequeue in lane i
+function EarlierSets(i: DequeueLane): 0..SET_FIFO_DEPTH+1;
+var n: 0..SET_FIFO_DEPTH+1;
+begin
+  n := 0;
+  for k: 0..SET_FIFO_DEPTH-1 do
+    if k < setLength & setFifo[k].aheadOf[i] then n := n + 1; end;
+  end;
+  if setRegister.valid & setRegister.aheadOf[i] then n := n + 1; end;
+  return n;
+end;
+
 function DequeuesLeave(): boolean;
 var available: array[Bank] of 0..QUEUE_DEPTH;
 var b: Bank;
 begin
-  if SetsLeft() > 0 then
-    return !dequeues[0].valid & !dequeues[1].valid;
-  end;
   available[0] := credits;
   available[1] := otherCredits;
   if SetSent() then
     if setLength > 0 then b := BankOf(setFifo[0].cell); else b := BankOf(setRegister.cell); end;
     available[b] := available[b] - 1;
   end;
-  for i: 0..1 do
+  for i: DequeueLane do
     if dequeues[i].valid then
+      if !Eligible(i) then return false; end;
       b := BankOf(dequeues[i].cell);
       if available[b] = 0 then return false; end;
       available[b] := available[b] - 1;
@@ -277,7 +301,7 @@ begin
   Vacate(setRegister);
   for i: 0..SET_FIFO_DEPTH-1 do Vacate(setFifo[i]); end;
   setLength := 0;
-  for i: 0..1 do Vacate(dequeues[i]); end;
+  for i: DequeueLane do Vacate(dequeues[i]); end;
   credits := QUEUE_DEPTH;
   otherCredits := OTHER_DEPTH;
   for s: 0..CREDIT_STAGES-1 do creditPipe[s] := false; end;
@@ -307,9 +331,9 @@ end;
 -- setChoice 0 is no set, else cell (setChoice-1) % CELLS with count
 -- 2 + (setChoice-1) / CELLS. Dequeue choice CELLS is no dequeue.
 --
--- A set is offered only for a cell with nothing in flight. Dispatch sends
--- sets ahead of held dequeues, so a decrement of a free cell (an egress
--- fault) held for credits can land after a later set of that cell.
+-- A set is offered only for a cell with nothing in flight. A set ranks ahead
+-- of every dequeue for its bank's credits, so a decrement of a free cell (an
+-- egress fault) held for credits can land after a later set of that cell.
 ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
         stall: boolean; otherReturn: boolean do
   rule "clock"
@@ -328,7 +352,7 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
   var candidate   : Op;
   var fromFifo    : boolean;
   var newBus      : array[Lane] of Op;
-  var held        : boolean;
+  var eligible    : array[DequeueLane] of boolean;
   var b           : Bank;
   var setCell     : Cell;
   var merged      : Op;
@@ -426,7 +450,13 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
       SetApplied(appliedCell);
     end;
 
-    -- ===== dispatch: sets first, dequeues only behind an empty set FIFO =====
+    -- ===== dispatch: the set, then dequeues with one set ahead at most =====
+    -- Eligibility is taken from the counts before this edge, because the
+    -- design registers it.
+    for i: DequeueLane do
+      eligible[i] := dequeues[i].valid & Eligible(i);
+    end;
+
     available[0] := credits;
     available[1] := otherCredits;
     for l: Lane do Vacate(newBus[l]); end;
@@ -450,8 +480,14 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
         available[b] := available[b] - 1;
         if b = 0 then
           newBus[0] := candidate;
+          undefine newBus[0].aheadOf;
         else
           SetApplied(candidate.cell);
+        end;
+        for i: DequeueLane do
+          if dequeues[i].valid & dequeues[i].ahead > 0 then
+            dequeues[i].ahead := dequeues[i].ahead - 1;
+          end;
         end;
         if fromFifo then
           for i: 0..SET_FIFO_DEPTH-1 do
@@ -468,22 +504,37 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
       end;
     end;
 
-    held := setLength > 0;
     cover "dequeue for bank 1 held behind a set held for bank 0"
       CELLS = BANK0_CELLS
       | (setLength = 2 & BankOf(setFifo[0].cell) = 0 & BankOf(setFifo[1].cell) = 1
          & (Holds(dequeues[0], setFifo[1].cell) | Holds(dequeues[1], setFifo[1].cell)));
-    for i: 0..1 do
-      if dequeues[i].valid & !held then
+    for i: DequeueLane do
+      if eligible[i] then
         b := BankOf(dequeues[i].cell);
         if available[b] > 0 then
           available[b] := available[b] - 1;
+          for k: 0..SET_FIFO_DEPTH-1 do
+            if k < setLength then
+              assert !setFifo[k].aheadOf[i] | BankOf(setFifo[k].cell) != b
+                "decrement sent past an earlier set of its bank";
+            end;
+          end;
+          cover "dequeue sent while a later set waits"
+            CELLS = BANK0_CELLS
+            | exists k: 0..SET_FIFO_DEPTH-1 do k < setLength & !setFifo[k].aheadOf[i] end;
+          cover "dequeue sent past an earlier set held for another bank"
+            CELLS = BANK0_CELLS
+            | exists k: 0..SET_FIFO_DEPTH-1 do k < setLength & setFifo[k].aheadOf[i] end;
           if b = 0 then
             newBus[i+1] := dequeues[i];
+            undefine newBus[i+1].ahead;
           else
             assert !dequeues[i].afterSet "decrement sent before a set accepted no later";
           end;
           Vacate(dequeues[i]);
+          for k: 0..SET_FIFO_DEPTH-1 do
+            if k < setLength then setFifo[k].aheadOf[i] := false; end;
+          end;
         end;
       end;
     end;
@@ -514,6 +565,7 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
       setRegister.isSet := true;
       setRegister.cell := setCell;
       setRegister.value := 2 + (setChoice - 1) / CELLS;
+      for i: DequeueLane do setRegister.aheadOf[i] := false; end;
       if BankOf(setCell) = 0 then
         setRegister.expected := reference[setCell];
         if reference[setCell] = 0 then
@@ -548,9 +600,18 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
           dequeues[1].value := 1;
         end;
       end;
-      for i: 0..1 do
+      for i: DequeueLane do
         if dequeues[i].valid then
           dequeues[i].afterSet := SetWaiting(dequeues[i].cell);
+
+          -- sets ahead, this edge's set included
+          dequeues[i].ahead := setLength;
+          if setRegister.valid then dequeues[i].ahead := dequeues[i].ahead + 1; end;
+          for k: 0..SET_FIFO_DEPTH-1 do
+            if k < setLength then setFifo[k].aheadOf[i] := true; end;
+          end;
+          if setRegister.valid then setRegister.aheadOf[i] := true; end;
+
           if BankOf(dequeues[i].cell) = 0 then
             dequeues[i].expected := reference[dequeues[i].cell];
             for k := 1 to dequeues[i].value do
@@ -574,6 +635,11 @@ invariant "every bank 0 credit accounted for"
 
 invariant "set FIFO within its credits"
   setLength + (setRegister.valid ? 1 : 0) <= SET_FIFO_DEPTH;
+
+invariant "dequeue held by two earlier sets, never by a later one"
+  forall i: DequeueLane do
+    dequeues[i].valid -> Eligible(i) = (EarlierSets(i) <= 1)
+  end;
 
 invariant "pipeline drains once the ports go idle"
   quietEdges = DRAIN_EDGES -> Drained();

@@ -39,5 +39,6 @@ runs (eight tests with seeds 2 to 6) passed, and two deliberately broken
 copies of dispatch (order ignored, two sets allowed ahead) were caught by the
 runs ``credits`` and ``slow_fast``.
 
-Not checked by this run: the Murphi pipeline model still holds the earlier,
-stricter rule and was not changed to the per-entry counts.
+Not checked by this run: the Murphi pipeline model still held the earlier,
+stricter rule. It was changed to the per-entry counts later, and its new
+invariant catches the earlier rule (specification, section on model checking).
