@@ -13,6 +13,8 @@ module rcfl_reset_sync (
   logic released;
   logic release_hold;
   logic rst_q;
+  logic scan_mode_n;
+  logic pin_reset;
 
   // The kit's only flop with an asynchronous clear and set is instantiated
   // here, so that synthesis can keep it out of every other use. It has an
@@ -39,7 +41,25 @@ module rcfl_reset_sync (
     rst_q        <= ~release_hold;
   end
 
-  // Scan mode takes the reset from the pin
-  assign rst = scan_mode ? ~rst_n : rst_q;
+  // Scan mode takes the reset from the pin. The selector is built from
+  // cells, because a synthesized mux may carry a consensus term that joins
+  // rst_n to the functional path while scan_mode is held low.
+  INVx1_ASAP7_75t_R u_scan_mode_n (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  INVx1_ASAP7_75t_R u_pin_reset (
+    .A (rst_n),
+    .Y (pin_reset)
+  );
+
+  AO22x1_ASAP7_75t_R u_select (
+    .A1 (scan_mode),
+    .A2 (pin_reset),
+    .B1 (scan_mode_n),
+    .B2 (rst_q),
+    .Y  (rst)
+  );
 
 endmodule
