@@ -311,6 +311,23 @@ outlines above, the final netlist stays within 48% as long as its cell area
 grows by no more than 17% in a count-bank partition and 44% in the free-list
 partition.
 
+The outlines were resized to the base netlist and frozen with the RTL. The
+table gives them with the utilization at floorplan (synthesized cells after
+the scan swap, taps and macros) and after routing.
+
+==============  ====================  ====================  =========  ======
+Level           Die (um)              Core (um)             Floorplan  Routed
+==============  ====================  ====================  =========  ======
+``rcfl_cbank``  74.196 x 126.900      72.036 x 124.740      43.0%      45.8%
+``rcfl_flist``  320.166 x 112.590     318.006 x 110.430     43.0%      44.1%
+``rcfl_top``    333.396 x 279.990     partitions placed     n/a        19.7%
+==============  ====================  ====================  =========  ======
+
+The top's figure is its own cells and taps over the area that the partitions
+leave. With 8% more logic cells, the final revision reaches about 47.9% in a
+count-bank partition and 44.7% in the free-list partition after routing, if
+its buffers and repair grow in proportion.
+
 6.2 Channels and strips
 -----------------------
 
