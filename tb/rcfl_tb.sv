@@ -1329,11 +1329,76 @@ module rcfl_tb;
     end
     wait_directed("long dequeue burst");
 
+    // dequeues behind eight sets of one port
+    full_set_fifo(fullest_bank(used));
+
     drain("credits");
     stall_kind = SOME;
     check_registers();
     clear_counters();
     account_ids();
+  endtask
+
+  // Port 0 keeps a bank full with sets of one busy cell, leaving it one credit
+  // in ten, which goes to set port s. The FIFO of port s therefore stays full of
+  // that bank's sets. Behind them four dequeue ports each set and dequeue a cell
+  // of another bank in one cycle, so that the lane entry starts with eight sets
+  // of port s ahead and must wait for seven of them. The rounds cover set ports
+  // 1 to 3, every dequeue lane and, through the number of copies that each
+  // round leaves, every entry of each lane queue. Port 0 always goes first, so
+  // its FIFO cannot fill while the banks run.
+  task automatic full_set_fifo(int bank);
+    int          busy;
+    int          port;
+    int          first;
+    int          copies;
+    int          group;
+    int          late [4];
+    int          sent;
+    int          after;
+    int unsigned start;
+
+    busy = take_cell(bank);
+    requests.queue_set(0, busy, 2);
+    wait_directed("busy cell");
+    for (int round = 0; round < 18; round++) begin
+      port   = 1 + (round / 2) % 3;
+      first  = 4 * (round % 2);
+      copies = round % 6 >= 4 ? 3 : 2;
+      for (int k = 0; k < 20; k++)
+        requests.queue_set(port, busy, 2);
+      for (int j = 0; j < 4; j++) begin
+        late[j] = take_cell((bank + 1 + (4 * round + j) % 15) % 16);
+        group   = requests.new_group(2);
+        requests.queue_set(port, late[j], copies, group);
+        requests.queue_deq(first + j, late[j], group);
+      end
+
+      // port 0 runs until the last late cell is in and a while after
+      start = cycle + 1;
+      sent  = 0;
+      after = 0;
+      while (after < 16) begin
+        if (requests.set_fifo[0].size() < 2) begin
+          requests.queue_set(0, busy, 2, 0, start + sent + sent / 9);
+          sent++;
+          if (requests.set_taken(port))
+            after++;
+        end
+        @(posedge clk);
+      end
+      wait_directed("dequeues behind a full set FIFO");
+      wait_cycles(24);
+      for (int j = 0; j < 4; j++) begin
+        for (int c = 1; c < copies; c++)
+          requests.queue_deq(first + j, late[j]);
+      end
+      wait_directed("the rest of the late cells");
+    end
+    group = requests.new_group(2);
+    requests.queue_deq(0, busy, group);
+    requests.queue_deq(1, busy, group);
+    wait_directed("the busy cell");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1612,6 +1677,9 @@ module rcfl_tb;
     fence_full_episode();
     wait_cycles(1500);
     drain("traffic after a full fence");
+
+    free_fifo_episode();
+    drain("full free FIFOs");
     check_registers();
     account_ids();
   endtask
@@ -1637,6 +1705,57 @@ module rcfl_tb;
     traffic_on = 1'b1;
     wait_cycles(400);
     cmp_hold[0] = 1'b0;
+  endtask
+
+  // A slow read on port 0 holds every release while 48 frees a partition use
+  // up its free credits. Eight more frees then go to each bank in turn, so
+  // that its free FIFO fills while the bank's pipeline carries only freeing
+  // updates. Port 0 takes no other dequeue, because its reads stay outstanding.
+  task automatic free_fifo_episode();
+    int slow;
+    int spend [$];
+    int burst [$];
+
+    set_latency(6, 6);
+    allocate_held(1024, 4'hf);
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int i = 0; i < 12; i++)
+        spend.push_back(take_cell(bank));
+      for (int i = 0; i < 8; i++)
+        burst.push_back(take_cell(bank));
+    end
+    slow = take_cell(-1);
+
+    // the first copies leave each cell at count 1 and the slow one at 2
+    requests.queue_set(0, slow, 3);
+    foreach (spend[i])
+      requests.queue_set(i % SET_PORTS, spend[i], 2);
+    foreach (burst[i])
+      requests.queue_set(i % SET_PORTS, burst[i], 2);
+    wait_directed("sets of the free FIFO cells");
+    requests.queue_deq(1, slow);
+    foreach (spend[i])
+      requests.queue_deq(1 + i % 7, spend[i]);
+    foreach (burst[i])
+      requests.queue_deq(1 + i % 7, burst[i]);
+    wait_directed("first copies");
+    wait_cycles(16);
+
+    cmp_hold[0] = 1'b1;
+    requests.queue_deq(0, slow);
+    wait_directed("slow read");
+    foreach (spend[i])
+      requests.queue_deq(1 + i % 7, spend[i]);
+    wait_directed("frees that use up the free credits");
+    wait_cycles(40);
+    foreach (burst[i])
+      requests.queue_deq(1 + i % 7, burst[i]);
+    wait_directed("frees into full free FIFOs");
+    wait_cycles(40);
+
+    cmp_hold[0] = 1'b0;
+    requests.queue_deq(1, slow);
+    wait_directed("last copy of the slow cell");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1757,8 +1876,14 @@ module rcfl_tb;
     wait_cycles(300);
     cmp_hold[7] = 1'b0;
     drain("after the core reset");
-    check_registers();
     account_ids();
+
+    // the reset left every count at zero, so no set of any cell finds it busy
+    for (int every = 0; every < IDS; every++)
+      requests.queue_set(every % SET_PORTS, every, 2);
+    wait_directed("a set of every cell");
+    wait_cycles(32);
+    check_registers();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1962,6 +2087,7 @@ module rcfl_tb;
   task automatic test_errors();
     int        id;
     int        twice;
+    int        busy [16];
     int        group;
     int        pair [2];
     int        lane_cells [$];
@@ -1999,6 +2125,21 @@ module rcfl_tb;
       requests.queue_deq(7 - i, twice);
     wait_directed("busy sets");
 
+    // a busy set above the count, in every bank, leaves the cell live
+    for (int bank = 0; bank < 16; bank++) begin
+      busy[bank] = take_cell(bank);
+      requests.queue_set(bank % SET_PORTS, busy[bank], 2);
+    end
+    wait_directed("counts before the busy sets");
+    for (int bank = 0; bank < 16; bank++)
+      requests.queue_set(bank % SET_PORTS, busy[bank], 7);
+    wait_directed("busy sets in every bank");
+    for (int bank = 0; bank < 16; bank++) begin
+      requests.queue_deq(bank % DEQ_PORTS, busy[bank]);
+      requests.queue_deq((bank + 3) % DEQ_PORTS, busy[bank]);
+    end
+    wait_directed("cells after the busy sets");
+
     // bad counts are dropped at the port, so the cell keeps count 0
     id = take_cell(-1);
     requests.queue_set(0, id, 0);
@@ -2031,7 +2172,7 @@ module rcfl_tb;
     cmp_extra[5] = 1;
     wait_directed("transfer beside a completion");
     wait_cycles(20);
-    if (model.err_underflow != 5 || model.err_set_busy != 2 || model.err_bad_count != 2 || model.err_completion != 4)
+    if (model.err_underflow != 5 || model.err_set_busy != 18 || model.err_bad_count != 2 || model.err_completion != 4)
       fail($sformatf("testbench: error cases give %0d %0d %0d %0d", model.err_underflow, model.err_set_busy,
                      model.err_bad_count, model.err_completion));
 
@@ -2168,12 +2309,12 @@ module rcfl_tb;
 
     case (test_name)
       "workload":     cycle_limit = 20000;
-      "credits":      cycle_limit = 16000;
+      "credits":      cycle_limit = 20000;
       "same_cycle":   cycle_limit = 10000;
       "back_to_back": cycle_limit = 12000;
-      "slow_fast":    cycle_limit = 14000;
+      "slow_fast":    cycle_limit = 16000;
       "long_latency": cycle_limit = 14000;
-      "core_reset":   cycle_limit = 12000;
+      "core_reset":   cycle_limit = 16000;
       "resets":       cycle_limit = 12000;
       "registers":    cycle_limit = 26000;
       "one_port":     cycle_limit = 16000;
