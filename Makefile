@@ -120,3 +120,13 @@ handoff: gds-cbank abstract-cbank gds-flist abstract-flist gds-top abstract-top
 	$(call handoff_level,$(cbank_RESULTS),rcfl_cbank)
 	$(call handoff_level,$(flist_RESULTS),rcfl_flist)
 	$(call handoff_level,$(top_RESULTS),rcfl_top)
+
+# ------------------------------------------------------------------------------
+# Layout pictures for the documents
+# ------------------------------------------------------------------------------
+
+# Each level's picture, 480 pixels wide with a 64-colour palette
+.PHONY: images
+images: picture-cbank picture-flist picture-top
+	$(foreach level,cbank flist top,convert $(BUILD)/flow_$(level)/picture.png -resize 480x -colors 64 \
+	  PNG8:doc/images/rcfl_$(level).png &&) true
