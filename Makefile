@@ -102,7 +102,10 @@ signoff-rcfl_top: gds-top abstract-cbank abstract-flist
 # Hand-off views for chip integration
 # ------------------------------------------------------------------------------
 
-# GDS, LEF, timing views, netlist, parasitics and constraints of each level
+# GDS, LEF, timing views, netlist, parasitics and constraints of each level.
+# The mode constraints place port budgets at the clock tree's mean arrival
+# through sign-off's SDC helper; the routed database's own SDC holds the
+# values resolved.
 HANDOFF = $(BUILD)/handoff
 
 define handoff_level
@@ -112,6 +115,7 @@ define handoff_level
 	cp $(1)/6_final.spef $(HANDOFF)/$(2)/$(2).spef
 	cp $(1)/$(2).lef $(HANDOFF)/$(2)/$(2).lef
 	cp $(foreach corner,slow fast typical,$(1)/$(2)_$(corner).lib) $(HANDOFF)/$(2)/
+	cp $(1)/6_final.sdc $(HANDOFF)/$(2)/$(2).sdc
 	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(HANDOFF)/$(2)/
 endef
 
