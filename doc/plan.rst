@@ -554,7 +554,9 @@ Each clock domain has a reset pin and an ``rcfl_reset_sync`` of its own. The
 pin asserts a two-flop synchronizer asynchronously. Its output passes through
 two plain flops, and only the last one is used, so that assertion is
 synchronous too and is timed like any other path. In ``scan_mode`` the reset
-is taken from the pin, after these flops. All other flops use a synchronous
+is taken from the pin, after these flops. That selector is built from cells
+in the wrapper, because a synthesized mux can carry a consensus term through
+which the pin reaches the functional reset with ``scan_mode`` low. All other flops use a synchronous
 reset, because ASAP7's scan flops have no asynchronous reset. Each partition
 takes an active-high synchronous ``rst`` from a top-level flop and registers
 it at its pin. The partitions therefore enter and leave reset two cycles after
