@@ -47,3 +47,28 @@ rcfl_flist,setup_slack_ns,0.086811
 rcfl_flist,synth_cells,18178
 rcfl_flist,timed_endpoints,28188
 rcfl_flist,wire_length_um,213014
+rcfl_top,bench_allocations_per_cycle,4
+rcfl_top,bench_cycles,14658
+rcfl_top,bench_decrements_per_cycle,8
+rcfl_top,bench_dispatch_stall_cycles,0
+rcfl_top,bench_fence_full_cycles,45
+rcfl_top,bench_one_port_allocations_per_cycle,1
+rcfl_top,bench_one_port_decrements_per_cycle,8
+rcfl_top,bench_one_port_hold_allocations_per_cycle,0.999
+rcfl_top,bench_one_port_sets_per_cycle,1
+rcfl_top,bench_sets_per_cycle,4
+rcfl_top,bench_steady_end_ns,6121.1
+rcfl_top,bench_steady_start_ns,946.7
+rcfl_top,cell_area_um2,3607.18
+rcfl_top,core_area_um2,92027.3
+rcfl_top,die_area_um2,93347.5
+rcfl_top,excepted_endpoints,216
+rcfl_top,exceptions,15
+rcfl_top,hold_slack_ns,0.016945
+rcfl_top,max_delays_ns,11.176
+rcfl_top,period_ns,1.176
+rcfl_top,power_mw,249.495
+rcfl_top,setup_slack_ns,0.011624
+rcfl_top,synth_cells,14037
+rcfl_top,timed_endpoints,17384
+rcfl_top,wire_length_um,264445

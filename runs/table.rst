@@ -16,5 +16,10 @@ p01-partitions-placed   rcfl_flist  detailed place     +126.7    0        +0.2  
 b01-dequeue-starvation  rcfl_top    bench              n/a       n/a      n/a      n/a       n/a    n/a         6f9a357
 r01-partitions-routed   rcfl_cbank  sign-off PASS      +81.7     0        +9.7     0         0      2,948       5263334
 r01-partitions-routed   rcfl_flist  sign-off PASS      +86.8     0        +9.5     0         0      4,133       5263334
-t01 (flow report)       rcfl_top    routed             +85.5     0        +12.5    n/a       0      n/a         5263334
+t00 (flow report)       rcfl_top    routed             +85.5     0        +12.5    n/a       0      n/a         5263334
+r02-partitions-rebuilt  rcfl_cbank  sign-off PASS      +81.7     0        +9.7     0         0      2,948       5263334
+r02-partitions-rebuilt  rcfl_flist  sign-off PASS      +86.8     0        +9.5     0         0      4,133       5263334
+t01-top-signoff, run 2  rcfl_top    sign-off FAIL      +11.6     0        +16.9    0         0      3,607       41fb9c0
+t01-top-signoff, run 3  rcfl_top    sign-off FAIL      +11.6     0        +16.9    0         0      3,607       652dea1
+t01-top-signoff, run 4  rcfl_top    sign-off PASS      +11.6     0        +16.9    0         0      3,607       e32c5d1
 ======================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
