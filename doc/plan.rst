@@ -320,7 +320,7 @@ Level           Die (um)              Core (um)             Floorplan  Routed
 ==============  ====================  ====================  =========  ======
 ``rcfl_cbank``  74.196 x 126.900      72.036 x 124.740      43.0%      45.8%
 ``rcfl_flist``  320.166 x 112.590     318.006 x 110.430     43.0%      44.1%
-``rcfl_top``    333.396 x 279.990     partitions placed     n/a        19.7%
+``rcfl_top``    333.396 x 279.990     partitions placed     n/a        20.6%
 ==============  ====================  ====================  =========  ======
 
 The top's figure is its own cells and taps over the area that the partitions
