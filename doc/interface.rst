@@ -82,6 +82,26 @@ each port takes a dequeue every cycle. At a latency L above 32 a port takes
 about 32 dequeues in L cycles. The free path also slows, and a full fence lane
 holds the banks back without losing an ID.
 
+3.3 Wait at dispatch
+--------------------
+
+A dequeue waits at dispatch for a credit of its bank. Sets rank ahead of
+dequeues there, and lower ports ahead of higher ones, so without a limit the
+wait of a dequeue on a high port would last as long as the sets and
+lower-port dequeues of its bank keep coming, which legal traffic can do
+indefinitely. A dequeue that has waited 16 cycles at the head of its port's
+lane therefore takes a turn. During a turn no request is sent to any bank
+except the turn's dequeue and the sets transferred before it, at most 32.
+Turns go round the waiting ports in order, one at a time, and a turn ends
+when its dequeue is sent.
+
+While the bank's queue drains one request a cycle (the fence is not full),
+a turn lasts at most 40 cycles: 33 credits of one bank and the credit loop's
+latency. A dequeue at the head of its lane is therefore sent within 16 + 8 x
+40 = 336 cycles. Its port's ``deq_ready`` is then low for at most 336 cycles
+in a row, unless 32 reads of the port are outstanding. Turns change only when
+a request is sent, never the result of any update.
+
 4. Set ports
 ============
 

@@ -19,7 +19,11 @@ module rcfl_deq_order
   input  logic [SET_PORTS-1:0][AHEAD_W-1:0] set_count_next,
   input  logic [SET_PORTS-1:0]              set_pop,
 
-  output logic                              clear
+  output logic                              clear,
+
+  // Ports with a set ahead of the head entry in this cycle, and after it
+  output logic [SET_PORTS-1:0]              head_ahead,
+  output logic [SET_PORTS-1:0]              head_ahead_next
 );
 
   localparam int PTR_W = $clog2(DEPTH);
@@ -76,6 +80,20 @@ module rcfl_deq_order
       end
       if (next_ptr(read_ptr) == PTR_W'(i)) begin
         after_clear = slot_clear[i];
+      end
+    end
+  end
+
+  // Read only for an entry that is not popped in this cycle
+  always_comb begin
+    head_ahead      = '0;
+    head_ahead_next = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_ptr == PTR_W'(i)) begin
+        for (int s = 0; s < SET_PORTS; s++) begin
+          head_ahead[s]      = ahead[i][s] != '0;
+          head_ahead_next[s] = ahead_next[i][s] != '0;
+        end
       end
     end
   end

@@ -36,6 +36,9 @@ module rcfl_dispatch
   localparam int LANE_Q   = 3;
   localparam int AHEAD_W  = $clog2(SET_FIFO_DEPTH + 1);
   localparam int TAKEN_W  = $clog2(LANES + 1);
+  localparam int AGE_LIMIT = 16;
+  localparam int AGE_W    = $clog2(AGE_LIMIT + 1);
+  localparam int LANE_W   = $clog2(DEQ_PORTS);
 
   logic [SET_PORTS-1:0][SET_FIFO_DEPTH-1:0]   set_level;
   logic [SET_PORTS-1:0][COUNT_W+ID_W-1:0]     set_head;
@@ -44,6 +47,8 @@ module rcfl_dispatch
   logic [SET_PORTS-1:0][AHEAD_W-1:0]          set_count;
   logic [SET_PORTS-1:0][AHEAD_W-1:0]          set_count_next;
   logic [DEQ_PORTS-1:0]                       in_order;
+  logic [DEQ_PORTS-1:0][SET_PORTS-1:0]        head_ahead;
+  logic [DEQ_PORTS-1:0][SET_PORTS-1:0]        head_ahead_next;
 
   logic [LANES-1:0]                           lane_valid;
   logic [LANES-1:0][ID_W-1:0]                 lane_id;
@@ -53,6 +58,18 @@ module rcfl_dispatch
   logic [LANES-1:0]                           request;
   logic [LANES-1:0]                           fit;
   logic [LANES-1:0]                           send;
+  logic [LANES-1:0]                           held;
+  logic [LANES-1:0]                           held_next;
+
+  logic [DEQ_PORTS-1:0][AGE_W-1:0]            age;
+  logic [DEQ_PORTS-1:0][AGE_W-1:0]            age_next;
+  logic [DEQ_PORTS-1:0]                       aged;
+  logic [DEQ_PORTS-1:0]                       candidate;
+  logic                                       turn_valid;
+  logic                                       turn_valid_next;
+  logic [LANE_W-1:0]                          turn_lane;
+  logic [LANE_W-1:0]                          turn_lane_next;
+  logic [LANE_W-1:0]                          pick;
 
   logic [LANES-1:0][BANKS-1:0]                lane_hit;
   logic [LANES-1:0][LANES-1:0]                lane_same;
@@ -129,13 +146,15 @@ module rcfl_dispatch
     rcfl_deq_order #(
       .DEPTH (LANE_Q)
     ) u_order (
-      .clk            (clk),
-      .rst            (rst),
-      .push           (deq_push[d]),
-      .pop            (send[SET_PORTS + d]),
-      .set_count_next (set_count_next),
-      .set_pop        (send[SET_PORTS-1:0]),
-      .clear          (in_order[d])
+      .clk             (clk),
+      .rst             (rst),
+      .push            (deq_push[d]),
+      .pop             (send[SET_PORTS + d]),
+      .set_count_next  (set_count_next),
+      .set_pop         (send[SET_PORTS-1:0]),
+      .clear           (in_order[d]),
+      .head_ahead      (head_ahead[d]),
+      .head_ahead_next (head_ahead_next[d])
     );
   end
 
@@ -153,9 +172,63 @@ module rcfl_dispatch
   // the same bank it ranks first, so it fits whenever the dequeue fits.
   for (genvar l = 0; l < LANES; l++) begin : g_request
     if (l < SET_PORTS) begin : g_set_lane
-      assign request[l] = lane_valid[l];
+      assign request[l] = lane_valid[l] & ~held[l];
     end else begin : g_deq_lane
-      assign request[l] = lane_valid[l] & in_order[l - SET_PORTS];
+      assign request[l] = lane_valid[l] & ~held[l] & in_order[l - SET_PORTS];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Turns of waiting dequeues
+  // ---------------------------------------------------------------------------
+
+  // Sets rank ahead of dequeues and lower lanes ahead of higher ones, so a
+  // dequeue could wait as long as others keep its bank busy. One that has
+  // waited AGE_LIMIT cycles takes a turn, in which every other lane is held
+  // except the sets ahead of it. Turns rotate over the waiting lanes.
+  for (genvar d = 0; d < DEQ_PORTS; d++) begin : g_age
+    assign age_next[d] = !lane_valid[SET_PORTS + d] || send[SET_PORTS + d] ? '0
+                       : age[d] == AGE_W'(AGE_LIMIT)                       ? age[d]
+                       :                                                    age[d] + 1'b1;
+    assign aged[d]      = age[d] == AGE_W'(AGE_LIMIT);
+    assign candidate[d] = aged[d] & ~send[SET_PORTS + d];
+  end
+
+  // Nearest candidate after the last turn
+  always_comb begin
+    pick = turn_lane;
+    for (int i = DEQ_PORTS; i >= 1; i--) begin
+      if (candidate[LANE_W'(int'(turn_lane) + i)]) begin
+        pick = LANE_W'(int'(turn_lane) + i);
+      end
+    end
+  end
+
+  // A turn ends when its dequeue is sent, and the next starts a cycle later,
+  // so that a turn always holds an entry that was not popped.
+  assign turn_valid_next = turn_valid ? ~send[SET_PORTS +: DEQ_PORTS][turn_lane] : |candidate;
+  assign turn_lane_next  = turn_valid ? turn_lane : pick;
+
+  always_comb begin
+    for (int s = 0; s < SET_PORTS; s++) begin
+      held_next[s] = turn_valid_next & ~head_ahead_next[turn_lane_next][s];
+    end
+    for (int d = 0; d < DEQ_PORTS; d++) begin
+      held_next[SET_PORTS + d] = turn_valid_next & turn_lane_next != LANE_W'(d);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || load_credits) begin
+      age        <= '0;
+      turn_valid <= 1'b0;
+      turn_lane  <= '0;
+      held       <= '0;
+    end else begin
+      age        <= age_next;
+      turn_valid <= turn_valid_next;
+      turn_lane  <= turn_lane_next;
+      held       <= held_next;
     end
   end
 
@@ -232,7 +305,7 @@ module rcfl_dispatch
         end
       end
       set_credit <= send[SET_PORTS-1:0];
-      stall      <= |(request & ~fit);
+      stall      <= |(request & ~fit) | |(lane_valid & held);
     end
   end
 
@@ -271,8 +344,10 @@ module rcfl_dispatch
         assert (!set_push[s] || !set_level[s][SET_FIFO_DEPTH-1] || send[s])
           else $error("set FIFO %0d overflow", s);
         for (int d = 0; d < DEQ_PORTS; d++) begin
-          assert (!send[SET_PORTS + d] || !lane_valid[s] || lane_bank[s] != lane_bank[SET_PORTS + d] || send[s])
-            else $error("dequeue lane %0d sent past set port %0d to the same bank", d, s);
+          assert (!send[SET_PORTS + d] || !head_ahead[d][s] || lane_bank[s] != lane_bank[SET_PORTS + d] || send[s])
+            else $error("dequeue lane %0d sent past an earlier set of port %0d to the same bank", d, s);
+          assert (!send[SET_PORTS + d] || !held[SET_PORTS + d])
+            else $error("dequeue lane %0d sent while held for another lane's turn", d);
         end
       end
     end
