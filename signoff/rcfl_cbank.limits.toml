@@ -31,3 +31,12 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+# ------------------------------------------------------------------------------
+# Outline frozen with the RTL: 74.196 x 126.900 um, 43% by the base netlist
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 9414.5
+max    = 9416.5

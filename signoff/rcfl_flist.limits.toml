@@ -31,3 +31,12 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+# ------------------------------------------------------------------------------
+# Outline frozen with the RTL: 320.166 x 112.590 um, 43% by the base netlist
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 36046.5
+max    = 36048.5

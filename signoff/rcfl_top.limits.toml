@@ -114,3 +114,12 @@ min    = 4.0
 [[goal]]
 figure = "bench_allocations_per_cycle"
 min    = 4.0
+
+# ------------------------------------------------------------------------------
+# Outline frozen with the RTL: 333.396 x 279.990 um, around the partitions
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 93346.5
+max    = 93348.5
