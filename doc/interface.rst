@@ -622,7 +622,7 @@ The following rules hold at these pins.
 - The full ID of a freed local ID on lane s is {lid[11:2], s, lid[1:0]}.
 - ``issue[p]`` and ``cmp[p]`` reach the partition with the same fixed delay
   from the top-level pins.
-- The top holds ``ALLOC_CREDITS`` (4) requests per port, and gets one back per
+- The top holds ``ALLOC_CREDITS`` (5) requests per port, and gets one back per
   response. Responses of a port come in request order.
 - Stack s loads the IDs {k[11:2], s, k[1:0]} for k from 0 to 4,095 after
   reset.

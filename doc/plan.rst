@@ -208,7 +208,7 @@ time to two 256x128 macros, in alternate words. It takes two pushes and one
 pop a cycle. In each cycle a shared 2-bit offset r from a free-running LFSR
 maps allocation port p to stack (p + r) mod 4. The four ports thus use four
 different stacks in each cycle, and no request period can lock a port onto one
-stack. A port whose stack is empty waits. The top holds four allocation
+stack. A port whose stack is empty waits. The top holds five allocation
 credits per port (``ALLOC_CREDITS``) and gets one back with each response.
 
 5. Units
@@ -446,8 +446,8 @@ rate.
 | set FIFO credits | 8 per set port         | set credit loop of about | 2 cycles               |
 |                  |                        | 6 cycles                 |                        |
 +------------------+------------------------+--------------------------+------------------------+
-| allocation       | 4 per port             | credit loop of one       | loop must stay within  |
-| credits          |                        | request                  | 4 cycles               |
+| allocation       | 5 per port             | credit loop of 5 cycles  | none, so the loop must |
+| credits          |                        |                          | not grow               |
 +------------------+------------------------+--------------------------+------------------------+
 | outstanding      | 32 per dequeue port    | completion latency       | full rate up to        |
 | reads            |                        |                          | latency 32             |
@@ -484,11 +484,13 @@ against 8 credits.
 8.2 Allocation credits
 ----------------------
 
-With four credits, a port can send one request a cycle only if each credit
-returns within 4 cycles of being spent. The allocation path must therefore
-answer in 3 to 4 cycles at the pins, well inside the 6-cycle limit of the
-requirements. A slower answer needs more credits, because a 6-cycle answer
-with four credits would cut each port to two thirds of full rate.
+A credit is spent in the transfer cycle t and comes back when the response
+enters the pin register, so it can be spent again in the response's own
+cycle. The answer passes five registers: the port register, the free list's
+input register, the pop register, the free list's response register and the
+pin register. The response is therefore at the pins in cycle t+5, within the
+6-cycle limit of the requirements, and five credits give one request a cycle.
+A longer answer needs one more credit for each added cycle.
 
 8.3 Outstanding reads and fence depth
 -------------------------------------
