@@ -24,8 +24,8 @@ The following conventions hold at the top-level ports.
   clock, with a minimum of 0. Each input is driven by a BUFx4_ASAP7_75t_R and
   each output drives 5 fF.
 - The pool pins (``deq_pool``, ``alloc_pool``, ``alloc_rsp_deny``) belong to
-  the final revision. In the base revision the inputs are ignored and
-  ``alloc_rsp_deny`` is low.
+  the final revision, whose pool accounting is specified in section 14. In the
+  base revision the inputs are ignored and ``alloc_rsp_deny`` is low.
 
 2. Clock and reset pins
 =======================
@@ -121,7 +121,8 @@ Port                 Dir  Width  Edge   Budget (ps)  Description
 Each transfer gets one response, a cycle with ``alloc_rsp_valid[p]`` high and
 a free ID on ``alloc_rsp_id``. Responses of a port come in the order of its
 requests and cannot be held back. Which free ID is returned is not part of the
-interface.
+interface. In the final revision a response can instead deny the request
+(section 14.3).
 
 A response comes 1 to 6 cycles after its transfer cycle while each stack holds
 an ID. This is the case while each partition (ID bits [3:2]) has at most 3,900
@@ -188,7 +189,7 @@ no ID is returned by an allocation while it is live.
 
 The table gives the outcome wherever requests can meet on one cell, bank,
 stack or register, or states that the order is free. Resets are covered in
-section 11.
+section 11, and the final revision's pool counts in section 14.5.
 
 +--------------------------------+------------------------------------------------------------+
 | Case                           | Outcome                                                    |
@@ -235,7 +236,8 @@ section 11.
 | An allocation whose stack is   | It waits until the port maps to a stack holding an ID, and |
 | empty                          | later requests of the port wait behind it. Responses stay  |
 |                                | in request order. With all 16,384 IDs live, requests wait  |
-|                                | until IDs are freed. The base revision denies no request.  |
+|                                | until IDs are freed. The base revision denies no request,  |
+|                                | and the final revision denies only at a pool limit.        |
 +--------------------------------+------------------------------------------------------------+
 | A transfer and a completion on | Both count. The completion is accepted only if a read was  |
 | one port in one cycle          | outstanding after the cycle before (section 3.1).          |
@@ -293,6 +295,11 @@ below.
 |             | read outstanding, or   |                                    |                      |       |
 |             | during initialization  |                                    |                      |       |
 +-------------+------------------------+------------------------------------+----------------------+-------+
+| pool        | a release of a pool    | The count stays at zero. The pool  | ``ERR_POOL``         | bit 6 |
+| underflow   | whose count is zero    | number goes to ``ERR_WHERE``       |                      |       |
+| (final      | (section 14.4)         | (final revision).                  |                      |       |
+| revision)   |                        |                                    |                      |       |
++-------------+------------------------+------------------------------------+----------------------+-------+
 
 A bank checks the parity of the slot it updates, whether that slot comes from
 the macro or from a forwarding register. An error therefore does not depend on
@@ -342,7 +349,8 @@ falls. ``reg_rdata`` is not defined while ``reg_ack`` is low.
 ================
 
 Registers are 32 bits wide at the word addresses below. All registers reset to
-0 on the core reset only.
+0 on the core reset only, except ``POOL_LIMIT`` in the final revision, which
+resets to 0x7FFF.
 
 +----------------+----------------------+--------+------------------------------------------------------+
 | Address        | Name                 | Access | Content                                              |
@@ -367,6 +375,9 @@ Registers are 32 bits wide at the word addresses below. All registers reset to
 +----------------+----------------------+--------+------------------------------------------------------+
 | 0x00A          | ``FENCE_FULL``       | rw0    | cycles in which any fence lane was full              |
 +----------------+----------------------+--------+------------------------------------------------------+
+| 0x00B          | ``ALLOC_DENIED``     | rw0    | allocation responses with ``alloc_rsp_deny`` (final  |
+|                |                      |        | revision, unmapped in base)                          |
++----------------+----------------------+--------+------------------------------------------------------+
 | 0x010          | ``ERR_UNDERFLOW``    | rw0    | sum of the excess amounts of decrements              |
 +----------------+----------------------+--------+------------------------------------------------------+
 | 0x011          | ``ERR_SET_BUSY``     | rw0    | sets of a non-zero count                             |
@@ -379,17 +390,22 @@ Registers are 32 bits wide at the word addresses below. All registers reset to
 +----------------+----------------------+--------+------------------------------------------------------+
 | 0x015          | ``ERR_COMPLETION``   | rw0    | completions dropped                                  |
 +----------------+----------------------+--------+------------------------------------------------------+
+| 0x016          | ``ERR_POOL``         | rw0    | releases that found their pool's count at zero       |
+|                |                      |        | (final revision, unmapped in base)                   |
++----------------+----------------------+--------+------------------------------------------------------+
 | 0x018          | ``ERR_FLAGS``        | rw1c   | sticky flags, bit 0 underflow, bit 1 set on busy,    |
 |                |                      |        | bit 2 bad count, bit 3 bank parity, bit 4 stack      |
-|                |                      |        | parity, bit 5 completion                             |
+|                |                      |        | parity, bit 5 completion, bit 6 pool underflow       |
+|                |                      |        | (final revision)                                     |
 +----------------+----------------------+--------+------------------------------------------------------+
 | 0x019          | ``ERR_WHERE``        | ro     | [3:0] bank of the last bank parity error, [9:8] lane |
-|                |                      |        | of the last stack parity error                       |
+|                |                      |        | of the last stack parity error, [14:12] pool of the  |
+|                |                      |        | last pool underflow (final revision)                 |
 +----------------+----------------------+--------+------------------------------------------------------+
-| 0x020 to 0x027 | ``POOL_LIMIT``       | rw     | limit of pools 0 to 7 (final revision, base reads 0  |
-|                |                      |        | and ignores writes)                                  |
+| 0x020 to 0x027 | ``POOL_LIMIT``       | rw     | [14:0] limit of pools 0 to 7, reset 0x7FFF (final    |
+|                |                      |        | revision, base reads 0 and ignores writes)           |
 +----------------+----------------------+--------+------------------------------------------------------+
-| 0x028 to 0x02F | ``POOL_OCCUPANCY``   | ro     | occupancy of pools 0 to 7 (final revision, base      |
+| 0x028 to 0x02F | ``POOL_OCCUPANCY``   | ro     | [14:0] count of pools 0 to 7 (final revision, base   |
 |                |                      |        | reads 0)                                             |
 +----------------+----------------------+--------+------------------------------------------------------+
 
@@ -429,7 +445,8 @@ initialization follows. Completions during initialization are dropped and
 counted in ``ERR_COMPLETION``. ``deq_ready``, ``set_ready`` and
 ``alloc_ready`` rise together, in one cycle, no later than 300 ``clk`` cycles
 after ``rst_n`` rises. From then on all 16,384 IDs are free, no read is
-outstanding, and all counts and registers are zero.
+outstanding, and all counts and registers are zero, except the final
+revision's pool limits (section 14.7).
 
 Completions of reads transferred before a core reset must be driven before the
 ready outputs rise again. A later one would be taken as the completion of a
@@ -564,6 +581,11 @@ The following rules hold at these pins.
   spends one per ID sent and gets one back per bit set on ``free_credit``.
 - ``init_done`` is low from the cycle after ``rst`` is first seen high until
   the clear has finished.
+- In the final revision ``req_pool`` of a decrement's lane is the decrement's
+  pool, and an ID that the decrement frees leaves on ``free_pool`` of its
+  channel with that pool, in the cycle of ``free_valid``. A set's
+  ``req_pool`` is ignored, and the top drives it low. In the base revision
+  ``req_pool`` is ignored and ``free_pool`` is low.
 
 13.2 Free-list partition
 ------------------------
@@ -628,4 +650,193 @@ The following rules hold at these pins.
   reset.
 - Port p pops stack (p + r) mod 4, where r is the shared pseudo-random offset
   of section 5.
+- In the final revision each ID keeps the ``free_pool`` of its channel through
+  the fence, and ``rel_pool[3k+2:3k]`` is the pool of the ID released on
+  ``rel_valid[k]``, in the same cycle. Only granted requests reach
+  ``alloc_req``. In the base revision ``free_pool`` is ignored and
+  ``rel_pool`` is low.
 
+14. Pool accounting (final revision)
+====================================
+
+This section holds for the final revision only. In the base revision
+``deq_pool`` and ``alloc_pool`` are ignored, ``alloc_rsp_deny`` is low, and no
+request is denied.
+
+14.1 Pools and counts
+---------------------
+
+A dequeue transfer on port p carries the pool ``deq_pool[3p+2:3p]``, and an
+allocation transfer on port p carries the pool ``alloc_pool[3p+2:3p]``. Pools
+are numbered 0 to 7. For each pool q the block keeps a count C_q, read as
+``POOL_OCCUPANCY[q]``, and a limit L_q, written as ``POOL_LIMIT[q]``. A
+granted allocation of pool q raises C_q by one in the cycle after its
+transfer, and the release of a freed ID charged to pool q lowers C_q by one.
+C_q is therefore the number of IDs granted to pool q and not yet released by
+the fence, grants not yet answered included.
+
+14.2 Pool of a freed ID
+-----------------------
+
+A freed ID (section 6.3) is charged to the pool of the decrement that frees
+it, by the following rules:
+
+- A decrement merged from several dequeues (section 6.1) carries the pool of
+  its lowest port.
+- Without a dispatch stall, the decrements of a cell are applied in transfer
+  order, and only dequeues of one cycle merge. The ID is then charged to the
+  pool of the lowest port among the cell's dequeues of the first cycle in
+  which the dequeues transferred since its set, in the set's cycle included,
+  reach or pass the count that was set.
+- If a dispatch stall falls within the cell's life, the order of its
+  decrements is free (section 6.2). The ID is then charged to the pool of one
+  of the cell's dequeues transferred since its set.
+
+The sender must give every dequeue of a cell the pool of the allocation that
+returned the cell's ID. Each ID is then charged to the pool that its grant
+raised, and the counts are exact. Otherwise counts drift, and a release can
+find its pool's count at zero (section 14.4). The block does not compare the
+pool of a dequeue with that of the allocation.
+
+14.3 Grant and denial
+---------------------
+
+The allocation requests transferred in one cycle are decided in the next
+cycle, in port order. A request of port p for pool q is granted when C_q + k <
+L_q, where C_q is the count at the decision and k is the number of requests
+for pool q on ports below p in the same cycle. Those requests are then all
+granted. Otherwise the request is denied. C_q holds every grant decided
+before, answered or not, so the rule is exact when several ports ask for one
+pool in one cycle and while earlier grants are in flight.
+
+A granted request is answered with an ID as specified in section 5. A denied
+request is answered by a cycle in which ``alloc_rsp_valid[p]`` and
+``alloc_rsp_deny[p]`` are both high, and ``alloc_rsp_id`` for port p is then
+not defined. A denied request consumes no ID, changes no count and never waits
+for a stack. ``alloc_rsp_deny[p]`` is high only with ``alloc_rsp_valid[p]``.
+Responses of a port, denials included, come in request order. While no earlier
+request of the port waits for a stack, a denial comes 2 to 6 cycles after its
+transfer cycle. Otherwise it follows the earlier responses of its port.
+``alloc_ready`` follows the rule of section 5.
+
+The count at a decision is not seen at the pins, because a release is not. For
+a request of pool q transferred in cycle t, let G be the number of grants of
+pool q to requests transferred before cycle t. While no pool underflow has
+occurred, C_q at the decision is G less R, the number of releases of pool q
+counted by then. R lies between two numbers that follow from the pins:
+
+- R_lo counts the frees charged to pool q after which an allocation
+  response returned the freed ID again in cycle t or earlier. Their releases
+  are all counted.
+- R_hi counts the frees charged to pool q whose reads, those that section 6.3
+  makes the ID wait for, all completed in cycle t or earlier. No other
+  release is counted.
+
+A request must therefore be denied when G - R_hi + k >= L_q, and granted when
+G - R_lo + k < L_q. Between these bounds either outcome is correct, and when
+no release of pool q is pending the outcome is exact.
+
+A request transferred after ``reg_ack`` has risen for a write of
+``POOL_LIMIT[q]`` is decided with the new limit, and a request transferred
+before ``reg_req`` rose for that write with the old one. A request in between
+is decided with one of the two.
+
+A limit is 0 to 32,767. A limit of 0 denies every request of the pool. The
+reset value, 32,767, denies nothing while the counts are exact, because a
+count is then at most 16,384. A limit written below C_q takes no ID back and
+leaves C_q as it is, and every request of the pool is then denied until
+releases bring C_q below the limit.
+
+14.4 Pool underflow
+-------------------
+
+A release charged to pool q that finds C_q at zero leaves C_q at zero. It is
+counted in ``ERR_POOL``, sets ``ERR_FLAGS`` bit 6 and writes q to
+``ERR_WHERE`` [14:12], the lowest such pool when several underflow in one
+cycle. The grants decided in the cycle in which a release is counted are added
+first. A pool underflow follows only from dequeues whose pool differs from
+their cell's allocation (section 14.2), or from a cell set without an
+allocation. A count never wraps, because a grant needs C_q < L_q and L_q is at
+most 32,767.
+
+14.5 Requests that meet
+-----------------------
+
+The table gives the outcome wherever pool requests meet on one count, one
+port's responses or one cell, or states that the order is free.
+
++--------------------------------+------------------------------------------------------------+
+| Case                           | Outcome                                                    |
++================================+============================================================+
+| Requests for one pool on       | Decided in port order. Each lower port's grant counts for  |
+| several ports in one cycle     | the higher ports of the cycle (section 14.3).              |
++--------------------------------+------------------------------------------------------------+
+| A request and earlier grants   | The earlier grants count from their decision, in the cycle |
+| of its pool not yet answered   | after their transfer.                                      |
++--------------------------------+------------------------------------------------------------+
+| A request and the release of   | The release counts within the bounds of section 14.3, and  |
+| an ID of its pool              | between them the order is free.                            |
++--------------------------------+------------------------------------------------------------+
+| A request and a write of its   | Old or new limit, as given in section 14.3.                |
+| pool's limit                   |                                                            |
++--------------------------------+------------------------------------------------------------+
+| A ``POOL_OCCUPANCY`` read      | The value is the count of one core cycle between the       |
+| during grants or releases of   | request reaching the core and ``reg_ack`` rising, with     |
+| its pool                       | every grant decided before that cycle.                     |
++--------------------------------+------------------------------------------------------------+
+| A grant and a release of one   | The grant is added first, so the release finds no          |
+| pool at count zero in one      | underflow. The cycle of a release is not seen at the pins, |
+| cycle                          | so the order is free there.                                |
++--------------------------------+------------------------------------------------------------+
+| A denial and an earlier        | The denial waits and follows it, in request order.         |
+| request of its port waiting    |                                                            |
+| for a stack                    |                                                            |
++--------------------------------+------------------------------------------------------------+
+| A granted request after a      | Its ID follows the denial, in request order.               |
+| denial on one port             |                                                            |
++--------------------------------+------------------------------------------------------------+
+| Dequeues of one cell with      | The ID is charged as given in section 14.2.                |
+| different pools                |                                                            |
++--------------------------------+------------------------------------------------------------+
+
+14.6 Pool registers
+-------------------
+
+The pool registers and the two added counters are listed in the register map
+(section 10). ``POOL_LIMIT[q]`` and ``POOL_OCCUPANCY[q]`` hold their value in
+bits [14:0], and bits [31:15] read 0 and ignore writes. After 64 quiet core
+cycles, as defined in section 10, ``POOL_OCCUPANCY[q]`` equals the grants of
+pool q less the IDs charged to pool q that have been freed, provided no pool
+underflow occurred, and ``ALLOC_DENIED`` equals the number of denials.
+``ALLOCS`` counts the responses with an ID only.
+
+14.7 Resets
+-----------
+
+What a reset of each clock domain alone does to the pool state is given below.
+
++-------------------+----------------------+------------------------+------------------------------+
+| Reset             | Limits               | Counts and counters    | Requests                     |
++===================+======================+========================+==============================+
+| ``rst_n`` alone   | all set to 32,767    | C_q, ``ALLOC_DENIED``, | Requests not yet answered,   |
+|                   |                      | ``ERR_POOL`` and       | denials included, get no     |
+|                   |                      | ``ERR_FLAGS`` bit 6    | response. IDs freed before   |
+|                   |                      | cleared                | the reset are never          |
+|                   |                      |                        | released, and all IDs are    |
+|                   |                      |                        | free again.                  |
++-------------------+----------------------+------------------------+------------------------------+
+| ``reg_rst_n``     | kept. A write in     | kept, and they go on   | decided and answered as      |
+| alone             | progress takes       | counting               | before                       |
+|                   | effect once or not   |                        |                              |
+|                   | at all (section      |                        |                              |
+|                   | 11.2).               |                        |                              |
++-------------------+----------------------+------------------------+------------------------------+
+
+An allocation transferred in the first cycle after the core reset, with the
+ready outputs high, is decided with every count at 0 and every limit at
+32,767, unless a ``POOL_LIMIT`` write that waited over the reset (section
+11.1) has taken effect by then. It is granted unless that write set its pool's
+limit to 0. A ``POOL_OCCUPANCY`` read that waited over the reset returns a
+count from after it. A pool-register access raised in the first ``reg_clk``
+cycle after ``reg_rst_n`` rises is done as section 11.3 gives, and allocations
+meanwhile are decided with the limits in force.

@@ -133,8 +133,8 @@ the south edge. The request path has the stages below.
 |       |                    | set or subtract, detect zero and errors, compute parity, |
 |       |                    | merge the slot and write.                                |
 +-------+--------------------+----------------------------------------------------------+
-| P8    | cbank              | A zero count pushes the ID and its pool into the bank's  |
-|       |                    | free FIFO.                                               |
+| P8    | cbank              | A zero count pushes the ID into the bank's free FIFO,    |
+|       |                    | with its pool in the final revision.                     |
 +-------+--------------------+----------------------------------------------------------+
 
 Lanes 0 to 3 carry set ports 0 to 3, and lanes 4 to 11 carry dequeue ports 0
@@ -324,9 +324,10 @@ Level           Die (um)              Core (um)             Floorplan  Routed
 ==============  ====================  ====================  =========  ======
 
 The top's figure is its own cells and taps over the area that the partitions
-leave. With 8% more logic cells, the final revision reaches about 47.9% in a
-count-bank partition and 44.7% in the free-list partition after routing, if
-its buffers and repair grow in proportion.
+leave. An even 8% growth of the routed cell area would bring a count-bank
+partition to about 48.4% and the free-list partition to about 45.0%, with the
+taps and macros counted as the utilization check counts them. Section 14.5
+estimates the final revision, as specified, at about 46.4% and 45.0%.
 
 6.2 Channels and strips
 -----------------------
@@ -613,11 +614,17 @@ accounting, as compared below.
 | ``POOL_LIMIT``,            | read 0                   | in use                             |
 | ``POOL_OCCUPANCY``         |                          |                                    |
 +----------------------------+--------------------------+------------------------------------+
+| ``ALLOC_DENIED``,          | unmapped, read 0         | in use                             |
+| ``ERR_POOL``               |                          |                                    |
++----------------------------+--------------------------+------------------------------------+
+| allocation answer after    | 5 cycles                 | 5 cycles for an ID, from 2 cycles  |
+| the transfer               |                          | for a denial                       |
++----------------------------+--------------------------+------------------------------------+
 | partition pool pins        | inputs unused, outputs   | in use                             |
 |                            | tied low                 |                                    |
 +----------------------------+--------------------------+------------------------------------+
-| logic                      | reference                | about 8% more, in the bank queues  |
-|                            |                          | and on the allocation path         |
+| logic                      | reference                | about 8% more in the requirements' |
+|                            |                          | estimate, about 6% in section 14.5 |
 +----------------------------+--------------------------+------------------------------------+
 | utilization                | 43% at RTL freeze        | at most 48%                        |
 +----------------------------+--------------------------+------------------------------------+
@@ -625,9 +632,308 @@ accounting, as compared below.
 The final RTL is a patch applied to a copy of the base RTL. It is implemented
 in the base outlines and pins, with its own sign-off configuration on the same
 limits. A pin comparison shows the final pins identical to the base pins, and
-both revisions must pass sign-off.
+both revisions must pass sign-off. Section 14 specifies the final revision.
 
-14. Model checking
+14. Pool accounting (final revision)
+====================================
+
+This section holds for the final revision only. The base revision ignores the
+pool pins, drives ``alloc_rsp_deny`` low and holds none of the state described
+here.
+
+Every dequeue and every allocation request carries a 3-bit pool. For each of
+the eight pools the top keeps a 15-bit count of the IDs that the pool holds
+and a programmable limit, and it denies an allocation that would take the
+count past the limit. An ID counts for its pool from the grant of its
+allocation until the fence releases it into a stack, so the count also covers
+cells whose last buffer reads are still in flight. What is seen at the pins
+and registers is specified in the interface specification, section Pool
+accounting.
+
+14.1 Data flow
+--------------
+
+The pool of a dequeue travels with its decrement to the bank. The pool of the
+decrement that frees an ID then travels with that ID through the free channel
+and the fence to the release, and the release lowers that pool's count at the
+top. The places that hold a pool are listed below.
+
++--------------------------+------------------------------+----------------------------------------+
+| Place                    | Module                       | Pool held                              |
++==========================+==============================+========================================+
+| north port registers     | ``rcfl_deq_port``            | beside the ID in each skid-buffer      |
+| (P0)                     |                              | entry                                  |
++--------------------------+------------------------------+----------------------------------------+
+| merge register (P1)      | ``rcfl_merge``               | the pool of the lowest port, with the  |
+|                          |                              | merged amount                          |
++--------------------------+------------------------------+----------------------------------------+
+| dispatch lane queues     | ``rcfl_dispatch``            | in each dequeue lane entry, then on    |
+| (P2)                     |                              | ``req_pool`` of lanes 4 to 11. Set     |
+|                          |                              | lanes drive 0.                         |
++--------------------------+------------------------------+----------------------------------------+
+| request input register   | ``rcfl_cbank``               | a decrement's pool takes value bits    |
+| (P3)                     |                              | [6:4], which are zero for an amount of |
+|                          |                              | 1 to 8                                 |
++--------------------------+------------------------------+----------------------------------------+
+| bank queue, read and     | ``rcfl_cbank_bank``          | in the entry's value field, whose      |
+| update (P4 to P7)        |                              | width is unchanged                     |
++--------------------------+------------------------------+----------------------------------------+
+| P8 register, free FIFO   | ``rcfl_cbank_bank``,         | beside each local ID, then on          |
+| and free channels        | ``rcfl_cbank_free_arbiter``  | ``free_pool``                          |
++--------------------------+------------------------------+----------------------------------------+
+| fence lane               | ``rcfl_flist_fence``         | beside each of the 48 IDs              |
++--------------------------+------------------------------+----------------------------------------+
+| release register         | ``rcfl_flist_stack``         | on ``rel_pool`` with ``rel_valid``     |
++--------------------------+------------------------------+----------------------------------------+
+| release registers at the | ``rcfl_pool`` (new)          | one per release channel under its      |
+| top                      |                              | lane, then one sum per pool            |
++--------------------------+------------------------------+----------------------------------------+
+| allocation port register | ``rcfl_alloc_port``          | ``alloc_pool`` of the transfer         |
++--------------------------+------------------------------+----------------------------------------+
+| pool block, middle of    | ``rcfl_pool`` (new)          | counts, limits, headroom and the grant |
+| the south strip          |                              | decision                               |
++--------------------------+------------------------------+----------------------------------------+
+
+The update logic subtracts only value bits [3:0] of a decrement, so the bank
+loop does not change. Sets carry no pool and never free an ID. The stacks hold
+no pool, because a free ID belongs to no pool until a grant gives it one. The
+request bus was sized with its pool bits (section 6.2), and the pool pins of
+every level exist in the base revision.
+
+14.2 Pool of a freed ID
+-----------------------
+
+A freed ID is charged to the pool of the decrement that frees it. A merged
+decrement carries the pool of its lowest port, the port that already carries
+the amount, so the merge selects nothing new. The traffic manager gives every
+dequeue of a cell the pool in which the cell's ID was allocated, and each ID
+is then charged back to the pool that its grant raised. When the dequeues of
+one cell carry different pools, the ID is charged to one of them by the same
+rule, and the interface specification states which.
+
+The pool of the allocation is not stored with the cell, because no store for
+it is cheap. It needs 3 bits for each of 16,384 IDs. The count word has no
+spare bit, since eight slots of a 7-bit count and its parity fill the 64-bit
+word, and the macros and outlines are frozen. As flops the store would take
+about 18,000 um2, more than the cell area of all four count-bank partitions.
+The set ports, where it could be written, carry no pool either. The pool of
+the dequeue costs only a few bits in the free FIFOs and the fence, and it
+rides through the bank queues in value bits that a decrement leaves unused.
+The requirements place it there too, on the dequeue request and carried with
+the freed ID through the banks.
+
+14.3 Counts and denial
+----------------------
+
+The pool block holds the registers below for each pool q.
+
+============  ==========  ==========================================================================
+Register      Bits        Content
+============  ==========  ==========================================================================
+count C_q     15          grants of pool q less releases charged to q, read as ``POOL_OCCUPANCY[q]``
+limit L_q     15          ``POOL_LIMIT[q]``, 32,767 after the core reset
+headroom H_q  16, signed  kept equal to L_q - C_q, so that the decision needs no subtraction
+============  ==========  ==========================================================================
+
+A count can take four grants in one cycle, one from each allocation port, and
+eight releases, two from each fence lane on ``rel_valid[7:0]``, so it moves by
+-8 to +4 in a cycle. The releases are registered next to their pins under each
+lane and summed per pool (0 to 8) in a second register. The sum changes the
+count at the end of the next cycle, so decisions see a release from the third
+cycle after it is seen at the pins. In a cycle
+with g grants and r counted releases of pool q, C_q becomes max(C_q + g - r,
+0), and the amount by which r exceeds C_q + g counts as pool underflow. A
+count never wraps, because a grant needs C_q < L_q, L_q is at most 32,767, and
+releases stop at zero.
+
+The allocation requests transferred in cycle t are decided together in cycle
+t+1 from registers. For port p with pool q, let k be the number of ports below
+p that request pool q in that cycle, and let the room of pool q be
+min(max(H_q, 0), 4), taken from the headroom register through a few gates. The
+request is granted when k is below the room. The lower ports of the same pool
+are granted first, so this grants exactly when C_q + k < L_q. The count is
+raised at the decision rather than at the response. Grants whose IDs are still
+being popped or answered are therefore counted, and the rule is exact for
+several ports of one pool in one cycle and for grants in flight.
+
+A grant gates the port's request onto the free list's ``alloc_req`` pin in
+cycle t+1, the cycle in which the base revision's request flop drives it, so
+the free list's allocation logic does not change. A denied request goes no
+further than the top. It pops no ID and changes no count.
+
+Each allocation port keeps a response queue of ``ALLOC_CREDITS`` entries in
+request order. A denial enters it as a finished entry, and a response from the
+free list finishes the oldest granted entry. A finished head goes to the pin
+register. A free-list response for the head, or a denial with nothing
+unanswered ahead of it, goes straight to the pin register, as responses do in
+the base revision. The queue is needed because a free-list response can arrive
+while an earlier denial of the port holds the pin register, which happens only
+after a stack was found empty. Credits come back as responses enter the pin
+register, as before.
+
+``POOL_LIMIT`` and ``POOL_OCCUPANCY`` sit in the pool block, about 300 um of
+wire from the register block in the west strip. An access to them passes one
+register in each direction, and the register block raises ``done`` only after
+the pool block has applied the write or returned the read value. A written
+limit applies to decisions from the cycle after the write. In the write's
+cycle H_q is set to the new limit less the count after that cycle's grants and
+releases, an addition of three terms.
+
+14.4 Timing of the allocation answer
+------------------------------------
+
+The table follows one request transferred in cycle t through both revisions.
+
++-------+--------------------------------+--------------------------------------------------+
+| Cycle | Base                           | Final                                            |
++=======+================================+==================================================+
+| t     | transfer, port register        | transfer, port register with ``alloc_pool``      |
++-------+--------------------------------+--------------------------------------------------+
+| t+1   | request flop drives            | decision gates ``alloc_req``. Counts and         |
+|       | ``alloc_req``                  | headroom update at the end of the cycle. A       |
+|       |                                | denial goes to the pin register or the response  |
+|       |                                | queue.                                           |
++-------+--------------------------------+--------------------------------------------------+
+| t+2   | free list's input register,    | as base. A denial with nothing ahead of it is at |
+|       | grant to a stack               | the pins.                                        |
++-------+--------------------------------+--------------------------------------------------+
+| t+3   | pop register, the stack        | as base                                          |
+|       | answers                        |                                                  |
++-------+--------------------------------+--------------------------------------------------+
+| t+4   | free list's response register, | as base                                          |
+|       | credit back                    |                                                  |
++-------+--------------------------------+--------------------------------------------------+
+| t+5   | response at the pins           | as base                                          |
++-------+--------------------------------+--------------------------------------------------+
+
+A granted request is answered in cycle t+5 in both revisions, and a denial
+from cycle t+2. Both are within the 6-cycle limit of the requirements while no
+earlier request of the port waits for a stack. ``ALLOC_CREDITS`` stays 5
+(section 8.2), and the sixth cycle remains as margin.
+
+Two paths start in cycle t+1. The first ends at the free list's ``alloc_req``
+pin and has the pin's outside budget of 823 ps (section 7.1). Allocation ports
+0 and 3 stand about 240 um apart, and the pool block about 120 um from either.
+The budget at SS with RVT cells is given below (estimate).
+
+=================================================================  ===
+Step                                                               ps
+=================================================================  ===
+port register, clock to output                                     60
+slower of lower pools (240 um, count k) and room (120 um, select)  250
+k below the room                                                   60
+request gated and driven to the pin                                40
+total                                                              410
+total with 5% OCV, against 823                                     430
+=================================================================  ===
+
+The second path updates the counts inside the top and has the whole period
+(estimate).
+
+==================================================================  ===
+Step                                                                ps
+==================================================================  ===
+port registers to the pool block, clock to output and up to 120 um  130
+decision of the four ports, without the wires                       150
+grants per pool, 0 to 4                                             80
+count and headroom plus -8 to +4, or three inputs in a limit write  260
+setup and uncertainty                                               65
+total                                                               685
+total with 5% OCV, against 1,176                                    720
+==================================================================  ===
+
+14.5 Area
+---------
+
+The table estimates what the pool adds at each level. It takes 0.3645 um2 for
+a mux-scan flop, the selection logic from the units that hold the bits, and
+15% more for buffering and repair. The final figure is the routed base
+revision's utilization plus the added area over the frozen core, counted as
+the utilization check counts it (cells, taps and macros).
+
++----------------+------------------------------------+-----------+--------------+------------+-------+
+| Level          | Added storage                      | Added     | Base, routed | Final      | Limit |
+|                |                                    | (um2)     |              | (estimate) |       |
++================+====================================+===========+==============+============+=======+
+| ``rcfl_cbank`` | 90 flops: P8 pool of each bank     | about 50  | 45.8%        | about      | 48%   |
+|                | (12), free FIFO pool fields (72),  |           |              | 46.4%      |       |
+|                | ``free_pool`` outputs (6)          |           |              |            |       |
++----------------+------------------------------------+-----------+--------------+------------+-------+
+| ``rcfl_flist`` | 624 flops: ``free_pool`` input     | about 300 | 44.1%        | about      | 48%   |
+|                | register (24), fence entries       |           |              | 45.0%      |       |
+|                | (576), release registers (24)      |           |              |            |       |
++----------------+------------------------------------+-----------+--------------+------------+-------+
+| ``rcfl_top``   | about 1,040 flops: dequeue path    | about 600 | 20.6%        | about 24%  | none  |
+|                | (168), response queues (320),      |           | outside the  |            |       |
+|                | counts, limits and headroom (368), |           | partitions   |            |       |
+|                | release registers and sums (64),   |           |              |            |       |
+|                | allocation pool registers (12),    |           |              |            |       |
+|                | new counters and register path     |           |              |            |       |
+|                | (about 110)                        |           |              |            |       |
++----------------+------------------------------------+-----------+--------------+------------+-------+
+
+The additions come to about 1,100 um2, or 5.6% of the base revision's 19,532
+um2 of cells at all levels. This is less than the requirements' estimate of
+8%, because the bank queues carry the pool in value bits that they already
+hold.
+
+The count-bank partition is the tight level. Its frozen core of 8,986 um2
+takes 198 um2 more before 48%, which is 6.7% of its 2,948 um2 of cells. An
+even 8% growth of its cells (236 um2) would reach 48.4%. A 3-bit pool field in
+every bank queue entry (192 flops with their lane selection, about 150 um2)
+would bring it to about 48.0% with the free path included. Carrying the pool
+in the value field keeps a margin of about 1.6 points.
+
+14.6 Layout
+-----------
+
+The final revision of each level is laid out by an ECO script on the base
+revision's routed database, which make first rebuilds from the frozen RTL and
+scripts. The script keeps the following objects of that database, fixed:
+
+- the die and core outlines, the rows, the routing tracks and the tap cells
+- every pin, with its layer, shape and place
+- the macros, with their places, orientations and keep-outs
+- the power grid, with its rails, straps and supply pins
+- at the top, the places of the partitions and the M7 obstructions that keep
+  one track in three free for the slice-to-slice buses
+
+It removes the other standard cells and all signal wiring, reads the final
+netlist, synthesized from the patched copy of the RTL, and then places, swaps
+and stitches the scan flops, builds the clock tree, repairs and routes with
+the base revision's settings. Placement starts afresh inside the kept
+floorplan, because synthesis of the patched RTL renames and restructures
+cells. The partitions are laid out first, and the top reads their final timing
+views and LEF. A pin comparison of each level's final LEF with its base LEF
+shows the pins identical. The final revision has its own sign-off
+configuration with the same limits and its own targets, the throughput of
+four allocations a cycle included. Its ``[frozen]`` table holds the outline,
+the pins and their order to the base revision's routed database.
+
+14.7 Verification
+-----------------
+
+The final revision's testbench first runs the base revision's runs with every
+pool 0 and the limits at their reset value. No request is then denied, and the
+results must be those of the base revision, apart from the registers that the
+final revision adds. The ``registers`` run checks the final register map
+instead. The runs of the final revision cover at least the following:
+
+- four ports asking for one pool in one cycle at each count from L - 4 to L,
+  and requests decided while earlier grants of their pool are unanswered
+- a limit of 0, the reset limit, and a limit written below the count during
+  requests
+- same-cycle dequeues of one cell with different pools, and releases that
+  find their pool's count at zero
+- ``POOL_OCCUPANCY`` against the reference model after quiet periods
+- a denial behind a request that waits for an empty stack, with a free-list
+  response arriving while the denial holds the pin register
+- each reset alone in mid-traffic, with an allocation and a pool-register
+  access in the first cycle after it
+- the workload run with pools spread and no limit reached, printing the three
+  throughput figures
+
+15. Model checking
 ==================
 
 Ordering is the block's main job, so its rules are model-checked in Murphi
@@ -735,7 +1041,7 @@ outstanding. The bank never stalls between the read and the write, so back
 pressure from the free path stops only pops. A merged decrement of a by a
 count c leaves max(c - a, 0).
 
-15. Verification
+16. Verification
 ================
 
 The top-level testbench is self-checking and tests the partitions where they
