@@ -218,6 +218,11 @@ module rcfl_tb;
   real         window_from_ns = 0.0;
   real         window_to_ns   = 0.0;
 
+  // allocation answer time while every stack holds an ID
+  int unsigned answer_count    = 0;
+  int unsigned answer_shortest = 0;
+  int unsigned answer_longest  = 0;
+
   // counter history, for reads made while traffic runs
   bit [31:0]   history_deq   [HISTORY];
   bit [31:0]   history_sets  [HISTORY];
@@ -477,7 +482,11 @@ module rcfl_tb;
           fail($sformatf("allocation port %0d answered ID 0x%04h without a request", p, id));
           continue;
         end
+        // The engine numbers each clock cycle at its falling edge, so sent is the
+        // transfer cycle and cycle the one with the response valid.
         sent = alloc_sent[p].pop_front();
+        if (board.deep())
+          note_answer(cycle - sent);
         if (cycle - sent > ALLOC_LATENCY && board.deep())
           fail($sformatf("allocation port %0d answered %0d cycles after the request", p, cycle - sent));
         if (cycle == sent)
@@ -493,6 +502,14 @@ module rcfl_tb;
       end
     end
   endtask
+
+  function automatic void note_answer(int unsigned cycles);
+    if (answer_count == 0 || cycles < answer_shortest)
+      answer_shortest = cycles;
+    if (answer_count == 0 || cycles > answer_longest)
+      answer_longest = cycles;
+    answer_count++;
+  endfunction
 
   // Dequeues waiting with an idle egress must be taken within a long while
   task automatic check_progress();
@@ -2346,6 +2363,11 @@ module rcfl_tb;
     endcase
 
     $display("FIGURE cycles %0d", cycle);
+    if (answer_count > 0) begin
+      $display("FIGURE alloc_latency_min_cycles %0d", answer_shortest);
+      $display("FIGURE alloc_latency_max_cycles %0d", answer_longest);
+    end
+    $display("%0d allocation answers timed while every stack held an ID", answer_count);
     if (errors == 0)
       $display("BENCH PASS");
     else
