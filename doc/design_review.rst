@@ -150,6 +150,46 @@ testbench, and a cover marked (planned) has not been run yet.
 |      | transferred after it.                    |          | of the transfer order.             |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
+1.1 Final revision
+------------------
+
+The final revision's plan (the specification's section on pool accounting and
+the interface specification's section of the same name) was reviewed in the
+same way, against the requirements alone, before its RTL. Its findings are
+listed below, and the cases that held up are in section 2.
+
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
++======+==========================================+==========+====================================+========================+
+| P1   | Pool q at limit 3, count 0. A release    | minor    | The headroom becomes L_q - max(C_q | pool underflow run     |
+|      | charged to q finds the count at zero (a  |          | + g - r, 0), so an underflow       | (planned)              |
+|      | sender error). If the headroom is only   |          | leaves it at the limit. The update |                        |
+|      | added to, it becomes 4 and four requests |          | path gains a select, 761 ps with   |                        |
+|      | of q in one cycle are granted past the   |          | OCV against 1,176 ps.              |                        |
+|      | limit, and at the reset limit it wraps   |          |                                    |                        |
+|      | to -32,768 and q is denied for good.     |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| P2   | Limit 1, count 1, the pool's only ID     | minor    | The lower bound counts IDs         | pool release run       |
+|      | released and returned to a port one      |          | returned in cycle t-1 or earlier,  | (planned)              |
+|      | cycle after its release pin. A request   |          | which holds however early a stack  |                        |
+|      | of the pool transferred in that cycle    |          | takes a released ID.               |                        |
+|      | must be granted by the lower bound, but  |          |                                    |                        |
+|      | the count drops a cycle later, so it is  |          |                                    |                        |
+|      | denied.                                  |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| P3   | Port 0: A granted and waiting for an     | minor    | A response finishes the oldest     | denial behind a        |
+|      | empty stack, B denied, C and D granted,  |          | granted entry still waiting for    | stalled request        |
+|      | then A, C and D answered in three        |          | its ID.                            | (planned)              |
+|      | cycles. "Finishes the oldest granted     |          |                                    |                        |
+|      | entry" takes C twice, and D is never     |          |                                    |                        |
+|      | answered.                                |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| P4   | All 16,384 IDs live in pool 0 and each   | minor    | The bound is 16,384 plus the       | pool counts run        |
+|      | port with five pool-0 requests granted   |          | granted requests not yet answered  | (planned)              |
+|      | and waiting: the count reads 16,404,     |          | (at most 20), still within 15      |                        |
+|      | above the stated bound of 16,384.        |          | bits.                              |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+
 2. Checked and found sound
 ==========================
 
@@ -165,4 +205,10 @@ The review also checked the following and found no fault:
 - the final revision's utilization
 - IR drop inside the partitions
 - hold into the macros at the fast corner
+- the final revision: same-cycle grants of one pool at its limit and of mixed
+  pools, grants in flight, a release and a grant of one pool in one cycle,
+  limit writes above, at and below the count, each reset alone, the pool of a
+  freed ID when merged and when not, the allocation answer and credits with
+  the response queue, counter widths, area against the frozen outlines, and
+  the two timing paths
 

@@ -746,8 +746,8 @@ occurred, C_q at the decision is G less R, the number of releases of pool q
 counted by then. R lies between two numbers that follow from the pins:
 
 - R_lo counts the frees charged to pool q after which an allocation
-  response returned the freed ID again in cycle t or earlier. Their releases
-  are all counted.
+  response returned the freed ID again in cycle t-1 or earlier. Their
+  releases are all counted.
 - R_hi counts the frees charged to pool q whose reads, those that section 6.3
   makes the ID wait for, all completed in cycle t or earlier. No other
   release is counted.
@@ -763,7 +763,8 @@ is decided with one of the two.
 
 A limit is 0 to 32,767. A limit of 0 denies every request of the pool. The
 reset value, 32,767, denies nothing while the counts are exact, because a
-count is then at most 16,384. A limit written below C_q takes no ID back and
+count is then at most 16,384 plus the granted requests not yet answered (at
+most 20). A limit written below C_q takes no ID back and
 leaves C_q as it is, and every request of the pool is then denied until
 releases bring C_q below the limit.
 

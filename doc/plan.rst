@@ -742,7 +742,9 @@ lane and summed per pool (0 to 8) in a second register. The sum changes the
 count at the end of the next cycle, so decisions see a release from the third
 cycle after it is seen at the pins. In a cycle
 with g grants and r counted releases of pool q, C_q becomes max(C_q + g - r,
-0), and the amount by which r exceeds C_q + g counts as pool underflow. A
+0), and the amount by which r exceeds C_q + g counts as pool underflow. H_q
+becomes L_q - max(C_q + g - r, 0), which is min(H_q - g + r, L_q), so that an
+underflow leaves the headroom at the limit rather than above it. A
 count never wraps, because a grant needs C_q < L_q, L_q is at most 32,767, and
 releases stop at zero.
 
@@ -763,7 +765,8 @@ further than the top. It pops no ID and changes no count.
 
 Each allocation port keeps a response queue of ``ALLOC_CREDITS`` entries in
 request order. A denial enters it as a finished entry, and a response from the
-free list finishes the oldest granted entry. A finished head goes to the pin
+free list finishes the oldest granted entry still waiting for its ID. A
+finished head goes to the pin
 register. A free-list response for the head, or a denial with nothing
 unanswered ahead of it, goes straight to the pin register, as responses do in
 the base revision. The queue is needed because a free-list response can arrive
@@ -837,9 +840,10 @@ port registers to the pool block, clock to output and up to 120 um  130
 decision of the four ports, without the wires                       150
 grants per pool, 0 to 4                                             80
 count and headroom plus -8 to +4, or three inputs in a limit write  260
+headroom held at the limit after an underflow                       40
 setup and uncertainty                                               65
-total                                                               685
-total with 5% OCV, against 1,176                                    720
+total                                                               725
+total with 5% OCV, against 1,176                                    761
 ==================================================================  ===
 
 14.5 Area
