@@ -13,6 +13,7 @@ module rcfl_tb;
   localparam int SET_PORTS       = 4;
   localparam int ALLOC_PORTS     = 4;
   localparam int OUTSTANDING_MAX = 32;
+  localparam int READY_LOW_MAX   = 336;
   localparam int ALLOC_LATENCY   = 6;
   localparam int INIT_MIN        = 128;
   localparam int READY_FALL      = 4;
@@ -209,6 +210,11 @@ module rcfl_tb;
   int unsigned limit_hits     = 0;
   int unsigned last_dequeue   = 0;
 
+  // cycles in a row with deq_ready low and fewer than 32 reads outstanding
+  bit          watch_ready    = 1'b0;
+  int unsigned ready_low      [DEQ_PORTS];
+  int unsigned ready_low_most [DEQ_PORTS];
+
   // measurement window
   int unsigned window_from    = 0;
   int unsigned window_to      = 0;
@@ -231,6 +237,8 @@ module rcfl_tb;
       cmp_stale[p]    = 0;
       latency_low[p]  = 8;
       latency_high[p] = 8;
+      ready_low[p]      = 0;
+      ready_low_most[p] = 0;
     end
     for (int p = 0; p < ALLOC_PORTS; p++)
       alloc_want[p] = 0;
@@ -275,6 +283,8 @@ module rcfl_tb;
       take_responses(rsp_v);
       check_outstanding(deq_r);
       check_progress();
+      if (watch_ready)
+        check_ready_low(deq_r);
     end
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: test %s passed its limit of %0d cycles", test_name, cycle_limit));
@@ -519,6 +529,21 @@ module rcfl_tb;
     end
   endtask
 
+  task automatic check_ready_low(logic [7:0] deq_r);
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      if (deq_r[p] === 1'b1 || model.outstanding[p] >= OUTSTANDING_MAX) begin
+        ready_low[p] = 0;
+        continue;
+      end
+      ready_low[p]++;
+      if (ready_low[p] > ready_low_most[p])
+        ready_low_most[p] = ready_low[p];
+      if (ready_low[p] == READY_LOW_MAX + 1)
+        fail($sformatf("dequeue port %0d: deq_ready low for more than %0d cycles in a row with %0d reads outstanding",
+                       p, READY_LOW_MAX, model.outstanding[p]));
+    end
+  endtask
+
   task automatic fill_sets(logic [3:0] set_r);
     int going;
     int id;
@@ -547,6 +572,10 @@ module rcfl_tb;
     int going;
     int id;
     bit ready;
+    if (traffic.by_port) begin
+      fill_port_dequeues(deq_r);
+      return;
+    end
     going = 0;
     for (int p = 0; p < DEQ_PORTS; p++) begin
       if (requests.deq_go[p] && requests.deq_slot[p].generated)
@@ -582,6 +611,36 @@ module rcfl_tb;
           end
           break;
         end
+      end
+    end
+  endtask
+
+  // Each port takes only the copies given to it, so that no two ports merge
+  task automatic fill_port_dequeues(logic [7:0] deq_r);
+    int going;
+    int id;
+    bit ready;
+    going = 0;
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      if (requests.deq_go[p] && requests.deq_slot[p].generated)
+        going++;
+    end
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      if (!traffic_deq_ports[p] || !requests.deq_free(p))
+        continue;
+      ready = deq_r[p] === 1'b1;
+      if (ready && going >= deq_rate)
+        continue;
+      if (!ready && !present_idle)
+        continue;
+      id = traffic.pick_port(p, cycle);
+      if (id < 0)
+        continue;
+      requests.fill_deq(p, id);
+      requests.deq_show[p] = 1'b1;
+      if (ready) begin
+        requests.deq_go[p] = 1'b1;
+        going++;
       end
     end
   endtask
@@ -2237,6 +2296,67 @@ module rcfl_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Wait of a dequeue at dispatch
+  // ---------------------------------------------------------------------------
+
+  // Four set ports set cells of one bank and eight dequeue ports dequeue cells
+  // of that bank, all of them every cycle, while the bank takes one update a
+  // cycle. Sets rank first for the bank's credits and lower ports ahead of
+  // higher ones, so every port's deq_ready falls and stays low as long as the
+  // dispatch stage lets it. Each cell's copies go to one port, so that no
+  // dequeues merge, and completions come within 4 cycles, so that no port
+  // nears 32 reads outstanding and the fence never fills.
+  task automatic test_dispatch_wait();
+    int          bank;
+    int          cells;
+    int          most;
+    int unsigned from;
+
+    set_latency(4, 4);
+    allocate_held(6400, 4'hf);
+    count_held();
+    bank = fullest_bank(16'h0);
+    for (int i = held.size() - 1; i >= 0; i--) begin
+      if ((held[i] & 15) == bank) begin
+        traffic.to_set.push_back(held[i]);
+        held.delete(i);
+      end
+    end
+    cells = traffic.to_set.size();
+
+    traffic.fanout_low  = 4;
+    traffic.fanout_high = 4;
+    traffic.delay_high  = 1;
+    traffic.by_port     = 1'b1;
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      ready_low[p]      = 0;
+      ready_low_most[p] = 0;
+    end
+    watch_ready = 1'b1;
+    traffic_on  = 1'b1;
+    from        = cycle;
+    while (traffic.to_set.size() > 0)
+      @(posedge clk);
+    $display("%0d cells of bank %0d set in %0d cycles", cells, bank, cycle - from);
+    drain("dispatch wait");
+    watch_ready = 1'b0;
+
+    most = 0;
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      $display("FIGURE deq_ready_low_port%0d_cycles %0d", p, ready_low_most[p]);
+      if (ready_low_most[p] > most)
+        most = ready_low_most[p];
+    end
+    $display("FIGURE deq_ready_low_cycles %0d", most);
+    if (most < 16)
+      fail($sformatf("testbench: deq_ready stayed low for only %0d cycles, so dispatch was never pressed", most));
+    stall_kind = SOME;
+    fence_kind = ZERO;
+    check_registers();
+    account_ids();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Random traffic
   // ---------------------------------------------------------------------------
 
@@ -2296,8 +2416,81 @@ module rcfl_tb;
   // Main
   // ===========================================================================
 
+  function automatic int limit_of(string name);
+    case (name)
+      "workload":      return 20000;
+      "credits":       return 20000;
+      "same_cycle":    return 10000;
+      "back_to_back":  return 12000;
+      "slow_fast":     return 16000;
+      "long_latency":  return 14000;
+      "core_reset":    return 16000;
+      "resets":        return 12000;
+      "registers":     return 26000;
+      "one_port":      return 16000;
+      "errors":        return 14000;
+      "random":        return 16000;
+      "dispatch_wait": return 12000;
+      default: begin
+        fail($sformatf("unknown test %s", name));
+        $finish;
+      end
+    endcase
+    return 0;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":      test_workload();
+      "credits":       test_credits();
+      "same_cycle":    test_same_cycle();
+      "back_to_back":  test_back_to_back();
+      "slow_fast":     test_slow_fast();
+      "long_latency":  test_long_latency();
+      "core_reset":    test_core_reset();
+      "resets":        test_resets();
+      "registers":     test_registers();
+      "one_port":      test_one_port();
+      "errors":        test_errors();
+      "random":        test_random();
+      "dispatch_wait": test_dispatch_wait();
+      default:         ;
+    endcase
+  endtask
+
+  // Sign-off takes twelve runs at most, so one run may hold a second test,
+  // which starts from a core reset with the testbench's settings as at power-on
+  task automatic restart();
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(8);
+    #(period_ns * 0.55);
+    rst_n = 1'b1;
+    wait_open();
+    @(posedge clk);
+    traffic = new(rng);
+    set_latency(8, 8);
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      cmp_hold[p]  = 1'b0;
+      cmp_extra[p] = 0;
+    end
+    alloc_period      = 0;
+    alloc_route       = TO_TRAFFIC;
+    backlog_limit     = 1 << 30;
+    traffic_set_ports = 4'hf;
+    traffic_deq_ports = 8'hff;
+    set_rate          = 4;
+    deq_rate          = 8;
+    present_idle      = 1'b1;
+    stall_kind        = ANY;
+    fence_kind        = ANY;
+  endtask
+
   initial begin : main
+    string then_name;
+    then_name = "";
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     rng     = new(seed);
@@ -2305,45 +2498,22 @@ module rcfl_tb;
     board   = new(model);
     traffic  = new(rng);
     requests = new();
-    $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
+    if (then_name == "")
+      $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
+    else
+      $display("test %s then %s, seed %0d, core clock %0.3f ns", test_name, then_name, seed, period_ns);
 
-    case (test_name)
-      "workload":     cycle_limit = 20000;
-      "credits":      cycle_limit = 20000;
-      "same_cycle":   cycle_limit = 10000;
-      "back_to_back": cycle_limit = 12000;
-      "slow_fast":    cycle_limit = 16000;
-      "long_latency": cycle_limit = 14000;
-      "core_reset":   cycle_limit = 16000;
-      "resets":       cycle_limit = 12000;
-      "registers":    cycle_limit = 26000;
-      "one_port":     cycle_limit = 16000;
-      "errors":       cycle_limit = 14000;
-      "random":       cycle_limit = 16000;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        $finish;
-      end
-    endcase
-
+    cycle_limit = limit_of(test_name);
+    if (then_name != "")
+      cycle_limit += limit_of(then_name);
     void'($value$plusargs("cycles=%d", cycle_limit));
     power_on_reset();
 
-    case (test_name)
-      "workload":     test_workload();
-      "credits":      test_credits();
-      "same_cycle":   test_same_cycle();
-      "back_to_back": test_back_to_back();
-      "slow_fast":    test_slow_fast();
-      "long_latency": test_long_latency();
-      "core_reset":   test_core_reset();
-      "resets":       test_resets();
-      "registers":    test_registers();
-      "one_port":     test_one_port();
-      "errors":       test_errors();
-      "random":       test_random();
-      default:        ;
-    endcase
+    run_test(test_name);
+    if (then_name != "") begin
+      restart();
+      run_test(then_name);
+    end
 
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)

@@ -16,6 +16,11 @@ class rcfl_traffic;
   token_t      tokens [16][$];
   int          token_total;
 
+  // all copies of a cell on one dequeue port, the ports taken in turn
+  bit          by_port;
+  token_t      port_tokens [8][$];
+  int          next_port;
+
   // per-bank load estimate, used to spread the dequeues
   int          arrivals [16];
   int          backlog  [16];
@@ -40,6 +45,7 @@ class rcfl_traffic;
     same_cycle_percent = 0;
     delay_high         = 1;
     burst_bank         = -1;
+    by_port            = 1'b0;
   endfunction
 
   function void reset();
@@ -49,8 +55,11 @@ class rcfl_traffic;
       arrivals[b] = 0;
       backlog[b]  = 0;
     end
+    for (int p = 0; p < 8; p++)
+      port_tokens[p].delete();
     token_total = 0;
     rotate      = 0;
+    next_port   = 0;
   endfunction
 
   function bit idle();
@@ -83,8 +92,14 @@ class rcfl_traffic;
       ready = cycle + rng.range(1, delay_high);
     token.id    = 14'(id);
     token.ready = ready;
-    for (int c = 0; c < copies; c++)
-      tokens[id & 15].push_back(token);
+    for (int c = 0; c < copies; c++) begin
+      if (by_port)
+        port_tokens[next_port].push_back(token);
+      else
+        tokens[id & 15].push_back(token);
+    end
+    if (by_port)
+      next_port = (next_port + 1) % 8;
     token_total += copies;
   endfunction
 
@@ -132,6 +147,18 @@ class rcfl_traffic;
     token_total--;
     if (arrives)
       arrivals[best]++;
+    return token.id;
+  endfunction
+
+  // The next ready copy of the cells given to one port
+  function int pick_port(int port, int unsigned cycle);
+    token_t token;
+    if (port_tokens[port].size() == 0)
+      return -1;
+    if (port_tokens[port][0].ready > cycle)
+      return -1;
+    token = port_tokens[port].pop_front();
+    token_total--;
     return token.id;
   endfunction
 
