@@ -9,7 +9,9 @@ The plan was reviewed against the requirements before any design work, and the
 faults found are listed below with the case that shows each. Rows R1 to R10
 come from that review. Rows S1 to S3 come from a second review of the plan,
 made by reading it against the requirements. Rows D1 to D5 were found later,
-D1 by the bench and D2 to D5 by the Murphi models. Bench runs are named as in the
+D1 by the bench and D2 to D5 by the Murphi models. D4 was first taken as
+minor and fixed after the RTL freeze, once no finite bound followed from
+legal traffic. Bench runs are named as in the
 testbench, and a cover marked (planned) has not been run yet.
 
 +------+------------------------------------------+----------+------------------------------------+------------------------+
@@ -137,12 +139,15 @@ testbench, and a cover marked (planned) has not been run yet.
 |      | decrement meets the new count without    |          | dequeue and a later set is free.   |                        |
 |      | an underflow error.                      |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
-| D4   | A dequeue of bank B waits for a credit,  | minor    | None: sets rank ahead of dequeues  | pipeline model, with   |
-|      | and a set of another cell of B arrives   |          | at the credit check, as the plan's | an added assertion in  |
-|      | one cycle later. When one credit comes   |          | dispatch stage states. Results are | a copy; no bench run   |
-|      | back the set takes it, so the dequeue's  |          | unchanged, and allocation spreads  |                        |
-|      | wait is bounded only by the set traffic  |          | IDs over the banks.                |                        |
-|      | to B.                                    |          |                                    |                        |
+| D4   | A dequeue of bank B waits for a credit   | serious  | A dequeue that has waited 16       | dispatch_wait (35      |
+|      | while sets of other cells of B, and      |          | cycles takes a turn, in which      | cycles measured);      |
+|      | dequeues of B on lower ports, keep       |          | every other lane is held except    | pipeline model         |
+|      | coming. Each returned credit goes to     |          | the sets counted ahead of it. Its  |                        |
+|      | them first, so the wait is bounded only  |          | deq_ready is low for at most 350   |                        |
+|      | by their traffic, which legal traffic    |          | cycles (interface specification,   |                        |
+|      | can keep up indefinitely (port 7 waited  |          | section 3.3).                      |                        |
+|      | 1,788 cycles in the bench run on the old |          |                                    |                        |
+|      | rule).                                   |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | D5   | A dequeue held in its port's skid buffer | minor    | None: it only waits longer, at     | pipeline model with a  |
 |      | or merge register is counted at          |          | most for the eight sets a port's   | skid buffer, in a copy |

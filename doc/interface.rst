@@ -91,16 +91,21 @@ wait of a dequeue on a high port would last as long as the sets and
 lower-port dequeues of its bank keep coming, which legal traffic can do
 indefinitely. A dequeue that has waited 16 cycles at the head of its port's
 lane therefore takes a turn. During a turn no request is sent to any bank
-except the turn's dequeue and the sets transferred before it, at most 32.
-Turns go round the waiting ports in order, one at a time, and a turn ends
-when its dequeue is sent.
+except the turn's dequeue and the sets counted ahead of it when it entered
+the lane, at most 32 (review row D5 explains why these can include sets
+transferred just after it). Turns go round the waiting ports in order, one
+at a time. A turn ends when its dequeue is sent, and the next begins a cycle
+later.
 
 While the bank's queue drains one request a cycle (the fence is not full),
 a turn lasts at most 40 cycles: 33 credits of one bank and the credit loop's
-latency. A dequeue at the head of its lane is therefore sent within 16 + 8 x
-40 = 336 cycles. Its port's ``deq_ready`` is then low for at most 336 cycles
-in a row, unless 32 reads of the port are outstanding. Turns change only when
-a request is sent, never the result of any update.
+latency. With the cycle between turns, a dequeue at the head of its lane is
+sent within 16 + 8 x 41 = 344 cycles, and its port's ``deq_ready`` rises at
+most 6 cycles later. ``deq_ready[p]`` is therefore low for at most 350 cycles
+in a row, unless 32 reads of port p are outstanding. Because a turn holds
+every other lane, the ports' ``deq_ready`` can fall together and rise one
+port at a time. Turns change only when a request is sent, never the result
+of any update.
 
 4. Set ports
 ============

@@ -13,7 +13,7 @@ module rcfl_tb;
   localparam int SET_PORTS       = 4;
   localparam int ALLOC_PORTS     = 4;
   localparam int OUTSTANDING_MAX = 32;
-  localparam int READY_LOW_MAX   = 336;
+  localparam int READY_LOW_MAX   = 350;
   localparam int ALLOC_LATENCY   = 6;
   localparam int INIT_MIN        = 128;
   localparam int READY_FALL      = 4;
