@@ -65,6 +65,7 @@ module rcfl_dispatch
   logic [DEQ_PORTS-1:0][AGE_W-1:0]            age_next;
   logic [DEQ_PORTS-1:0]                       aged;
   logic [DEQ_PORTS-1:0]                       candidate;
+  logic [DEQ_PORTS-1:0]                       deq_send;
   logic                                       turn_valid;
   logic                                       turn_valid_next;
   logic [LANE_W-1:0]                          turn_lane;
@@ -206,7 +207,8 @@ module rcfl_dispatch
 
   // A turn ends when its dequeue is sent, and the next starts a cycle later,
   // so that a turn always holds an entry that was not popped.
-  assign turn_valid_next = turn_valid ? ~send[SET_PORTS +: DEQ_PORTS][turn_lane] : |candidate;
+  assign deq_send        = send[SET_PORTS +: DEQ_PORTS];
+  assign turn_valid_next = turn_valid ? ~deq_send[turn_lane] : |candidate;
   assign turn_lane_next  = turn_valid ? turn_lane : pick;
 
   always_comb begin
