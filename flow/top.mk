@@ -200,6 +200,21 @@ flat-timing-top: $(top_RESULTS)/6_final.def
 	  $(top_COPIES) --sdc func=constraints/rcfl_top.func.sdc --sdc shift=constraints/rcfl_top.shift.sdc \
 	  --work $(top_DIR)/flat_timing --jobs $(FLOW_THREADS)
 
+# Hold buffers of the routed top by path class, each class timed on the
+# partitions' views. Shift mode is left out because the timer stops the clock
+# at every clock gate while scan_en is held at 1, which leaves the gated
+# registers untimed. Hold at the scan inputs is timed in functional mode.
+top_CELL_LIBS = $(foreach family,AO INVBUF OA SEQ SIMPLE,'$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_*VT_TT_*.lib*')
+
+.PHONY: hold-buffers-top
+hold-buffers-top: $(top_RESULTS)/6_final.def
+	python3 scripts/hold_buffers.py --netlist $(top_RESULTS)/6_final.v $(addprefix --liberty ,$(top_CELL_LIBS)) \
+	  --partition rcfl_cbank=$(cbank_RESULTS)/6_final.v --partition rcfl_flist=$(flist_RESULTS)/6_final.v \
+	  --log '$(top_DIR)/logs/asap7/rcfl_top/base/*.log' --spef $(top_RESULTS)/6_final.spef \
+	  $(foreach corner,slow fast,--view rcfl_cbank:$(corner)=$(top_CBANK_VIEWS)_$(corner).lib \
+	                             --view rcfl_flist:$(corner)=$(top_FLIST_VIEWS)_$(corner).lib) \
+	  --sdc func=constraints/rcfl_top.func.sdc --work $(top_DIR)/hold_buffers --jobs $(FLOW_THREADS)
+
 # IR drop of the top and the worst partition added, from each level's sign-off
 .PHONY: ir-drop-top
 ir-drop-top:
