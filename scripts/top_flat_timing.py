@@ -16,6 +16,10 @@ LIBRARY_DIR = "/opt/orfs/flow/platforms/asap7/lib/NLDM"
 CORNERS = {"slow": "SS", "fast": "FF"}
 MACROS = ["fakeregfile_128x64", "fakeram_256x128"]
 TOP = "rcfl_top"
+SECTIONS = ["== setup", "== hold", "== violators"]
+FIGURE = re.compile(r"FLAT (setup|hold|tns|ths|port_delays|done) (-?\d+(?:\.\d+)?)")
+REFERENCE = re.compile(r"FLAT reference (\S+) (\S+) (-?\d+\.\d+) (-?\d+\.\d+) (\d+)")
+UNCLOCKED = re.compile(r"FLAT unclocked (\S+) (\d+) ?(\S*)")
 
 # ------------------------------------------------------------------------------
 # Session script
@@ -35,9 +39,18 @@ def session(mode, corner, args, modules, copies):
         lines.append(f"read_verilog {os.path.abspath(netlist)}")
     lines.append(f"link_design {TOP}")
 
-    # The constraints of the mode, with port budgets against the built tree
+    # The constraints of the mode, their port delays kept for later. Read
+    # before the tree is declared built, they count from the clock source.
     lines += [
-        "set ::clock_tree_built 1",
+        "set ::flat_port_delays {}",
+        "proc flat_keep {command args} {",
+        "  lappend ::flat_port_delays [list $command $args]",
+        "  uplevel 1 [list flat_$command {*}$args]",
+        "}",
+        "foreach command {set_input_delay set_output_delay} {",
+        "  rename $command flat_$command",
+        "  interp alias {} $command {} flat_keep $command",
+        "}",
         f"read_sdc {os.path.abspath(args.sdc[mode])}",
         "set_propagated_clock [all_clocks]",
         # The macros have only a typical view, derated as in the partitions'
@@ -49,27 +62,111 @@ def session(mode, corner, args, modules, copies):
     for instance, spef in copies:
         lines.append(f"read_spef -path {{{instance}}} {os.path.abspath(spef)}")
 
+    # Port delays against the mean clock arrival at the top's own registers,
+    # as sign-off times the top with the partitions as blocks. The register
+    # nearest that mean is the reference pin, so that its early and late
+    # arrivals set the minimum and maximum delays.
+    lines += [
+        "foreach clock [all_clocks] {",
+        "  set name [get_name $clock]",
+        "  set arrivals {}",
+        "  set unclocked {}",
+        "  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {",
+        "    set early [get_property $pin arrival_min_rise]",
+        "    set late [get_property $pin arrival_max_rise]",
+        "    if {![string is double -strict $early] || ![string is double -strict $late] || $late < $early} {",
+        "      lappend unclocked [get_full_name $pin]",
+        "      continue",
+        "    }",
+        '    if {[get_full_name [[$pin instance] parent]] ne ""} continue',
+        "    lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2.0}] $pin]",
+        "  }",
+        '  puts [format "FLAT unclocked %s %d %s" $name [llength $unclocked] [lindex [lsort $unclocked] 0]]',
+        "  if {![llength $arrivals]} continue",
+        "  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]",
+        "  set ranked [lsort -real -index 0 [lsort -index 1 [lmap entry $arrivals "
+        "{list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry}]]]",
+        "  lassign [lindex $ranked 0] offset label arrival pin",
+        "  set ::flat_reference($name) $pin",
+        '  puts [format "FLAT reference %s %s %.2f %.2f %d" $name $label $arrival $mean [llength $arrivals]]',
+        "}",
+        "foreach entry $::flat_port_delays {",
+        "  lassign $entry command arguments",
+        "  set at [lsearch -exact $arguments -clock]",
+        '  if {$at < 0} { error "$command without -clock: $arguments" }',
+        "  set name [lindex $arguments [expr {$at + 1}]]",
+        '  if {![info exists ::flat_reference($name)]} { error "no register of the top on $name" }',
+        "  flat_$command {*}[linsert $arguments [expr {$at + 2}] -reference_pin $::flat_reference($name)]",
+        "}",
+        'puts "FLAT port_delays [llength $::flat_port_delays]"',
+    ]
+
     report = os.path.abspath(os.path.join(args.work, f"{mode}_{corner}.rpt"))
     lines += [
-        f"report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > {report}",
+        f"set handle [open {report} w]; puts $handle \"{SECTIONS[0]}\"; close $handle",
+        f"report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 >> {report}",
+        f"set handle [open {report} a]; puts $handle \"{SECTIONS[1]}\"; close $handle",
         f"report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> {report}",
+        f"set handle [open {report} a]; puts $handle \"{SECTIONS[2]}\"; close $handle",
         "report_check_types -violators >> " + report,
         'puts "FLAT setup [sta::format_time [sta::worst_slack_cmd max] 2]"',
         'puts "FLAT hold [sta::format_time [sta::worst_slack_cmd min] 2]"',
         'puts "FLAT tns [sta::format_time [sta::total_negative_slack_cmd max] 2]"',
         'puts "FLAT ths [sta::format_time [sta::total_negative_slack_cmd min] 2]"',
+        'puts "FLAT done 1"',
     ]
     return "\n".join(lines) + "\n"
 
 
 def run(job):
-    mode, corner, script, log, command = job
+    mode, corner, script, log, report, command = job
     with open(log, "w") as handle:
-        subprocess.run(command + [script], stdout=handle, stderr=subprocess.STDOUT)
+        status = subprocess.run(command + [script], stdout=handle, stderr=subprocess.STDOUT).returncode
     figures = {}
-    for name, value in re.findall(r"^FLAT (\w+) (\S+)", open(log).read(), re.M):
-        figures[name] = value
-    return mode, corner, figures
+    problems = [f"the timer exited with {status}"] if status else []
+    for line in open(log).read().splitlines():
+        if line.startswith("FLAT "):
+            match = FIGURE.fullmatch(line) or REFERENCE.fullmatch(line) or UNCLOCKED.fullmatch(line)
+            if not match:
+                problems.append(f"unparsed line '{line}'")
+            elif match.re is REFERENCE:
+                figures.setdefault("reference", []).append(match.groups())
+            elif match.re is UNCLOCKED:
+                clock, count, first = match.groups()
+                if int(count):
+                    problems.append(f"{count} registers get no arrival of {clock}, so their paths go untimed "
+                                    f"(first {first})")
+            else:
+                figures[match.group(1)] = float(match.group(2))
+        elif re.match(r"(Error|\[ERROR)", line):
+            problems.append(line)
+    missing = [name for name in ("port_delays", "setup", "hold", "tns", "ths", "done") if name not in figures]
+    if missing:
+        problems.append(f"no result ({', '.join(missing)})")
+    if "reference" not in figures:
+        problems.append("no reference register")
+    if not missing:
+        problems += check_report(report, figures)
+    return mode, corner, figures, problems
+
+
+def check_report(path, figures):
+    """Every section present, and the worst paths in it agree with the figures."""
+    if not os.path.exists(path):
+        return [f"no report {path}"]
+    text = open(path).read()
+    found = [text.find(section) for section in SECTIONS]
+    if -1 in found or found != sorted(found):
+        return [f"{path}: sections missing or out of order"]
+    problems = []
+    for number, name in ((0, "setup"), (1, "hold")):
+        body = text[found[number]:found[number + 1]]
+        slacks = [float(value) for value in re.findall(r"^\s*(-?\d+(?:\.\d+)?)\s+slack \((?:MET|VIOLATED)\)", body, re.M)]
+        if not slacks:
+            problems.append(f"{path}: no path in the {name} section")
+        elif abs(min(slacks) - figures[name]) > 0.1:
+            problems.append(f"{path}: worst {name} path {min(slacks)} ps, figure {figures[name]} ps")
+    return problems
 
 # ------------------------------------------------------------------------------
 # Main
@@ -85,7 +182,7 @@ def main():
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=SDC")
     parser.add_argument("--work", required=True)
     parser.add_argument("--sta", default="sta -no_init -exit", help="timer that runs a Tcl script")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     args.sdc = dict(entry.split("=", 1) for entry in args.sdc)
     os.makedirs(args.work, exist_ok=True)
@@ -105,22 +202,26 @@ def main():
             script = os.path.join(args.work, f"{mode}_{corner}.tcl")
             open(script, "w").write(session(mode, corner, args, modules, copies))
             log = os.path.join(args.work, f"{mode}_{corner}.log")
-            jobs.append((mode, corner, script, log, shlex.split(args.sta)))
+            report = os.path.join(args.work, f"{mode}_{corner}.rpt")
+            jobs.append((mode, corner, script, log, report, shlex.split(args.sta)))
 
     failures = 0
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for mode, corner, figures in pool.map(run, jobs):
-            missing = [name for name in ("setup", "hold", "tns", "ths") if name not in figures]
-            if missing:
-                print(f"FAIL  {mode:<5} {corner:<5} no result ({', '.join(missing)}); see {args.work}/{mode}_{corner}.log")
-                failures += 1
-                continue
-            setup = float(figures["setup"])
-            hold = float(figures["hold"])
-            ok = setup >= 0 and hold >= 0
+        for mode, corner, figures, problems in pool.map(run, jobs):
+            if all(name in figures for name in ("setup", "hold", "tns", "ths")):
+                setup = figures["setup"]
+                hold = figures["hold"]
+                ok = setup >= 0 and hold >= 0 and not problems
+                print(f"{'pass' if ok else 'FAIL'}  {mode:<5} {corner:<5} setup {setup:8.1f} ps (tns {figures['tns']:9.1f}), "
+                      f"hold {hold:7.1f} ps (tns {figures['ths']:8.1f})")
+            else:
+                ok = False
             failures += not ok
-            print(f"{'pass' if ok else 'FAIL'}  {mode:<5} {corner:<5} setup {setup:8.1f} ps (tns {float(figures['tns']):9.1f}), "
-                  f"hold {hold:7.1f} ps (tns {float(figures['ths']):8.1f})")
+            for problem in problems:
+                print(f"FAIL  {mode:<5} {corner:<5} {problem}; see {args.work}/{mode}_{corner}.log")
+            for clock, pin, arrival, mean, count in figures.get("reference", []):
+                print(f"note  {mode:<5} {corner:<5} {clock} ports against {pin} at {float(arrival):.1f} ps, "
+                      f"mean {float(mean):.1f} ps over the top's {count} registers")
 
     print(f"{'FAILED' if failures else 'PASSED'}: {failures} failed")
     return 1 if failures else 0
