@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include murphi/model.mk
 -include flow/top.mk
+include eco/final.mk
 
 LEVELS = rcfl_top rcfl_cbank rcfl_flist
 
