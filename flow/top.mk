@@ -151,8 +151,7 @@ $(top_DIR)/picture.png: $(top_RESULTS)/6_final.def flow/top_picture.tcl
 	  PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/top_picture.tcl > $(top_DIR)/picture.log 2>&1
 
-# Constraints of the synthesized top. The placed top needs the partitions'
-# routed views, so the landing checks take the netlist, which needs none.
+# Constraints of the synthesized top, which needs no partition views
 .PHONY: early-top early-top-placed
 early-top: $(top_DIR)/synth/rcfl_top.v
 	signoff run signoff/rcfl_top.toml --early $< --out $(BUILD)/signoff/rcfl_top.early
@@ -160,6 +159,23 @@ early-top: $(top_DIR)/synth/rcfl_top.v
 # Constraints and taps of the placed top
 early-top-placed: $(top_RESULTS)/3_place.def
 	signoff run signoff/rcfl_top.toml --early $< --out $(BUILD)/signoff/rcfl_top.early_placed
+
+# ------------------------------------------------------------------------------
+# Own checks of the placed top
+# ------------------------------------------------------------------------------
+
+# Each partition's utilization is judged on the routed DEF that its views come
+# from, and the top's own cells are reported against the area outside them.
+top_PARTITION_LEFS = $(addsuffix .lef,$(top_CBANK_VIEWS) $(top_FLIST_VIEWS))
+top_PARTITION_DEFS = $(addsuffix 6_final.def,$(dir $(top_CBANK_VIEWS) $(top_FLIST_VIEWS)))
+top_CELL_CHECK     = $(addprefix --partition-lef ,$(top_PARTITION_LEFS)) $(addprefix --partition-def ,$(top_PARTITION_DEFS))
+
+# Floorplan and scan targets of the placed top, its utilization and SLVT share
+.PHONY: check-floorplan-top
+check-floorplan-top: $(top_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --chains rcfl_top $(top_RESULTS)/3_place.def \
+	  $(addprefix --partition-lef ,$(top_PARTITION_LEFS))
+	python3 scripts/check_cells.py $(top_RESULTS)/3_place.def $(top_CELL_CHECK)
 
 # ------------------------------------------------------------------------------
 # Own checks of the routed top
@@ -187,7 +203,7 @@ check-clock-top: $(top_RESULTS)/6_final.def
 .PHONY: check-layout-top
 check-layout-top: $(top_RESULTS)/6_final.def
 	python3 scripts/top_channels.py $< --lef $(top_CBANK_VIEWS).lef --lef $(top_FLIST_VIEWS).lef
-	python3 scripts/check_cells.py $< --partition-lef $(top_CBANK_VIEWS).lef --partition-lef $(top_FLIST_VIEWS).lef
+	python3 scripts/check_cells.py $< $(top_CELL_CHECK)
 	python3 scripts/top_m7_tracks.py $< --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Setup and hold across the hierarchy, each partition copy with its own parasitics

@@ -69,6 +69,12 @@ wait_all
 launch early_rcfl_top make early-top
 wait_all
 
+# The top through placement on the partitions' views, with its floorplan and
+# scan targets. It runs after the early sign-off, whose synthesis stamp it
+# shares.
+launch floorplan_top make check-floorplan-top
+wait_all
+
 echo
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -69,6 +69,7 @@ def shapes_on_layer(text, vias, net_rules):
         body = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M).group(1)
         for net in re.split(r"\n\s*- ", body):
             name = net.split(None, 1)[0] if net.strip() else ""
+            net = re.sub(r"\+\s+(?:SHAPE\s+\w+|MASK\s+\d+)", "", net)
             rule = re.search(r"\+ NONDEFAULTRULE (\S+)", net)
             width, spacing = net_rules.get(rule.group(1), (WIRE_WIDTH, SPACING)) if rule else (WIRE_WIDTH, SPACING)
             for segment in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)\s+(.*?)(?=(?:\s+NEW\s|\s*;|\s+\+))", net, re.S):
@@ -87,6 +88,16 @@ def shapes_on_layer(text, vias, net_rules):
                     shapes.append((name, xs[-1] + low, xs[-1] + high, SPACING))
     return shapes
 
+
+def near_kept(tracks, step, low, high, spacing):
+    """True when a shape from low to high comes within spacing of a kept track's wire."""
+    reach = WIRE_WIDTH // 2 + spacing
+    first = (low - reach - tracks[0]) // (step * KEPT_EVERY)
+    for index in (first, first + 1, first + 2):
+        if 0 <= index < len(tracks) and low < tracks[index] + reach and high > tracks[index] - reach:
+            return True
+    return False
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -101,16 +112,9 @@ def main():
     text = open(args.def_file).read()
     tracks, step = kept_tracks(text)
     shapes = shapes_on_layer(text, via_shapes(text, args.tech_lef), rules(text))
-    def near(low, high, spacing):
-        reach = WIRE_WIDTH // 2 + spacing
-        first = (low - reach - tracks[0]) // (step * KEPT_EVERY)
-        for index in (first, first + 1, first + 2):
-            if 0 <= index < len(tracks) and low < tracks[index] + reach and high > tracks[index] - reach:
-                return True
-        return False
-
-    offending = [name for name, low, high, _ in shapes if near(low, high, SPACING)]
-    crowded = [name for name, low, high, spacing in shapes if spacing > SPACING and near(low, high, spacing)]
+    offending = [name for name, low, high, _ in shapes if near_kept(tracks, step, low, high, SPACING)]
+    crowded = [name for name, low, high, spacing in shapes
+               if spacing > SPACING and near_kept(tracks, step, low, high, spacing)]
     ok = not offending and bool(shapes)
     print(f"{'pass' if ok else 'FAIL'}  {len(tracks)} kept {LAYER} tracks, {len(shapes)} {LAYER} shapes of the top, "
           f"{len(offending)} within the layer's spacing of a kept track ({len(set(offending))} nets)")
