@@ -429,6 +429,20 @@ the typical-only view, and about 320 ps if it slows at SS as the flops do.
 With wire and setup this path keeps over 700 ps of slack (estimate). Hold into
 the macros is closed at FF.
 
+7.3 Margins of the top
+----------------------
+
+The top's layout repairs hold to 10 ps at the fast corner, the partitions'
+margin, and counts its port budgets from the mean clock arrival at its own
+registers, as sign-off does. Shift paths are repaired with scan enable left
+free, which times the scan inputs as shift mode does. The top keeps at least
+25 ps of setup slack at the slow corner in sign-off. The final revision adds
+the pool block's decision and count update (761 ps with OCV against 1,176 ps,
+section 14.4) and gates the free list's request pin (430 ps against 823 ps).
+Both are paths of their own, so the margin is held for the repair and
+placement changes that the added 1,100 flops bring to the paths around them,
+chiefly the allocation ports' registers next to the south pins.
+
 8. Sizes and margins
 ====================
 

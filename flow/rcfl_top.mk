@@ -95,9 +95,10 @@ export PRE_CTS_TCL            = $(RCFL_FLOW)/top_before_cts.tcl
 export POST_CTS_TCL           = $(RCFL_FLOW)/top_after_cts.tcl
 export LAYOUT_SDC             = $(SDC_FILE)
 
-# Hold margin in ps, twice the partitions'. At 10 ps, sign-off read 0.5 ps of
-# hold at the fast corner on a set port's input register.
-export HOLD_SLACK_MARGIN = 20
+# Hold margin in ps, as in the partitions. Sign-off read +8.5 ps of hold at the
+# fast corner with it, and 20 ps had cost 1,100 more hold buffers, most on
+# scan inputs and on the skid buffers' input paths (run record t03).
+export HOLD_SLACK_MARGIN = 10
 
 # ------------------------------------------------------------------------------
 # Routing

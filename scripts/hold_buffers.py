@@ -14,7 +14,7 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
-CLASSES = ["input ports", "partition boundaries", "shift paths", "register to register"]
+CLASSES = ["input ports", "output ports", "partition boundaries", "shift paths", "register to register"]
 SCAN_PIN = "SI"
 SCAN_PORTS = ("scan_in", "scan_out")
 
@@ -466,6 +466,8 @@ def classify(netlist, cells, pattern):
             kind = "partition boundaries"
         elif start[0] == "pin" and shift_only:
             kind = "shift paths"
+        elif start[0] == "pin" and any(terminal[0] == "port" for terminal in ends):
+            kind = "output ports"
         elif start[0] == "pin" and has_inputs(start[1]) and not any(terminal[0] == "port" for terminal in ends):
             kind = "register to register"
         else:
