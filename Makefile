@@ -86,9 +86,15 @@ xcheck-netlist:
 # Whole sign-off of each level
 # ------------------------------------------------------------------------------
 
-# Each run empties its own folder, which the top's IR-drop sum reads.
-.PHONY: signoff signoff-rcfl_cbank signoff-rcfl_flist signoff-rcfl_top
-signoff: $(addprefix signoff-,$(LEVELS))
+# Each run empties its own folder, which the top's IR-drop sum reads. The own
+# checks follow the sign-off runs, since the IR-drop sum reads their reports.
+.PHONY: signoff signoff-runs own-checks signoff-rcfl_cbank signoff-rcfl_flist signoff-rcfl_top
+signoff: own-checks
+
+signoff-runs: $(addprefix signoff-,$(LEVELS))
+
+own-checks: signoff-runs
+	$(MAKE) --no-print-directory checks-cbank checks-flist checks-top check-floorplan-top hold-buffers-top xcheck-netlist
 
 signoff-rcfl_cbank: gds-cbank
 	signoff run signoff/rcfl_cbank.toml --out $(BUILD)/signoff/rcfl_cbank

@@ -71,6 +71,10 @@ module rcfl_dispatch
   logic [LANE_W-1:0]                          turn_lane;
   logic [LANE_W-1:0]                          turn_lane_next;
   logic [LANE_W-1:0]                          pick;
+  logic [LANE_W-1:0]                          offset;
+  logic [LANE_W-1:0]                          start;
+  logic [2*DEQ_PORTS-1:0]                     doubled;
+  logic [DEQ_PORTS-1:0]                       rotated;
 
   logic [LANES-1:0][BANKS-1:0]                lane_hit;
   logic [LANES-1:0][LANES-1:0]                lane_same;
@@ -195,15 +199,22 @@ module rcfl_dispatch
     assign candidate[d] = aged[d] & ~send[SET_PORTS + d];
   end
 
-  // Nearest candidate after the last turn
+  // Nearest candidate after the last turn, from the candidates rotated so
+  // that the lane after the last turn comes first
+  assign start   = turn_lane + LANE_W'(1);
+  assign doubled = {candidate, candidate};
+  assign rotated = doubled[{1'b0, start} +: DEQ_PORTS];
+
   always_comb begin
-    pick = turn_lane;
-    for (int i = DEQ_PORTS; i >= 1; i--) begin
-      if (candidate[LANE_W'(int'(turn_lane) + i)]) begin
-        pick = LANE_W'(int'(turn_lane) + i);
+    offset = '0;
+    for (int j = DEQ_PORTS - 1; j >= 0; j--) begin
+      if (rotated[j]) begin
+        offset = LANE_W'(j);
       end
     end
   end
+
+  assign pick = start + offset;
 
   // A turn ends when its dequeue is sent, and the next starts a cycle later,
   // so that a turn always holds an entry that was not popped.
