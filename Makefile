@@ -11,6 +11,7 @@ include flow/flow.mk
 include murphi/model.mk
 -include flow/top.mk
 include eco/final.mk
+include flow/final.mk
 
 LEVELS = rcfl_top rcfl_cbank rcfl_flist
 
