@@ -219,7 +219,8 @@ $(foreach corner,slow fast typical,$(top_final_FLIST_VIEWS)_$(corner).lib): $(to
 # Own checks of the final layouts
 # ------------------------------------------------------------------------------
 
-# Utilization and SLVT share of each level, with the base revision's limits
+# Utilization, SLVT share and clock of each level, with the base revision's
+# limits, and at the top the channels and the M7 tracks kept for the chip
 .PHONY: check-layout-cbank-final check-layout-flist-final check-layout-top-final
 check-layout-cbank-final: $(cbank_final_RESULTS)/6_final.def
 	python3 scripts/check_cells.py $<
@@ -231,5 +232,6 @@ check-layout-flist-final: $(flist_final_RESULTS)/6_final.def
 
 check-layout-top-final: $(top_final_RESULTS)/6_final.def
 	python3 scripts/top_channels.py $< --lef $(top_final_CBANK_VIEWS).lef --lef $(top_final_FLIST_VIEWS).lef
-	python3 scripts/check_cells.py $< --partition-lef $(top_final_CBANK_VIEWS).lef --partition-lef $(top_final_FLIST_VIEWS).lef
+	python3 scripts/check_cells.py $< $(foreach view,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS),\
+	  --partition-lef $(view).lef --partition-def $(dir $(view))6_final.def)
 	python3 scripts/top_m7_tracks.py $< --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
