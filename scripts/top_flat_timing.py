@@ -19,7 +19,25 @@ TOP = "rcfl_top"
 SECTIONS = ["== setup", "== hold", "== violators"]
 FIGURE = re.compile(r"FLAT (setup|hold|tns|ths|port_delays|done) (-?\d+(?:\.\d+)?)")
 REFERENCE = re.compile(r"FLAT reference (\S+) (\S+) (-?\d+\.\d+) (-?\d+\.\d+) (\d+)")
-UNCLOCKED = re.compile(r"FLAT unclocked (\S+) (\d+) ?(\S*)")
+COUNT = re.compile(r"FLAT (registers|macros) (\d+) timed (\d+) top (\d+)")
+UNTIMED = re.compile(r"FLAT untimed (\d+) ?(\S*)")
+SCAN = re.compile(r"FLAT scan_inputs (\d+) setup (\S+) hold (\S+)")
+PATTERNS = (FIGURE, REFERENCE, COUNT, UNTIMED, SCAN)
+
+# The stock ASAP7 clock gate passes no rising edge while SE or ENA is held
+# at 1 (its unconditional CLK to GCLK arc counts as disabled by the
+# constant), so a mode that holds scan enable high by case analysis leaves
+# every gated register unclocked. Such a mode frees the port instead and
+# times it as a static input of the core clock with no delay, as the layout's
+# constraints do. With every scan mux and clock gate select free, both inputs
+# of each scan flop are timed: the chain paths, the scan ports and scan
+# enable to every SE pin, and on top of these the capture paths and the clock
+# gates' enable checks at the shift period. Nothing that the held enable
+# would time is left out, but the mode's worst path can be one of the added
+# ones (the scan inputs' own figure is printed beside it), scan enable's
+# paths into reg_clk registers take the one-period crossing bound, and the
+# gates' and scan flops' conditional arcs count at their worst.
+STATIC_INPUTS = {"shift": ("scan_en", "clk")}
 
 # ------------------------------------------------------------------------------
 # Session script
@@ -52,6 +70,15 @@ def session(mode, corner, args, modules, copies):
         "  interp alias {} $command {} flat_keep $command",
         "}",
         f"read_sdc {os.path.abspath(args.sdc[mode])}",
+    ]
+    if mode in STATIC_INPUTS:
+        port, clock = STATIC_INPUTS[mode]
+        lines += [
+            f"unset_case_analysis [get_ports {port}]",
+            f"set_input_delay -clock {clock} -max 0.0 [get_ports {port}]",
+            f"set_input_delay -clock {clock} -min 0.0 [get_ports {port}]",
+        ]
+    lines += [
         "set_propagated_clock [all_clocks]",
         # The macros have only a typical view, derated as in the partitions'
         # own constraints.
@@ -70,18 +97,13 @@ def session(mode, corner, args, modules, copies):
         "foreach clock [all_clocks] {",
         "  set name [get_name $clock]",
         "  set arrivals {}",
-        "  set unclocked {}",
         "  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {",
+        '    if {[get_full_name [[$pin instance] parent]] ne ""} continue',
         "    set early [get_property $pin arrival_min_rise]",
         "    set late [get_property $pin arrival_max_rise]",
-        "    if {![string is double -strict $early] || ![string is double -strict $late] || $late < $early} {",
-        "      lappend unclocked [get_full_name $pin]",
-        "      continue",
-        "    }",
-        '    if {[get_full_name [[$pin instance] parent]] ne ""} continue',
+        "    if {![string is double -strict $early] || ![string is double -strict $late] || $late < $early} continue",
         "    lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2.0}] $pin]",
         "  }",
-        '  puts [format "FLAT unclocked %s %d %s" $name [llength $unclocked] [lindex [lsort $unclocked] 0]]',
         "  if {![llength $arrivals]} continue",
         "  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]",
         "  set ranked [lsort -real -index 0 [lsort -index 1 [lmap entry $arrivals "
@@ -99,6 +121,49 @@ def session(mode, corner, args, modules, copies):
         "  flat_$command {*}[linsert $arguments [expr {$at + 2}] -reference_pin $::flat_reference($name)]",
         "}",
         'puts "FLAT port_delays [llength $::flat_port_delays]"',
+    ]
+
+    # Every register and macro must launch on a clock edge: a clock reaches
+    # its clock pin and its output carries that clock's data. A clock gate
+    # that passes only the falling edge leaves the first without the second.
+    lines += [
+        "set ::flat_untimed {}",
+        "set counts {registers {0 0 0} macros {0 0 0}}",
+        "foreach cell [all_registers -cells] {",
+        "  set name [get_full_name $cell]",
+        f'  set kind [expr {{[get_property $cell ref_name] in {{{" ".join(MACROS)}}} ? "macros" : "registers"}}]',
+        "  lassign [dict get $counts $kind] all timed top",
+        "  incr all",
+        '  if {[get_full_name [$cell parent]] eq ""} { incr top }',
+        "  set clocked 0",
+        "  set launched 0",
+        "  foreach pin [get_pins -of_objects $cell] {",
+        "    if {[get_property $pin is_register_clock] && [llength [get_property $pin clocks]]} { set clocked 1 }",
+        '    if {[get_property $pin direction] eq "output" && [llength [get_property $pin clock_domains]]} { set launched 1 }',
+        "  }",
+        "  if {$clocked && $launched} { incr timed } else { lappend ::flat_untimed $name }",
+        "  dict set counts $kind [list $all $timed $top]",
+        "}",
+        "dict for {kind count} $counts { puts [format \"FLAT %s %d timed %d top %d\" $kind {*}$count] }",
+        'puts [format "FLAT untimed %d %s" [llength $::flat_untimed] [lindex [lsort $::flat_untimed] 0]]',
+    ]
+
+    # Chain paths alone, as a figure beside the mode's worst path
+    lines += [
+        "set setup {}",
+        "set hold {}",
+        "set count 0",
+        "foreach pin [all_registers -data_pins] {",
+        '  if {[get_property $pin lib_pin_name] ne "SI"} continue',
+        "  incr count",
+        "  set slack [get_property $pin slack_max]",
+        "  if {[string is double -strict $slack] && abs($slack) < 1e20} { lappend setup $slack }",
+        "  set slack [get_property $pin slack_min]",
+        "  if {[string is double -strict $slack] && abs($slack) < 1e20} { lappend hold $slack }",
+        "}",
+        'set setup [expr {[llength $setup] ? [format %.2f [tcl::mathfunc::min {*}$setup]] : "none"}]',
+        'set hold [expr {[llength $hold] ? [format %.2f [tcl::mathfunc::min {*}$hold]] : "none"}]',
+        'puts "FLAT scan_inputs $count setup $setup hold $hold"',
     ]
 
     report = os.path.abspath(os.path.join(args.work, f"{mode}_{corner}.rpt"))
@@ -126,25 +191,34 @@ def run(job):
     problems = [f"the timer exited with {status}"] if status else []
     for line in open(log).read().splitlines():
         if line.startswith("FLAT "):
-            match = FIGURE.fullmatch(line) or REFERENCE.fullmatch(line) or UNCLOCKED.fullmatch(line)
+            match = next(filter(None, (pattern.fullmatch(line) for pattern in PATTERNS)), None)
             if not match:
                 problems.append(f"unparsed line '{line}'")
             elif match.re is REFERENCE:
                 figures.setdefault("reference", []).append(match.groups())
-            elif match.re is UNCLOCKED:
-                clock, count, first = match.groups()
+            elif match.re is COUNT:
+                figures[match.group(1)] = tuple(int(value) for value in match.groups()[1:])
+            elif match.re is UNTIMED:
+                count, first = match.groups()
+                figures["untimed"] = int(count)
                 if int(count):
-                    problems.append(f"{count} registers get no arrival of {clock}, so their paths go untimed "
-                                    f"(first {first})")
+                    problems.append(f"{count} registers or macros launch on no clock edge, so their paths go "
+                                    f"untimed (first {first})")
+            elif match.re is SCAN:
+                figures["scan_inputs"] = match.groups()
             else:
                 figures[match.group(1)] = float(match.group(2))
         elif re.match(r"(Error|\[ERROR)", line):
             problems.append(line)
-    missing = [name for name in ("port_delays", "setup", "hold", "tns", "ths", "done") if name not in figures]
+    missing = [name for name in ("port_delays", "registers", "macros", "untimed", "scan_inputs",
+                                 "setup", "hold", "tns", "ths", "done") if name not in figures]
     if missing:
         problems.append(f"no result ({', '.join(missing)})")
     if "reference" not in figures:
         problems.append("no reference register")
+    for kind in ("registers", "macros"):
+        if figures.get(kind, (0,))[0] == 0:
+            problems.append(f"no {kind} found")
     if not missing:
         problems += check_report(report, figures)
     return mode, corner, figures, problems
@@ -175,7 +249,10 @@ def check_report(path, figures):
 
 def main():
     parser = argparse.ArgumentParser(description="Times the top flat, with every partition copy's own netlist "
-                                                 "and parasitics, in each mode at the slow and fast corner.")
+                                                 "and parasitics, in each mode at the slow and fast corner. "
+                                                 "Fails unless every register and macro launches on a clock "
+                                                 "edge. In shift mode scan enable is timed as a static input, "
+                                                 "not held at 1 (see STATIC_INPUTS).")
     parser.add_argument("--netlist", required=True, help="final netlist of the top")
     parser.add_argument("--spef", required=True, help="parasitics of the top")
     parser.add_argument("--partition", action="append", default=[], metavar="INSTANCE=NETLIST,SPEF")
@@ -219,6 +296,19 @@ def main():
             failures += not ok
             for problem in problems:
                 print(f"FAIL  {mode:<5} {corner:<5} {problem}; see {args.work}/{mode}_{corner}.log")
+            if "registers" in figures and "macros" in figures:
+                registers, timed, top = figures["registers"]
+                macros, macros_timed, _ = figures["macros"]
+                print(f"note  {mode:<5} {corner:<5} {timed} of {registers} registers timed ({top} in the top), "
+                      f"{macros_timed} of {macros} macros")
+            if mode in STATIC_INPUTS:
+                port, clock = STATIC_INPUTS[mode]
+                print(f"note  {mode:<5} {corner:<5} {port} timed as a static input of {clock}, not held by "
+                      f"case analysis, so capture paths are timed too")
+            if "scan_inputs" in figures:
+                count, setup, hold = figures["scan_inputs"]
+                print(f"note  {mode:<5} {corner:<5} worst at the {count} scan inputs (SI): setup {setup} ps, "
+                      f"hold {hold} ps")
             for clock, pin, arrival, mean, count in figures.get("reference", []):
                 print(f"note  {mode:<5} {corner:<5} {clock} ports against {pin} at {float(arrival):.1f} ps, "
                       f"mean {float(mean):.1f} ps over the top's {count} registers")
