@@ -92,10 +92,11 @@ xcheck-netlist:
 .PHONY: signoff signoff-runs own-checks signoff-rcfl_cbank signoff-rcfl_flist signoff-rcfl_top
 signoff: own-checks
 
-signoff-runs: $(addprefix signoff-,$(LEVELS))
+signoff-runs: $(addprefix signoff-,$(LEVELS)) $(addsuffix _final,$(addprefix signoff-,$(LEVELS)))
 
 own-checks: signoff-runs
 	$(MAKE) --no-print-directory checks-cbank checks-flist checks-top check-floorplan-top hold-buffers-top xcheck-netlist
+	$(MAKE) --no-print-directory checks-final
 
 signoff-rcfl_cbank: gds-cbank
 	signoff run signoff/rcfl_cbank.toml --out $(BUILD)/signoff/rcfl_cbank
@@ -105,6 +106,17 @@ signoff-rcfl_flist: gds-flist
 
 signoff-rcfl_top: gds-top abstract-cbank abstract-flist
 	signoff run signoff/rcfl_top.toml -j 4 --out $(BUILD)/signoff/rcfl_top
+
+# The final revision, laid out in the base revision's frame
+.PHONY: signoff-rcfl_cbank_final signoff-rcfl_flist_final signoff-rcfl_top_final
+signoff-rcfl_cbank_final: gds-cbank-final final-tree
+	signoff run signoff/rcfl_cbank_final.toml --out $(BUILD)/signoff/rcfl_cbank_final
+
+signoff-rcfl_flist_final: gds-flist-final final-tree
+	signoff run signoff/rcfl_flist_final.toml --out $(BUILD)/signoff/rcfl_flist_final
+
+signoff-rcfl_top_final: gds-top-final abstract-cbank-final abstract-flist-final final-tree
+	signoff run signoff/rcfl_top_final.toml -j 4 --out $(BUILD)/signoff/rcfl_top_final
 
 # ------------------------------------------------------------------------------
 # Hand-off views for chip integration

@@ -235,3 +235,50 @@ check-layout-top-final: $(top_final_RESULTS)/6_final.def
 	python3 scripts/check_cells.py $< $(foreach view,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS),\
 	  --partition-lef $(view).lef --partition-def $(dir $(view))6_final.def)
 	python3 scripts/top_m7_tracks.py $< --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+# Shift through every chain of the final netlists, the top's through every level
+.PHONY: scan-shift-cbank-final scan-shift-flist-final scan-shift-top-final
+scan-shift-cbank-final: $(cbank_final_RESULTS)/6_final.def
+	python3 scripts/scan_shift.py --top rcfl_cbank --netlist $(cbank_final_RESULTS)/6_final.v \
+	  --chains $(cbank_final_REPORTS)/scan_chains.tsv --model models/fakeregfile_128x64.v \
+	  --work $(cbank_final_DIR)/scan_shift --simulator '$(SIMULATE)'
+
+scan-shift-flist-final: $(flist_final_RESULTS)/6_final.def
+	python3 scripts/scan_shift.py --top rcfl_flist --netlist $(flist_final_RESULTS)/6_final.v \
+	  --chains $(flist_final_REPORTS)/scan_chains.tsv --model models/fakeram_256x128.v \
+	  --work $(flist_final_DIR)/scan_shift --simulator '$(SIMULATE)'
+
+scan-shift-top-final: $(top_final_RESULTS)/6_final.def
+	python3 scripts/top_scan_shift.py --netlist $(top_final_RESULTS)/6_final.v \
+	  --chains $(top_final_REPORTS)/scan_chains.tsv \
+	  --partition rcfl_cbank=$(cbank_final_RESULTS)/6_final.v,$(cbank_final_REPORTS)/scan_chains.tsv \
+	  --partition rcfl_flist=$(flist_final_RESULTS)/6_final.v,$(flist_final_REPORTS)/scan_chains.tsv \
+	  --model models/fakeregfile_128x64.v --model models/fakeram_256x128.v \
+	  --work $(top_final_DIR)/scan_shift --simulator '$(SIMULATE)'
+
+# Clock balance of the final partitions against the final top
+.PHONY: check-clock-top-final
+check-clock-top-final: $(top_final_RESULTS)/6_final.def
+	python3 scripts/top_clock.py $(top_final_REPORTS)/6_final.clock.tsv \
+	  $(foreach corner,slow fast,--view rcfl_cbank:$(corner)=$(top_final_CBANK_VIEWS)_$(corner).lib \
+	                             --view rcfl_flist:$(corner)=$(top_final_FLIST_VIEWS)_$(corner).lib)
+
+# Setup and hold across the final levels, each partition copy with its own parasitics
+top_final_COPIES = $(foreach bank,0 1 2 3,--partition 'g_cbank\[$(bank)\].u_cbank=$(cbank_final_RESULTS)/6_final.v,$(cbank_final_RESULTS)/6_final.spef') \
+                   --partition u_flist=$(flist_final_RESULTS)/6_final.v,$(flist_final_RESULTS)/6_final.spef
+
+.PHONY: flat-timing-top-final
+flat-timing-top-final: $(top_final_RESULTS)/6_final.def
+	python3 scripts/top_flat_timing.py --netlist $(top_final_RESULTS)/6_final.v --spef $(top_final_RESULTS)/6_final.spef \
+	  $(top_final_COPIES) --sdc func=constraints/rcfl_top.func.sdc --sdc shift=constraints/rcfl_top.shift.sdc \
+	  --work $(top_final_DIR)/flat_timing --jobs $(FLOW_THREADS)
+
+# IR drop of the final top and the worst final partition added, from each sign-off
+.PHONY: ir-drop-top-final
+ir-drop-top-final:
+	python3 scripts/top_ir_drop.py --top $(BUILD)/signoff/rcfl_top_final \
+	  --partition rcfl_cbank=$(BUILD)/signoff/rcfl_cbank_final --partition rcfl_flist=$(BUILD)/signoff/rcfl_flist_final
+
+.PHONY: checks-final
+checks-final: scan-shift-cbank-final scan-shift-flist-final scan-shift-top-final check-layout-cbank-final \
+              check-layout-flist-final check-layout-top-final check-clock-top-final flat-timing-top-final ir-drop-top-final

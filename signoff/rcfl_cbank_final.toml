@@ -1,18 +1,26 @@
 # ==============================================================================
-# rcfl_cbank_final.toml: sign-off of the count-bank partition, final revision
+# rcfl_cbank_final.toml: sign-off of the final revision
 # ==============================================================================
-
-include = "signoff/rcfl_cbank.limits.toml"
+include = ["signoff/rcfl_cbank.limits.toml", "signoff/rcfl_cbank_final.layout.toml"]
 design  = "designs/rcfl_cbank_final.json"
 
+[[mode]]
+name = "func"
+sdc  = ["constraints/rcfl_cbank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rcfl_cbank.shift.sdc"]
+
 # ------------------------------------------------------------------------------
-# Layout of the final revision
+# Tied-off pins and scan
 # ------------------------------------------------------------------------------
 
-# The final revision's [files], [[mode]], [frozen] table against the base
-# revision's routed database, and its own targets come with its layout. Until
-# then this configuration serves the function checks (lock, design, bench) on
-# the patched copy that make final-tree writes.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after global placement, where the RTL leaves the scan inputs unread and ties the scan outputs low"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -27,3 +35,44 @@ model = ["build/final/models/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["build/final/models/fakeram_256x128.v"]
+
+# ------------------------------------------------------------------------------
+# Partition pins: 70% of the period outside, as the top's budget gives
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.8232]
+output_ns = [0.0, 0.8232]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name    = "*"
+modes   = ["func", "shift"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Power: the steady window of the workload run
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
+
+# ------------------------------------------------------------------------------
+# Targets of the final revision
+# ------------------------------------------------------------------------------
+
+# The final netlist must fit the frozen outline within the specification's
+# utilization limit, routed as well as at the floorplan.
+[[goal]]
+figure = "utilisation_pct"
+max    = 48.0

@@ -1,18 +1,72 @@
 # ==============================================================================
-# rcfl_top_final.toml: sign-off of the top level, final revision
+# rcfl_top_final.toml: sign-off of the final revision
 # ==============================================================================
-
-include = "signoff/rcfl_top.limits.toml"
+include = ["signoff/rcfl_top.limits.toml", "signoff/rcfl_top_final.layout.toml"]
 design  = "designs/rcfl_top_final.json"
 
+[[mode]]
+name = "func"
+sdc  = ["constraints/rcfl_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rcfl_top.shift.sdc"]
+
 # ------------------------------------------------------------------------------
-# Layout of the final revision
+# Pins of the final revision, and scan
 # ------------------------------------------------------------------------------
 
-# The final revision's [files], [[mode]], [frozen] table against the base
-# revision's routed database, and its own targets come with its layout. Until
-# then this configuration serves the function checks (lock, design, bench) on
-# the patched copy that make final-tree writes.
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "write data above bit 14: the widest register of the final revision's map, a pool limit, takes 15 bits"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's flops join the chains after global placement; the RTL threads only the partitions' chains and ties the register-clock chain's output low"
+
+# ------------------------------------------------------------------------------
+# Crossings between clk and reg_clk, and the resets
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_frontend.request", "u_reg_core.done"]
+reason = "four-phase register handshake: the request into clk, done back into reg_clk, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_frontend.write", "u_reg_frontend.address", "u_reg_frontend.write_data"]
+reason = "held by the front end while its request is high; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_core.read_data"]
+reason = "held by the core while done is high; the front end takes them on the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so that the tester holds the resets directly; shift paths are checked by the scan shift simulation"
+
+# ------------------------------------------------------------------------------
+# Scan ports in functional mode: the same budget as the dequeue pins
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -25,3 +79,12 @@ model = ["build/final/models/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["build/final/models/fakeram_256x128.v"]
+
+# ------------------------------------------------------------------------------
+# Power: the steady window of the workload run
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
