@@ -129,21 +129,28 @@ signoff-rcfl_top_final: gds-top-final abstract-cbank-final abstract-flist-final 
 HANDOFF = $(BUILD)/handoff
 
 define handoff_level
-	@mkdir -p $(HANDOFF)/$(2)
-	cp $(1)/6_final.gds $(HANDOFF)/$(2)/$(2).gds
-	cp $(1)/6_final.v $(HANDOFF)/$(2)/$(2).v
-	cp $(1)/6_final.spef $(HANDOFF)/$(2)/$(2).spef
-	cp $(1)/$(2).lef $(HANDOFF)/$(2)/$(2).lef
-	cp $(foreach corner,slow fast typical,$(1)/$(2)_$(corner).lib) $(HANDOFF)/$(2)/
-	cp $(1)/6_final.sdc $(HANDOFF)/$(2)/$(2).sdc
-	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(HANDOFF)/$(2)/
+	@mkdir -p $(HANDOFF)/$(3)/$(2)
+	cp $(1)/6_final.gds $(HANDOFF)/$(3)/$(2)/$(2).gds
+	cp $(1)/6_final.v $(HANDOFF)/$(3)/$(2)/$(2).v
+	cp $(1)/6_final.spef $(HANDOFF)/$(3)/$(2)/$(2).spef
+	cp $(1)/$(2).lef $(HANDOFF)/$(3)/$(2)/$(2).lef
+	cp $(foreach corner,slow fast typical,$(1)/$(2)_$(corner).lib) $(HANDOFF)/$(3)/$(2)/
+	cp $(1)/6_final.sdc $(HANDOFF)/$(3)/$(2)/$(2).sdc
+	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(HANDOFF)/$(3)/$(2)/
 endef
 
 .PHONY: handoff
 handoff: gds-cbank abstract-cbank gds-flist abstract-flist gds-top abstract-top
-	$(call handoff_level,$(cbank_RESULTS),rcfl_cbank)
-	$(call handoff_level,$(flist_RESULTS),rcfl_flist)
-	$(call handoff_level,$(top_RESULTS),rcfl_top)
+	$(call handoff_level,$(cbank_RESULTS),rcfl_cbank,base)
+	$(call handoff_level,$(flist_RESULTS),rcfl_flist,base)
+	$(call handoff_level,$(top_RESULTS),rcfl_top,base)
+
+# The final revision's views, beside the base revision's
+.PHONY: handoff-final
+handoff-final: gds-cbank-final abstract-cbank-final gds-flist-final abstract-flist-final gds-top-final abstract-top-final
+	$(call handoff_level,$(cbank_final_RESULTS),rcfl_cbank,final)
+	$(call handoff_level,$(flist_final_RESULTS),rcfl_flist,final)
+	$(call handoff_level,$(top_final_RESULTS),rcfl_top,final)
 
 # ------------------------------------------------------------------------------
 # Layout pictures for the documents
