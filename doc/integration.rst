@@ -1,0 +1,535 @@
+============================
+Abaya-RCFL integration notes
+============================
+
+1. Design
+=========
+
+Abaya-RCFL is delivered to the chip as one hard block, ``rcfl_top``, of
+333.396 x 279.990 um in ASAP7 (specification, section Utilization). It holds
+four placements of the count-bank partition ``rcfl_cbank`` and one free-list
+partition ``rcfl_flist``, with the 24 SRAM macros inside the partitions. The
+block runs at 850 MHz, routes to M7 and takes its supplies on M7. Both
+revisions, the base revision and the final revision with pool accounting, have
+the same outline and the same pins.
+
+Each figure below names the run it comes from, as a run record (r01, r02, t01,
+t02, t03) or the sign-off report of that run. The top was signed off in run
+t01 on commit e32c5d1. Its layout was rebuilt afterwards with fewer hold
+buffers and the dispatch turns of review row D4 (run t03, commit d3bde3c), and
+the hand-off views are of that later layout. A figure written as [fig: ...] is
+not available yet and will be taken from the release run. Figures marked
+(estimate) rest on the SRAMs' typical-only models (section 12).
+
+2. Clocks
+=========
+
+2.1 Clock pins
+--------------
+
+The block has two clocks, both with their pins on the west edge, as listed
+below.
+
+===========  ==================  =====  =======================================
+Clock        Functional mode     Shift  Domain
+===========  ==================  =====  =======================================
+``clk``      1.176 ns (850 MHz)  10 ns  datapath of every level
+``reg_clk``  10 ns (100 MHz)     10 ns  register-port front end of the top only
+===========  ==================  =====  =======================================
+
+``reg_clk`` is asynchronous to ``clk``, and the chip need not relate the two.
+Every crossing between them passes a two-flop synchronizer and is bounded by
+``set_max_delay`` of one core period (1.176 ns) in both modes. Hold between
+the two clocks is not timed. Both clocks carry 35 ps setup and 8 ps hold
+uncertainty and 5% OCV on cells and wires. Setup is closed at SS (0.63 V, 100
+C) and hold at SS and FF (specification, section Clocks and modes).
+
+2.2 Insertion delay
+-------------------
+
+Each level builds its own clock tree, and each level's timing view carries the
+delay from its clock pin to its registers. The top's tree reaches each
+partition's clock pin early by that partition's insertion delay, taken from
+the partition's view. The mean arrival of ``clk`` at each level's registers,
+as sign-off measures it, is given below.
+
+=====================================  ==========================  ============  ============  ===========
+Level                                  SS                          TT            FF            Run
+=====================================  ==========================  ============  ============  ===========
+``rcfl_cbank``                         189 ps                      137 ps        108 ps        r02
+``rcfl_flist``                         252 ps                      184 ps        146 ps        r02
+``rcfl_top``, t01 layout               403 ps                      not recorded  not recorded  t01
+``rcfl_top``, hand-off layout          [fig: top insertion base]                               release run
+``rcfl_top``, final revision           [fig: top insertion final]                              release run
+=====================================  ==========================  ============  ============  ===========
+
+In the t01 layout the latest top register is clocked at 429 ps at SS (own
+check, t01). The clock skew is 30.6 ps over the top's registers (t01), 27.4 ps
+in a count-bank partition and 36.9 ps in the free list (r02). The partitions'
+registers are clocked 8 to 22 ps before the top's at SS, the count banks 0 to
+3 at -13.9, -12.0, -22.1 and -21.4 ps and the free list at -7.6 ps (t03). The
+insertion delay of ``reg_clk``, which stays in the west strip, is not
+recorded.
+
+A chip tree that treats ``clk`` as an ordinary sink leaves the block's
+registers later than the chip's own by the insertion delay. The chip's tree
+should reach ``clk`` earlier by that delay, as the top does for its
+partitions.
+
+2.3 Timing views
+----------------
+
+One script writes the timing views and the LEF of every level from its routed
+database, its parasitics and the layout's functional constraints. It works as
+follows:
+
+- Each corner (slow, typical, fast) is written in a session of its own, so
+  that no corner's delays leak into another corner's view.
+- The constraints' ``set_driving_cell`` lines are dropped, because the driver
+  of the clock port would otherwise be counted into every arc. The chip's own
+  drivers apply at the pins.
+- Clocks are propagated through the level's own tree, and the source latency
+  is set to 0. An arc from the clock pin therefore includes the level's
+  insertion delay and nothing before the pin. The chip adds its own latency
+  up to the pin.
+- The LEF is written once, in the slow session.
+
+The views hold the functional mode, with ``scan_mode`` at 0 and ``scan_en``
+left free, as the layout's constraints give them. Shift mode is timed from the
+netlist, the parasitics and the shift constraints (section 11).
+
+3. Resets
+=========
+
+Each clock domain has its own active-low reset pin on the west edge, asserted
+asynchronously and released through a synchronizer in its own domain. A reset
+must be held low for at least four cycles of its clock with that clock
+running. The events at the pins follow in the order below (interface
+specification, section Resets and initialization).
+
+=============  ===========  ======================================================
+Reset          Event        What follows at the pins
+=============  ===========  ======================================================
+``rst_n``      falls        ``deq_ready``, ``set_ready`` and ``alloc_ready`` are
+                            low from the fourth rising ``clk`` edge, and
+                            ``alloc_rsp_valid`` and ``alloc_rsp_deny`` from the
+                            fifth.
+``rst_n``      rises        The reset ends on the fourth rising ``clk`` edge, and
+                            initialization follows (bank clear 128 cycles, stack
+                            load 254 cycles).
+``rst_n``      ports open   The three ready outputs rise together, no later than
+                            300 ``clk`` cycles after ``rst_n`` rises. ``STATUS``
+                            bit 0 reads 1.
+``reg_rst_n``  falls        ``reg_ack`` is low from the third rising ``reg_clk``
+                            edge.
+``reg_rst_n``  rises        The front end leaves reset on the fourth rising
+                            ``reg_clk`` edge.
+=============  ===========  ======================================================
+
+Each reset acts on its own domain only. At power-up both can be asserted
+together with both clocks running and released in either order. A register
+access made during the core reset or initialization waits, and ``reg_ack``
+rises after initialization. While only ``reg_rst_n`` is asserted, the core
+keeps running with its traffic and registers.
+
+The egress must complete or drop every read transferred before a core reset
+before the ready outputs rise again. A later completion would be taken as the
+completion of a new read and could let an ID leave the fence early.
+
+The path from ``rst_n`` to its synchronizer is bounded to one core period
+(1.176 ns) from the pin, and that from ``reg_rst_n`` to 10 ns, with hold not
+timed in the functional mode. In ``scan_mode`` both resets are taken straight
+from their pins, past the synchronizers, and in shift mode both are tester
+inputs with 4 ns. In the final revision the core reset also sets every pool
+limit to 32,767 and clears the pool counts, while the register-port reset
+keeps them (interface specification, section Pool accounting).
+
+4. Port timing
+==============
+
+4.1 Budgets
+-----------
+
+Every top-level port is registered in a flop next to its pin, and every output
+comes straight from a flop. The budgets are input and output delays outside
+the block, with a minimum of 0. They count from the rising edge of the port's
+clock as it arrives at the block's registers, with the top register nearest
+the mean arrival as reference, as sign-off counts them. Each input is driven
+by a BUFx4_ASAP7_75t_R and each output drives 5 fF. The budgets per interface,
+those of the interface specification, are listed below. The last column is the
+time left to the block itself in the functional mode, the period less the
+outside budget and the uncertainty (specification, section Boundaries).
+
+==========================  ==========================  =====  ===========  ====================  =======  ========
+Interface                   Ports                       Edge   Clock        Functional, in / out  Shift    Inside
+==========================  ==========================  =====  ===========  ====================  =======  ========
+dequeue and completion      ``deq_*``, ``cmp_valid``    north  ``clk``      470 ps                4 ns     671 ps
+set                         ``set_*``                   south  ``clk``      590 ps                4 ns     551 ps
+allocation                  ``alloc_*``                 south  ``clk``      590 ps                4 ns     551 ps
+register port               ``reg_*`` but the clock     west   ``reg_clk``  4 ns                  4 ns     5,965 ps
+                            and reset
+scan chains 0 to 14         ``scan_in``, ``scan_out``   west   ``clk``      470 ps (no data)      4 ns     5,965 ps
+scan chain 15               ``scan_in[15]``,            west   ``reg_clk``  470 ps (no data)      4 ns     5,965 ps
+                            ``scan_out[15]``
+scan control                ``scan_en``, ``scan_mode``  west   none         held at 0             held     n/a
+                                                                                                  at 1
+core reset                  ``rst_n``                   west   ``clk``      0, bounded to         4 ns     n/a
+                                                                            1.176 ns
+register-port reset         ``reg_rst_n``               west   ``reg_clk``  4 ns, bounded to      4 ns     n/a
+                                                                            10 ns
+==========================  ==========================  =====  ===========  ====================  =======  ========
+
+A north input must therefore stand at its pin no later than 470 ps after the
+clock edge reaches the block's registers, and a north output is valid at its
+pin within 671 ps of that edge. On the south edge these are 590 ps and 551 ps.
+The scan ports' shift figures count against the 10 ns shift period.
+
+4.2 Results
+-----------
+
+Sign-off times every port path with these budgets at SS, TT and FF in both
+modes. The worst slack of each level, port paths included, is given below.
+
+=================================  ==========================  ========  ===============  =====
+Level and layout                   Setup, SS                   Hold, FF  Shift setup, SS  Run
+=================================  ==========================  ========  ===============  =====
+``rcfl_cbank``, base               +81.7 ps                    +9.7 ps   +2.74 ns         r02
+``rcfl_flist``, base               +86.8 ps                    +9.5 ps   +2.73 ns         r02
+``rcfl_top``, t01 layout           +11.6 ps                    +16.9 ps  +0.93 ns         t01
+``rcfl_top``, hand-off layout      +105.3 ps, worst of both    +10.5 ps  in the setup     t03
+                                   modes                                 figure
+=================================  ==========================  ========  ===============  =====
+
+In the hand-off layout the worst input path runs from ``deq_valid[1]`` to the
+skid buffer of dequeue port 1 and has +112.3 ps at SS in the top's own timing
+session (t03). Flat timing across the levels, with every level's netlist and
+parasitics, gives +71.6 ps setup at SS and +9.7 ps hold at FF in the
+functional mode (own check, t03). Sign-off also holds the clock of each port
+register within 5% of the period of the mean arrival, 58.8 ps in the
+functional mode (r02). The partitions' port registers are within 13.7 ps (336
+registers, count bank) and 22.9 ps (239 registers, free list) at SS (r02). The
+final revision's sign-off is given in section 10.
+
+5. Signal pins
+==============
+
+The block has 451 signal pins on three edges and none on the east edge (t02).
+They stand by edge and layer as listed below.
+
+=====  =====  ====  ========================================================================
+Edge   Layer  Pins  Placement
+=====  =====  ====  ========================================================================
+north  M5     160   dequeue and completion, one group per port in port order, within 48 um
+                    of the edge's middle
+south  M5     176   set port s and allocation port s, each a group of its own, under
+                    free-list lane s
+west   M4     115   clocks and resets beside the middle channel, the register port beside
+                    the count-bank row, scan beside the free-list row
+east   none   0
+=====  =====  ====  ========================================================================
+
+The pins come from the interfaces below, with the widths of the interface
+specification.
+
+==========================================================================  =====  ====
+Interface                                                                   Edge   Pins
+==========================================================================  =====  ====
+dequeue (``deq_valid``, ``deq_ready``, ``deq_id``, ``deq_pool``)            north  152
+completion (``cmp_valid``)                                                  north  8
+set (``set_valid``, ``set_ready``, ``set_id``, ``set_count``)               south  92
+allocation (``alloc_*``)                                                    south  84
+clocks and resets (``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``)          west   4
+register port                                                               west   77
+scan (``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``)                west   34
+==========================================================================  =====  ====
+
+Pins stand at least 12 routing tracks apart, 0.576 um on M4 and M5, by the
+top's layout settings. The specification gives the average pitch over each
+whole edge as 2.1 um north, 1.9 um south and 2.3 um west (section Pins and
+layers). Because the pins stand in groups, they are closer within a group, and
+the hand-off LEF gives the place of every pin. The pool pins (``deq_pool``,
+``alloc_pool``, ``alloc_rsp_deny``) exist in both revisions.
+
+6. Supplies and IR drop
+=======================
+
+6.1 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are the block's only supply pins, both on M7. Each is 115
+straps, one M7 track wide, that cross the whole die height (t01, t02). In each
+group of three M7 tracks the first is kept for the chip (section 7), and a VDD
+and a VSS strap take the other two. These pairs repeat every 2.88 um, fifteen
+groups of three tracks, by the top's power-grid script. Under them the top has
+M1 and M2 rails where it places cells and M5 and M6 straps in its strips and
+channels. The partitions take their supply on their own M6 straps, which the
+top's M7 straps cross and connect to.
+
+The block's IR drop was analysed with an ideal supply on every one of these
+straps. The chip must therefore feed all of them, and its own drop up to the
+straps comes on top of the figures below.
+
+6.2 IR drop by level
+--------------------
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The top keeps 1.5% and each partition 1.5% inside its outline
+(specification, section Power and IR drop). The figures are static drops at TT
+with the activity of the workload run and with 4 mW per 128x64 macro and 6 mW
+per 256x128 macro, so they are estimates. The sign-off reports give each drop
+as a share of 0.7 V (3.19 mV for 0.46%). The figures are listed below.
+
+================================  =====  =====================  =====================  ===============
+Level                             Limit  VDD (estimate)         VSS (estimate)         Run
+================================  =====  =====================  =====================  ===============
+``rcfl_cbank``                    1.5%   0.44% (3.07 mV)        0.46% (3.19 mV)        r02
+``rcfl_flist``                    1.5%   0.37% (2.62 mV)        0.42% (2.97 mV)        r02
+``rcfl_top``, t01 layout          1.5%   1.13%                  not recorded           t01
+added across the levels           3%     1.57%                  1.44%                  t01 (own check)
+``rcfl_top``, final revision      1.5%   [fig: top IR final]                           release run
+added, final revision             3%     [fig: IR added final]                         release run
+================================  =====  =====================  =====================  ===============
+
+The power at TT over the steady window of the workload run is 41.6 mW in a
+count-bank partition and 73.4 mW in the free list (r02), and 249.5 mW for the
+whole block (t01). These figures are estimates and leave out glitch power.
+
+7. M7 tracks kept for the chip
+==============================
+
+The chip runs its slice-to-slice buses over the block on every third M7 track,
+counted from the first track at the west edge. The block's M7 tracks are
+vertical at a 64 nm pitch (specification, section Pins and layers), and the
+kept tracks stand at ``x = 0.016 + 0.192 k`` um for k from 0 to 1,736, measured
+from the block's west edge, over the whole die height of 279.990 um. These are
+1,737 of the 5,209 M7 tracks (t02), among them the tracks at x = 0.208, 71.824
+and 329.680 um that run t02 names.
+
+The floorplan blocks each kept track at wire width over the full height, so no
+top-level wire or supply strap of the block stands on it. On the routed top
+none of the 17,875 M7 shapes, supply straps and vias included, lies within the
+layer's spacing of a kept track (own check, t02). The partitions route only up
+to M6, so the kept tracks are clear over them as well (r02).
+
+The kept tracks appear in the hand-off views as listed below.
+
+=====  ==========================================================================
+View   Kept tracks
+=====  ==========================================================================
+GDS    free, with no shape of the block on them or within the layer's spacing
+       (t02)
+LEF    covered by one M7 obstruction over the whole outline
+DEF    not handed off. The routed DEF holds no M7 blockages, because the flow's
+       last step deletes routing obstructions before it writes the final
+       database (t02).
+=====  ==========================================================================
+
+The LEF is written by ``write_abstract_lef -bloat_occupied_layers``, which
+draws one obstruction over the outline on every layer that the block uses, M1
+to M7. It therefore does not show the kept tracks as free, and a router that
+reads it keeps off M7 over the whole block. This is a known limitation of the
+view, and it was not changed. To route on the kept tracks, the chip's copy of
+the LEF must have its M7 obstruction opened at each track given by the rule
+above, one wire width wide. The block's own M7 shapes keep the layer's spacing
+from these openings.
+
+8. Scan
+=======
+
+The block is signed off in two modes, set by the scan pins as listed below.
+
+==========  ===========  =============  ========  ===========  ======================================
+Mode        ``scan_en``  ``scan_mode``  ``clk``   ``reg_clk``  Use
+==========  ===========  =============  ========  ===========  ======================================
+functional  0            0              1.176 ns  10 ns        operation, ``scan_out`` not defined
+shift       1            1              10 ns     10 ns        loading and unloading the chains
+==========  ===========  =============  ========  ===========  ======================================
+
+In shift mode ``scan_en`` also enables every clock gate through its test
+enable, the resets come straight from their pins, and every functional port
+has the tester's 4 ns. All core flops are mux-scan flops, stitched by location
+after placement into 16 chains of one clock domain each. No chain ends at the
+first stage of a reset synchronizer. The chains are listed below.
+
+=========  ===========  ==============================================================
+Chains     Clock        Contents
+=========  ===========  ==============================================================
+0 to 14    ``clk``      from ``scan_in[i]`` through chain i of the free list and of
+                        each count bank, with the top's own ``clk`` flops, to
+                        ``scan_out[i]``
+15         ``reg_clk``  the top's ``reg_clk`` flops
+=========  ===========  ==============================================================
+
+In the t01 layout each chain holds 56 to 1,461 flops, and the chains hold the
+top's 3,681 scan flops in all (t01, t02). Each count-bank segment holds 198 or
+199 flops and each free-list segment 422 or 423 (r01). A whole load therefore
+takes 1,461 shift cycles, 14.6 us at 100 MHz. Every chain was shifted through
+on the routed netlists of the t01 layout (own check, t01). Equivalence is
+proved with ``scan_en`` at 0, so the scan paths rest on that shift simulation.
+
+9. Registers
+============
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk``, with a 10-bit word address and 32-bit data (interface
+specification, section Register port). ``reg_ack`` rises within 8 ``reg_clk``
+cycles of ``reg_req`` while the core is out of reset and initialization. The
+register map is given in the interface specification, section Register map,
+and its groups are summarized below.
+
+==============  =====================================================  ======
+Address         Registers                                              Access
+==============  =====================================================  ======
+0x000           ``CONTROL``, parity inversion for test                 rw
+0x001           ``STATUS``, initialization done                        ro
+0x004 to 0x00A  event counters (dequeues, merges, sets, allocations,   rw0
+                frees, dispatch stalls, fence-full cycles)
+0x010 to 0x015  error counters                                         rw0
+0x018           ``ERR_FLAGS``, sticky error flags                      rw1c
+0x019           ``ERR_WHERE``, bank, lane or pool of the last error    ro
+==============  =====================================================  ======
+
+Registers reset to 0 on the core reset only. Unmapped addresses read 0 and
+ignore writes. The final revision adds the registers and fields below
+(interface specification, section Pool registers).
+
+==============  ======================  ======  ===============================================
+Address         Name                    Access  Content
+==============  ======================  ======  ===============================================
+0x00B           ``ALLOC_DENIED``        rw0     allocation responses with ``alloc_rsp_deny``
+0x016           ``ERR_POOL``            rw0     releases that found their pool's count at zero
+0x018, bit 6    ``ERR_FLAGS``           rw1c    pool underflow flag
+0x019, [14:12]  ``ERR_WHERE``           ro      pool of the last pool underflow
+0x020 to 0x027  ``POOL_LIMIT[q]``       rw      limit of pool q in [14:0], reset 0x7FFF
+0x028 to 0x02F  ``POOL_OCCUPANCY[q]``   ro      count of pool q in [14:0]
+==============  ======================  ======  ===============================================
+
+In the base revision ``ALLOC_DENIED`` and ``ERR_POOL`` are unmapped, and the
+pool registers read 0 and ignore writes.
+
+10. Revisions
+=============
+
+Both revisions ship in the same outline, with the same pins, pin order and
+layers. The final revision is laid out in the base revision's frame, and its
+sign-off holds its outline, pins and pin order to the base revision's routed
+database. Its differences are listed below.
+
+===============================  ========================  ============================================
+Item                             Base                      Final
+===============================  ========================  ============================================
+``deq_pool``, ``alloc_pool``     present, ignored          pool of each dequeue and allocation
+``alloc_rsp_deny``               present, tied low         high with a denied response
+pool registers                   read 0                    limits and occupancy of eight pools
+``ALLOC_DENIED``, ``ERR_POOL``   unmapped                  in use
+allocation answer                5 cycles                  5 cycles for an ID, from 2 cycles for a
+                                                           denial
+logic                            reference                 about 5.6% more cell area (estimate,
+                                                           specification)
+===============================  ========================  ============================================
+
+The utilization of each level, the area of cells, taps and macros over the
+core, is given below.
+
+==============  ============  =====================  ==============================  =====
+Level           Base, routed  Final (estimate,       Final, routed                   Limit
+                              specification)
+==============  ============  =====================  ==============================  =====
+``rcfl_cbank``  45.8% (r02)   about 46.4%            [fig: cbank utilization final]  48%
+``rcfl_flist``  44.1% (r02)   about 45.0%            [fig: flist utilization final]  48%
+``rcfl_top``    20.6% (t01)   about 24%              not judged                      none
+==============  ============  =====================  ==============================  =====
+
+The top's figure is its own cells and taps over the area that the partitions
+leave. The base revision gave SIGNOFF PASS at every level with the top's t01
+layout (r02, t01). The verdict on the top's hand-off layout is
+[fig: top verdict base], and the final revision's sign-off gives
+[fig: final verdicts, three levels].
+
+11. Hand-off views
+==================
+
+``make handoff`` writes the base revision's views of every level to
+build/handoff/base/<level>/, and ``make handoff-final`` writes the final
+revision's to build/handoff/final/<level>/. The levels are ``rcfl_top``,
+``rcfl_cbank`` and ``rcfl_flist``. Each folder holds the files below.
+
+===================  ===================================================================
+File                 Content
+===================  ===================================================================
+<level>.gds          layout. The top's GDS has the partitions' layouts merged in. The
+                     SRAM macros have no layout in it.
+<level>.lef          abstract with pins and obstructions (section 7)
+<level>_slow.lib     timing view at the slow corner (SS)
+<level>_typical.lib  timing view at the typical corner (TT)
+<level>_fast.lib     timing view at the fast corner (FF)
+<level>.v            routed netlist. The top's netlist instantiates the partitions, whose
+                     netlists stand in their own folders.
+<level>.spef         parasitics of the level's own nets, one file for every corner,
+                     because one set of RC rules serves the slow and fast corners
+<level>.func.sdc     functional-mode constraints, as signed off
+<level>.shift.sdc    shift-mode constraints, as signed off
+<level>.sdc          the layout's own constraints from the routed database, in the
+                     functional mode with ``scan_en`` left free, the reset hold check
+                     kept and the port reference resolved to one register
+===================  ===================================================================
+
+The mode constraints take their port reference from a script of the sign-off
+installation. A chip flow without it must give the same reference itself, the
+block's register nearest the mean clock arrival.
+
+12. Estimates from the SRAM models
+==================================
+
+The count-bank register files (fakeregfile_128x64) and the spill memories
+(fakeram_256x128) have timing views at the typical corner only and no layout.
+The checks and figures that rest on them are listed below. Each is an
+estimate, except DRC and LVS, which do not look inside the macros.
+
++--------------------------------------+------------------------------------------------------------+
+| Check or figure                      | What rests on the SRAM model                               |
++======================================+============================================================+
+| setup and hold of paths that touch a | the macro's timing at every corner, taken from its typical |
+| macro, in both partitions            | view with 10% derate instead of 5% in the partitions'      |
+|                                      | constraints. This covers the bank loop's write, the read   |
+|                                      | into the read register, the spill and fill paths, and hold |
+|                                      | into the macros at FF.                                     |
++--------------------------------------+------------------------------------------------------------+
+| minimum period at the macros' clock  | the typical view's limit                                   |
+| pins                                 |                                                            |
++--------------------------------------+------------------------------------------------------------+
+| bank-loop budget (955 ps with OCV)   | the macro's write setup of 55 ps and clock-to-data of      |
+| and the read path's slack of over    | 218 ps, typical view (specification, section Bank loop)    |
+| 700 ps                               |                                                            |
++--------------------------------------+------------------------------------------------------------+
+| power and IR drop at every level,    | the macros' power, 4 or 6 mW per macro with what their     |
+| and the IR drop added across the     | Liberty views state (section 6)                            |
+| levels                               |                                                            |
++--------------------------------------+------------------------------------------------------------+
+| flat timing across the levels (own   | the partitions' netlists with the same macro views         |
+| check)                               |                                                            |
++--------------------------------------+------------------------------------------------------------+
+| DRC and LVS                          | the macros stand as their LEF pins and are not checked     |
+|                                      | inside                                                     |
++--------------------------------------+------------------------------------------------------------+
+
+The top's ports do not rest on the SRAM models. Every top port is registered
+in a top flop, and the top is timed on the partitions' views, whose pins are
+registered too. The partitions' clock trees load the macros' clock pins with
+the capacitance of the typical view, and the top balances its tree against
+those trees.
+
+13. Open items
+==============
+
+The following affect integration and are not yet resolved:
+
+- The top's LEF shows M7 as blocked over the whole outline, and the kept
+  tracks must be opened in the chip's copy (section 7).
+- The mode constraints read a script of the sign-off installation for the
+  port reference (section 11).
+- The GDS has no layout for the 24 SRAM macros, which the chip must supply.
+- The hand-off layout of the top differs from the layout signed off in run
+  t01. Its insertion delay and sign-off verdict, and the final revision's
+  figures marked [fig: ...], will be taken from the release run.
+
