@@ -14,6 +14,11 @@ module rcfl_tb;
   localparam int ALLOC_PORTS     = 4;
   localparam int OUTSTANDING_MAX = 32;
   localparam int READY_LOW_MAX   = 350;
+  localparam int TURN_WAIT       = 16;
+  localparam int READY_RISE      = 6;
+  localparam int TURN_SKIP       = 3;
+  localparam int TURN_MEASURED   = 8;
+  localparam int TURN_COPIES     = 40;
   localparam int ALLOC_LATENCY   = 6;
   localparam int INIT_MIN        = 128;
   localparam int READY_FALL      = 4;
@@ -215,6 +220,11 @@ module rcfl_tb;
   int unsigned ready_low      [DEQ_PORTS];
   int unsigned ready_low_most [DEQ_PORTS];
 
+  // cycles in which each port's deq_ready rose
+  bit          watch_rise     = 1'b0;
+  bit          rise_last      [DEQ_PORTS];
+  int unsigned rises          [DEQ_PORTS][$];
+
   // measurement window
   int unsigned window_from    = 0;
   int unsigned window_to      = 0;
@@ -290,6 +300,13 @@ module rcfl_tb;
       check_progress();
       if (watch_ready)
         check_ready_low(deq_r);
+      if (watch_rise) begin
+        for (int p = 0; p < DEQ_PORTS; p++) begin
+          if (deq_r[p] === 1'b1 && !rise_last[p])
+            rises[p].push_back(cycle);
+          rise_last[p] = deq_r[p] === 1'b1;
+        end
+      end
     end
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: test %s passed its limit of %0d cycles", test_name, cycle_limit));
@@ -2367,10 +2384,82 @@ module rcfl_tb;
     $display("FIGURE deq_ready_low_cycles %0d", most);
     if (most < 16)
       fail($sformatf("testbench: deq_ready stayed low for only %0d cycles, so dispatch was never pressed", most));
+
+    turn_spacing();
     stall_kind = SOME;
     fence_kind = ZERO;
     check_registers();
     account_ids();
+  endtask
+
+  // Set port 0 sets one busy cell of bank B in every cycle (each a set on busy),
+  // while one dequeue port at a time dequeues a cell of B in every cycle it
+  // can. Once B's credits have run out, each credit that B returns goes to the
+  // set, which ranks first, so a dequeue is sent only in its own turn. It takes
+  // that turn after waiting 16 cycles at the head of its lane, so the port's
+  // dequeues leave dispatch at least 17 cycles apart. deq_ready rises once
+  // after each, within 6 cycles, so its rises can run early by 5 cycles at most
+  // over the whole span measured. With several ports waiting, the turns would
+  // go round them and hide the wait.
+  task automatic turn_spacing();
+    int          bank;
+    int          busy;
+    int          target;
+    int          copies;
+    int unsigned span;
+    int unsigned shortest;
+
+    count_held();
+    bank = fullest_bank(16'h0);
+    busy = take_cell(bank);
+    requests.queue_set(0, busy, 2);
+    wait_directed("busy cell of the turn bank");
+
+    shortest = (TURN_WAIT + 1) * (TURN_MEASURED - 1) - (READY_RISE - 1);
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      target = take_cell(bank);
+      requests.queue_set(1, target, TURN_COPIES);
+      wait_directed("cell of the turns");
+
+      copies       = 0;
+      rise_last[p] = 1'b1;
+      watch_rise   = 1'b1;
+      rises[p].delete();
+      while (rises[p].size() < TURN_SKIP + TURN_MEASURED && copies < TURN_COPIES - 2) begin
+        if (requests.set_fifo[0].size() < 2)
+          requests.queue_set(0, busy, 2);
+        if (requests.deq_fifo[p].size() < 2) begin
+          requests.queue_deq(p, target);
+          copies++;
+        end
+        @(posedge clk);
+      end
+      watch_rise = 1'b0;
+
+      // the directed queues still hold what was not taken
+      requests.set_fifo[0].delete();
+      copies -= requests.deq_fifo[p].size();
+      requests.deq_fifo[p].delete();
+      wait_directed("the last dequeues of the turns");
+      for (int k = copies; k < TURN_COPIES; k++)
+        requests.queue_deq(p, target);
+      wait_directed("the rest of the cell of the turns");
+
+      if (rises[p].size() < TURN_SKIP + TURN_MEASURED) begin
+        fail($sformatf("turns: deq_ready[%0d] rose only %0d times for %0d dequeues", p, rises[p].size(), copies));
+        continue;
+      end
+      span = rises[p][TURN_SKIP + TURN_MEASURED - 1] - rises[p][TURN_SKIP];
+      $display("FIGURE turn_period_port%0d_cycles %0.1f", p, real'(span) / real'(TURN_MEASURED - 1));
+      if (span < shortest)
+        fail($sformatf("turns: deq_ready[%0d] rose %0d times in %0d cycles, at least %0d expected, so a dequeue took a turn before waiting %0d cycles",
+                       p, TURN_MEASURED, span, shortest, TURN_WAIT));
+    end
+
+    requests.queue_deq(0, busy);
+    requests.queue_deq(1, busy);
+    wait_directed("the busy cell of the turns");
+    drain("turns");
   endtask
 
   // ---------------------------------------------------------------------------
