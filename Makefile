@@ -87,7 +87,10 @@ xcheck-netlist:
 # Whole sign-off of each level
 # ------------------------------------------------------------------------------
 
-# Each run empties its own folder, which the top's IR-drop sum reads. The own
+# Each run empties its own folder, which the top's IR-drop sum reads. A release
+# run records its figures in runs/signoff.csv with SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
+ The own
 # checks follow the sign-off runs, since the IR-drop sum reads their reports.
 .PHONY: signoff signoff-runs own-checks signoff-rcfl_cbank signoff-rcfl_flist signoff-rcfl_top
 signoff: own-checks
@@ -99,24 +102,24 @@ own-checks: signoff-runs
 	$(MAKE) --no-print-directory checks-final
 
 signoff-rcfl_cbank: gds-cbank
-	signoff run signoff/rcfl_cbank.toml --out $(BUILD)/signoff/rcfl_cbank
+	signoff run signoff/rcfl_cbank.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcfl_cbank
 
 signoff-rcfl_flist: gds-flist
-	signoff run signoff/rcfl_flist.toml --out $(BUILD)/signoff/rcfl_flist
+	signoff run signoff/rcfl_flist.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcfl_flist
 
 signoff-rcfl_top: gds-top abstract-cbank abstract-flist
-	signoff run signoff/rcfl_top.toml -j 4 --out $(BUILD)/signoff/rcfl_top
+	signoff run signoff/rcfl_top.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcfl_top
 
 # The final revision, laid out in the base revision's frame
 .PHONY: signoff-rcfl_cbank_final signoff-rcfl_flist_final signoff-rcfl_top_final
 signoff-rcfl_cbank_final: gds-cbank-final final-tree
-	signoff run signoff/rcfl_cbank_final.toml --out $(BUILD)/signoff/rcfl_cbank_final
+	signoff run signoff/rcfl_cbank_final.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcfl_cbank_final
 
 signoff-rcfl_flist_final: gds-flist-final final-tree
-	signoff run signoff/rcfl_flist_final.toml --out $(BUILD)/signoff/rcfl_flist_final
+	signoff run signoff/rcfl_flist_final.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcfl_flist_final
 
 signoff-rcfl_top_final: gds-top-final abstract-cbank-final abstract-flist-final final-tree
-	signoff run signoff/rcfl_top_final.toml -j 4 --out $(BUILD)/signoff/rcfl_top_final
+	signoff run signoff/rcfl_top_final.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcfl_top_final
 
 # ------------------------------------------------------------------------------
 # Hand-off views for chip integration

@@ -195,6 +195,30 @@ listed below, and the cases that held up are in section 2.
 |      | above the stated bound of 16,384.        |          | bits.                              |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
+1.2 Closure of the base revision
+--------------------------------
+
+Two findings were raised when the base revision was closed, after its first
+sign-off pass.
+
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
++======+==========================================+==========+====================================+========================+
+| F1   | The signed-off top carried 4,242 hold    | serious  | The flat-timing script counts port | run record t03; hold-  |
+|      | buffers, and its worst setup path        |          | delays from the top's own          | buffers-top            |
+|      | (deq_valid[1] to a skid buffer, +11.6 ps |          | registers, the pad is gone, and    |                        |
+|      | at SS) passed ten of them. The layout    |          | the top repairs hold to 10 ps.     |                        |
+|      | padded every input's hold by 45 ps for a |          | 1,405 buffers, +105.3 ps setup and |                        |
+|      | flat-timing reference taken among the    |          | +10.5 ps hold in sign-off.         |                        |
+|      | partitions' registers, and repaired hold |          |                                    |                        |
+|      | to 20 ps.                                |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| F2   | Review row D4 seen again at closure: the | serious  | As row D4: dispatch turns after 16 | dispatch_wait;         |
+|      | wait of a dequeue behind later sets and  |          | cycles, a bound of 350 cycles in   | pipeline model         |
+|      | lower-port dequeues of its bank had no   |          | the interface specification.       |                        |
+|      | bound and no bench run.                  |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+
 2. Checked and found sound
 ==========================
 
