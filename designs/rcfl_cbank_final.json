@@ -63,8 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=credits",
-      "+test=same_cycle",
-      "+test=back_to_back",
+      "+test=same_cycle +then=back_to_back",
       "+test=slow_fast",
       "+test=long_latency",
       "+test=core_reset",
@@ -72,6 +71,7 @@
       "+test=registers",
       "+test=one_port",
       "+test=errors",
+      "+test=pools",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps",

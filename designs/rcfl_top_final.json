@@ -75,8 +75,7 @@
     "plusargs": [
       "+test=workload",
       "+test=credits",
-      "+test=same_cycle",
-      "+test=back_to_back",
+      "+test=same_cycle +then=back_to_back",
       "+test=slow_fast",
       "+test=long_latency",
       "+test=core_reset",
@@ -84,6 +83,7 @@
       "+test=registers",
       "+test=one_port",
       "+test=errors",
+      "+test=pools",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -15,8 +15,7 @@ Patch                     Content
 ``20-pool-bench.patch``   bench of the final revision (under ``tb/``)
 ========================  =====================================================
 
-The bench patch is not written yet, and until it is the final tree holds the
-base bench. The patches are generated files. Each is the ``git diff`` of an
+The patches are generated files. Each is the ``git diff`` of an
 edited copy of the tree against the base tree, and is not edited by hand.
 
 1. Use
@@ -55,3 +54,53 @@ New files under ``rtl/`` are included, because ``eco-rtl-patch`` marks them
 for addition before taking the difference. ``build/eco-edit`` must be removed
 before ``make eco-edit`` makes a new one. The bench patch is taken the same way
 from ``tb/`` (``git diff -- tb`` in the editable copy).
+
+3. Bench of the final revision
+==============================
+
+The bench patch gives every dequeue the pool of its cell's allocation, unless
+a test gives it another, and draws a pool for every allocation request. The
+reference model follows the pool counts, the limits and the pool that each
+freed ID is charged to. It judges each response against the bounds of the
+interface specification (section Grant and denial), which are exact while no
+release of the pool is pending, and compares the counts exactly after quiet
+periods. Sign-off takes at most twelve bench runs, so ``same_cycle`` and
+``back_to_back`` share one run (``+then=``), with a core reset between them.
+The runs add the following to the base revision's.
+
+=================================  ============================================
+Run                                Cases added
+=================================  ============================================
+``workload``                       pools drawn from all eight and no denial in
+                                   the measured window, then pools 6 and 7 held
+                                   at half and at their count in traffic
+``credits``                        a set of one bank every cycle with every
+                                   dequeue port waiting on that bank, each
+                                   port's ``deq_ready`` low at most 336 cycles
+                                   in a row, and two dequeue lanes a round
+                                   behind a full set FIFO, so that every lane
+                                   entry starts behind eight sets
+``same_cycle``, ``back_to_back``   the pool charged when the dequeues of one
+                                   cell carry different pools, merged and not
+``core_reset``                     the reset with counts and denials, a limit
+                                   write waiting over it, allocations in the
+                                   first cycle after it, and a count read
+                                   waiting over a second reset
+``resets``                         limit writes cut by the register-port reset,
+                                   a pool access in the first cycle after it
+``registers``                      the final register map and unmapped
+                                   addresses, counts read in traffic
+``one_port``                       denials behind a grant that waits for an
+                                   empty stack
+``errors``                         pool underflows, ``ERR_POOL``, ``ERR_FLAGS``
+                                   bit 6 and the pool in ``ERR_WHERE``
+``pools``                          four requests of one pool at counts L - 4
+                                   to L, two pools in one cycle, grants in
+                                   flight, limits 0, equal, below the count and
+                                   reset, and limits written above, at and
+                                   below the count in traffic
+``random``                         random pools and limit writes in traffic
+=================================  ============================================
+
+The other runs (``slow_fast``, ``long_latency``) carry pools and check the
+counts and limits with every register check.
