@@ -87,11 +87,12 @@ xcheck-netlist:
 # Whole sign-off of each level
 # ------------------------------------------------------------------------------
 
-# Each run empties its own folder, which the top's IR-drop sum reads. A release
-# run records its figures in runs/signoff.csv with SIGNOFF_FLAGS=--record.
-SIGNOFF_FLAGS ?=
- The own
+# Each run empties its own folder, which the top's IR-drop sum reads. The own
 # checks follow the sign-off runs, since the IR-drop sum reads their reports.
+# A release run records its figures in runs/signoff.csv with
+# SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-runs own-checks signoff-rcfl_cbank signoff-rcfl_flist signoff-rcfl_top
 signoff: own-checks
 

@@ -65,7 +65,7 @@
       "+test=credits",
       "+test=same_cycle +then=back_to_back",
       "+test=slow_fast",
-      "+test=long_latency",
+      "+test=long_latency +then=dispatch_wait",
       "+test=core_reset",
       "+test=resets",
       "+test=registers",

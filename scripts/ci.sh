@@ -42,25 +42,32 @@ checks="${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 launch lock signoff lock
 wait_all
 
-# Function checks at each level, side by side
+# Function checks of the base revision at each level, beside the count-bank
+# flow through placement (with equivalence and the floorplan check), the free
+# list's placement and the top's synthesis
 for level in rcfl_top rcfl_cbank rcfl_flist; do
   launch "function_${level}" signoff run "signoff/${level}.toml" --only "$checks" -j 5 --out "build/ci/signoff_${level}"
 done
 launch xcheck make xcheck
-wait_all
-
-# Count-bank flow through placement, with equivalence and the floorplan check,
-# beside the free list's placement and the top's synthesis
 launch flow_cbank make ci-flow
 launch place_flist make place-flist
 launch synth_top make synth-top
 wait_all
 
-# Early sign-off of the partitions on their placed DEF, beside the partitions'
-# routing and timing views, which the top's early sign-off reads
+# The final revision's patch and its function checks at each level, beside the
+# early sign-off of the partitions on their placed DEF
+launch final_tree make final-tree
+wait_all
+for level in rcfl_top rcfl_cbank rcfl_flist; do
+  launch "function_${level}_final" signoff run "signoff/${level}_final.toml" --only lock,design,bench -j 4 \
+    --out "build/ci/signoff_${level}_final"
+done
 launch early_rcfl_cbank make early-rcfl_cbank
 launch early_rcfl_flist make early-rcfl_flist
 wait_all
+
+# The partitions' routing and timing views, which the top's early sign-off and
+# placement read
 launch views_cbank make abstract-cbank
 launch views_flist make abstract-flist
 wait_all
