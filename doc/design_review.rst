@@ -137,10 +137,10 @@ testbench, and a cover marked (planned) has not been run yet.
 |      | decrement meets the new count without    |          | dequeue and a later set is free.   |                        |
 |      | an underflow error.                      |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
-| D4   | A dequeue of bank B waits for a credit,  | minor    | None: sets rank ahead of dequeues  | pipeline model, with   |
-|      | and a set of another cell of B arrives   |          | at the credit check, as the plan's | an added assertion in  |
-|      | one cycle later. When one credit comes   |          | dispatch stage states. Results are | a copy; no bench run   |
-|      | back the set takes it, so the dequeue's  |          | unchanged, and allocation spreads  |                        |
+| D4   | A dequeue of bank B waits for a credit,  | minor    | None: sets rank ahead of dequeues  | pipeline model, whose  |
+|      | and a set of another cell of B arrives   |          | at the credit check, as the plan's | wait bound fails       |
+|      | one cycle later. When one credit comes   |          | dispatch stage states. Results are | without turns; no      |
+|      | back the set takes it, so the dequeue's  |          | unchanged, and allocation spreads  | bench run              |
 |      | wait is bounded only by the set traffic  |          | IDs over the banks.                |                        |
 |      | to B.                                    |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+

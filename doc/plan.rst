@@ -641,25 +641,29 @@ outside CI. Their scope is given below.
 |              |                    | with any message that a state does | lost or freed twice, no        |
 |              |                    | not expect an error                | deadlock                       |
 +--------------+--------------------+------------------------------------+--------------------------------+
-| pipeline     | dispatch and one   | set FIFO and dequeue hold,         | each count against a plain     |
-| model        | bank, cycle by     | credits, queue, read register, two | counter, no deadlock           |
-|              | cycle              | forwarding registers and write     |                                |
+| pipeline     | dispatch and one   | set FIFO and dequeue hold, turns   | each count against a plain     |
+| model        | bank, cycle by     | of waiting dequeues, credits,      | counter, a bounded wait at the |
+|              | cycle              | queue, read register, two          | head of a lane, nothing sent   |
+|              |                    | forwarding registers and write     | from a held lane, no deadlock  |
 +--------------+--------------------+------------------------------------+--------------------------------+
 
-The models were run with rumur 2025.02.02 on eight threads. Each run's size,
-state count and time are given below. The pipeline model runs at two sizes,
+The models were run with rumur 2025.02.02 on four threads. Each run's size,
+state count and time are given below. The pipeline model runs at three sizes,
 because no single size that holds every collision finishes within five
-minutes.
+minutes. At every size a dequeue takes its turn after 2 edges at the head of
+its lane instead of 16.
 
 ===============  =====================================================  ==========  ========  ======
 Model            Size                                                   States      Time (s)  Result
 ===============  =====================================================  ==========  ========  ======
-message          2 cells, 2 dequeue ports, 1 set port, fan-out 2 to 3,  4,771,749   101-126   pass
+message          2 cells, 2 dequeue ports, 1 set port, fan-out 2 to 3,  4,771,749   120       pass
                  2 reads outstanding a port, 2 epochs, lane of 2,
                  one core reset
-pipeline, one    bank 0 with 3 cells in 2 words, queue 3, credit        1,215,686   67        pass
+pipeline, one    bank 0 with 3 cells in 2 words, queue 3, credit        1,800,367   178-198   pass
 bank             return in 2 stages, set FIFO 2, 1 dequeue port
-pipeline, two    bank 0 with 2 cells in one word, queue 2, 2 dequeue    955,433     50        pass
+pipeline, one    the one-bank size with a queue of 1                    302,262     23-25     pass
+credit
+pipeline, two    bank 0 with 2 cells in one word, queue 1, 2 dequeue    2,084,438   172-181   pass
 banks            ports, bank 1 with 1 cell and one credit
 ===============  =====================================================  ==========  ========  ======
 
@@ -669,9 +673,16 @@ takes the path to a bank as one ordered channel a cell. The pipeline model
 folds the port registers and the merge into acceptance and the two request
 bus registers into one stage, returns set credits on the same edge, lets the
 free path stop pops at any edge, and leaves out parity, error counters, the
-free FIFO, all but one set port and set counts other than 2. Rumur's liveness
-check is replaced by an invariant that the pipeline is empty 14 idle edges
-after the last request, because the liveness search took about 15 minutes.
+free FIFO, all but one set port and set counts other than 2. Each dequeue
+lane holds one dequeue, and no port is offered a cell that waits in the
+other lane. A dequeue's wait is checked only while both banks drain one
+request an edge. The two-bank size has a queue of one, so it never forwards
+a word and never applies a merged decrement to a forwarded word. With a
+queue of two it passed 6.8 million states in ten minutes without finishing,
+once each port took dequeues on its own. Rumur's liveness check is replaced
+by an invariant that the pipeline is empty 14, 19 and 20 idle edges after
+the last request at the three sizes (19 and 20 are the longest drains, and
+one edge less fails), because the liveness search took about 15 minutes.
 
 Each model was shown to catch a seeded fault, applied to a copy. The faults
 and the bench cases made from the resulting counterexamples are listed below.
@@ -694,6 +705,13 @@ outstanding-count drop removed                  spurious completions, then a nor
                                                 (core_reset)
 epoch closing only with an empty lane           deadlock
 queue keeping its last entry                    drain check
+turns removed (the earlier rule)                a dequeue waits while later sets, or a lower port's
+                                                dequeues, take each credit as it returns (no bench
+                                                case yet)
+sets not held during a turn                     set accepted after the turn's dequeue, sent in the
+                                                turn
+dequeue lanes not held during a turn            lower port's dequeue for bank 1 sent in a higher
+                                                port's turn
 ==============================================  =====================================================
 
 The models also found two cases that the plan leaves open, and both are now
@@ -714,15 +732,44 @@ is held by two earlier sets and never by a later one, and that no decrement
 is sent while an earlier set of its bank waits. Three seeded faults (the
 earlier rule of holding every dequeue while any set waits, a count loaded
 without the same edge's set, and a dequeue let go with two sets ahead) each
-broke the new invariant at both sizes.
+broke the new invariant at both sizes then run, before turns were added. The
+other seeded faults in the table, except the last three, were not run again
+on the model with turns.
 
 The model also showed two ways in which a later set delays a dequeue. Both
 are listed in the review (rows D4 and D5), and neither changes a result. At
-the credit check the set lanes rank ahead of the dequeue lanes, so a set
-transferred after a waiting dequeue can take its bank's last credit first.
-A dequeue that waits in its port's skid buffer or merge register is counted
-at dispatch, so its count can hold sets transferred after it. The model
-folds those registers into acceptance and can't show the second case.
+the credit check the set lanes rank ahead of the dequeue lanes, and lower
+ports ahead of higher ones, so requests transferred after a waiting dequeue
+can take its bank's credits first. A dequeue that waits in its port's skid
+buffer or merge register is counted at dispatch, so its count can hold sets
+transferred after it. The model folds those registers into acceptance and
+can't show the second case.
+
+Turns (interface specification, section Wait at dispatch) bound the first
+delay, and the pipeline model checks them. A dequeue's wait at the head of its
+lane, counted while both banks drain, must stay within A + P(W + 2) - 1
+edges, where A is the age limit, P the number of dequeue ports and W the
+longest wait within a turn. The dequeue ages for A edges. Each of the P turns
+then takes at most W edges, its sending edge and the edge that picks it, and
+the dequeue's own turn ends as it is sent. A turn needs at most three credits
+of its bank, for two sets ahead and its dequeue. With the bank queue full as
+the turn starts, they are back within 6 edges with a queue of three and 14
+with a queue of one. The bounds are therefore 9, 17 and 33 edges at the three
+sizes, and each holds. They are not tight, because bounds of 7, 14 and 32
+also held, while 13 failed at the one-credit size. During a turn the model
+checks, against its own record of arrival order, that every set sent was
+accepted no later than the turn's dequeue and that no other port's dequeue
+is sent.
+
+Without turns the wait bound fails. At the one-credit size a dequeue of cell
+0 waits for the single credit while sets of cells 2, 1 and 2, each accepted
+in the edge in which the credit comes back, take it first (review D4), and
+the bound of 17 edges is passed. The third set is a set of a non-zero count,
+an error that the model allows, because this size has only two other cells.
+At the two-bank size port 0 takes each returning credit with a new dequeue of
+a cell whose count is zero, and the dequeue of port 1 waits 34 edges. At the
+one-bank size the earlier rule stays within its bound of 9 edges, because
+two other cells can't hold all three credits.
 
 The models fixed the following details of the design. The issue pulse of a
 dequeue reaches the fence no later than any ID that the dequeue frees, and

@@ -3,10 +3,10 @@
 # =============================================================================
 
 RUMUR          ?= rumur
-MODEL_THREADS  ?= 8
+MODEL_THREADS  ?= 4
 MODEL_CFLAGS   := -O2 -mcx16 -pthread
 MODEL_BUILD    := build/model
-MODEL_RUNS     := message pipeline pipeline_two_banks
+MODEL_RUNS     := message pipeline pipeline_one_credit pipeline_two_banks
 
 .PHONY: model
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
@@ -14,11 +14,16 @@ model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
 $(MODEL_BUILD):
 	mkdir -p $@
 
-# Second pipeline size
+# Smaller pipeline sizes
+$(MODEL_BUILD)/pipeline_one_credit.m: murphi/pipeline.m | $(MODEL_BUILD)
+	sed -e 's/^\(  QUEUE_DEPTH *:\).*/\1 1;/' \
+	    -e 's/^\(  DRAIN_EDGES *:\).*/\1 19;/' $< > $@
+
 $(MODEL_BUILD)/pipeline_two_banks.m: murphi/pipeline.m | $(MODEL_BUILD)
 	sed -e 's/^\(  BANK0_CELLS *:\).*/\1 2;/' \
-	    -e 's/^\(  QUEUE_DEPTH *:\).*/\1 2;/' \
-	    -e 's/^\(  DEQUEUE_PORTS *:\).*/\1 2;/' $< > $@
+	    -e 's/^\(  QUEUE_DEPTH *:\).*/\1 1;/' \
+	    -e 's/^\(  DEQUEUE_PORTS *:\).*/\1 2;/' \
+	    -e 's/^\(  DRAIN_EDGES *:\).*/\1 20;/' $< > $@
 
 # Verifier source and binary
 $(MODEL_BUILD)/%.c: murphi/%.m | $(MODEL_BUILD)
@@ -40,4 +45,4 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
 	@grep 'rules fired in' $@
 
 .SECONDARY: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.c) $(MODEL_RUNS:%=$(MODEL_BUILD)/%.verifier) \
-            $(MODEL_BUILD)/pipeline_two_banks.m
+            $(MODEL_BUILD)/pipeline_one_credit.m $(MODEL_BUILD)/pipeline_two_banks.m

@@ -10,9 +10,21 @@
 -- path lets the bank pop is a free choice each edge. Parity, the error
 -- counters and the free FIFO are left out.
 --
--- A dequeue is offered only in an edge that sends every held one, so none
--- waits in a skid buffer. In the design such a dequeue loads its set count
--- when it reaches dispatch, and it can then count sets accepted after it.
+-- Each dequeue lane holds one dequeue, and a port is offered a dequeue only
+-- in an edge in which its lane is empty or sends, so none waits in a skid
+-- buffer. In the design such a dequeue loads its set count when it reaches
+-- dispatch, and it can then count sets accepted after it. No port is offered
+-- a cell that waits in the other lane, because the plain counter follows the
+-- acceptance order, and two decrements give the same count in either order.
+--
+-- A dequeue that has waited AGE_LIMIT edges at the head of its lane takes a
+-- turn, in which only it and the sets accepted no later than it are sent.
+-- The turn ends at the edge that sends the dequeue, and the edge after picks
+-- the next, the nearest aged lane after the last turn's. AGE_LIMIT is 2
+-- instead of the design's 16, so that turns start within the small state
+-- space. A wait is checked only while both banks drain one request an edge,
+-- because a stalled bank holds a dequeue back for as long as the stall
+-- lasts, and the first stalled edge leaves the wait undefined.
 --
 -- Bank 0 is modelled in full. Bank 1 keeps only its credit counter, with
 -- credits coming back at any edge, so that a set held at the FIFO head for
@@ -20,9 +32,12 @@
 --
 -- The sizes below put three cells in two words of bank 0, with a queue of
 -- three and one dequeue port, so that three updates can follow back to back.
--- Larger sizes run far past five minutes, so make model also checks a second
--- size: a queue of two, two dequeue ports (merged decrements) and the third
--- cell moved to bank 1.
+-- Larger sizes run far past five minutes, so make model also checks two
+-- smaller ones, each with a queue of one. With a single credit, sets
+-- accepted after a waiting dequeue can take every credit it waits for
+-- (review D4). The two-bank size has two dequeue ports (merged decrements)
+-- and the third cell moved to bank 1. Its queue of two ran past five minutes
+-- once each port took dequeues on its own, so it has no forwarding.
 
 const
   CELLS          : 3;
@@ -37,8 +52,27 @@ const
   DEQUEUE_PORTS  : 1;
   LANES          : 3;
 
-  -- Longest drain with idle ports at either size (10 and 14 edges)
+  -- Edges in which the pipeline drains once the ports go idle: 14 at this
+  -- size, and with a queue of one 19 with one port and 20 with two
   DRAIN_EDGES    : 14;
+
+  -- Edges at the head of a lane before a turn
+  AGE_LIMIT      : 2;
+
+  -- A turn needs at most SET_FIFO_DEPTH + 1 credits of one bank, for the
+  -- sets ahead and its dequeue. With the queue full as the turn starts, its
+  -- k-th entry pops k edges later, and a popped entry's credit can be spent
+  -- CREDIT_STAGES + 1 edges after the pop. A credit spent in the turn can be
+  -- spent again CREDIT_STAGES + 3 edges later. TURN_WAIT, the edges a turn
+  -- waits for the last credit, is 6 with a queue of three and 14 with one.
+  TURN_CREDITS   : SET_FIFO_DEPTH + 1;
+  TURN_ROUNDS    : (TURN_CREDITS - 1) / QUEUE_DEPTH;
+  TURN_WAIT      : CREDIT_STAGES + 1 + TURN_CREDITS - TURN_ROUNDS * QUEUE_DEPTH
+                   + TURN_ROUNDS * (CREDIT_STAGES + 3);
+
+  -- Age, then a turn of every lane with the edge that picks it, where each
+  -- other turn includes its sending edge
+  WAIT_BOUND     : AGE_LIMIT + DEQUEUE_PORTS * (TURN_WAIT + 2) - 1;
 
 type
   Cell        : 0..CELLS-1;
@@ -83,6 +117,12 @@ var
   credits      : 0..QUEUE_DEPTH;
   otherCredits : 0..OTHER_DEPTH;
   creditPipe   : array[0..CREDIT_STAGES-1] of boolean;
+
+  -- turns, and the wait of each dequeue while the banks drain
+  age          : array[DequeueLane] of 0..AGE_LIMIT;
+  turnValid    : boolean;
+  turnLane     : DequeueLane;
+  wait         : array[DequeueLane] of 0..WAIT_BOUND+1;
 
   -- request bus to bank 0: lane 0 the set port, lanes 1 and 2 the dequeues
   bus          : array[Lane] of Op;
@@ -213,9 +253,23 @@ begin
   return otherCredits;
 end;
 
+-- During a turn the set port is held once no set of it is ahead of the
+-- turn's dequeue. The flags are registered in the design, from the count
+-- after the edge before, which is the count here.
+function SetHeld(): boolean;
+begin
+  return turnValid & dequeues[turnLane].ahead = 0;
+end;
+
+function DequeueHeld(i: DequeueLane): boolean;
+begin
+  return turnValid & turnLane != i;
+end;
+
 -- Whether the oldest waiting set leaves dispatch at this edge
 function SetSent(): boolean;
 begin
+  if SetHeld() then return false; end;
   if setLength > 0 then return CreditsFor(setFifo[0].cell) > 0; end;
   if setRegister.valid then return CreditsFor(setRegister.cell) > 0; end;
   return false;
@@ -250,7 +304,8 @@ begin
   return n;
 end;
 
-function DequeuesLeave(): boolean;
+-- Whether the dequeue in lane i leaves dispatch at this edge
+function DequeueSent(i: DequeueLane): boolean;
 var available: array[Bank] of 0..QUEUE_DEPTH;
 var b: Bank;
 begin
@@ -260,15 +315,27 @@ begin
     if setLength > 0 then b := BankOf(setFifo[0].cell); else b := BankOf(setRegister.cell); end;
     available[b] := available[b] - 1;
   end;
-  for i: DequeueLane do
-    if dequeues[i].valid then
-      if !Eligible(i) then return false; end;
-      b := BankOf(dequeues[i].cell);
-      if available[b] = 0 then return false; end;
-      available[b] := available[b] - 1;
+  for j: DequeueLane do
+    if dequeues[j].valid & Eligible(j) & !DequeueHeld(j) then
+      b := BankOf(dequeues[j].cell);
+      if available[b] > 0 then
+        if j = i then return true; end;
+        available[b] := available[b] - 1;
+      end;
     end;
   end;
-  return true;
+  return false;
+end;
+
+function LaneFree(i: DequeueLane): boolean;
+begin
+  return !dequeues[i].valid | DequeueSent(i);
+end;
+
+-- Whether lane i still holds a dequeue of cell c after this edge
+function StillHolds(i: DequeueLane; c: Cell): boolean;
+begin
+  return Holds(dequeues[i], c) & !DequeueSent(i);
 end;
 
 function PendingCredits(): 0..QUEUE_DEPTH + LANES + CREDIT_STAGES;
@@ -305,6 +372,12 @@ begin
   credits := QUEUE_DEPTH;
   otherCredits := OTHER_DEPTH;
   for s: 0..CREDIT_STAGES-1 do creditPipe[s] := false; end;
+  for i: DequeueLane do
+    age[i] := 0;
+    undefine wait[i];
+  end;
+  turnValid := false;
+  turnLane := 0;
   for l: Lane do Vacate(bus[l]); end;
   for i: 0..QUEUE_DEPTH-1 do Vacate(queue[i]); end;
   queueLength := 0;
@@ -338,7 +411,9 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
         stall: boolean; otherReturn: boolean do
   rule "clock"
     (setChoice = 0 | (SetsLeft() < SET_FIFO_DEPTH & !Busy((setChoice - 1) % CELLS)))
-    & ((dequeue0 = CELLS & dequeue1 = CELLS) | DequeuesLeave())
+    & (dequeue0 = CELLS | (LaneFree(0) & !StillHolds(1, dequeue0)))
+    & (dequeue1 = CELLS | (LaneFree(1) & !StillHolds(0, dequeue1)))
+    & (dequeue0 != dequeue1 | dequeue0 = CELLS | LaneFree(1))
     & (dequeue1 = CELLS | DEQUEUE_PORTS = 2)
     & (!stall | queueLength > 0)
     & (!otherReturn | otherCredits < OTHER_DEPTH)
@@ -346,6 +421,8 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
   var source      : Word;
   var current     : Count;
   var fetched     : Stage;
+  var fromFirst   : boolean;
+  var fromSecond  : boolean;
   var popped      : boolean;
   var creditIn    : boolean;
   var available   : array[Bank] of 0..QUEUE_DEPTH;
@@ -353,6 +430,13 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
   var fromFifo    : boolean;
   var newBus      : array[Lane] of Op;
   var eligible    : array[DequeueLane] of boolean;
+  var setHeld     : boolean;
+  var held        : array[DequeueLane] of boolean;
+  var waiting     : array[DequeueLane] of boolean;
+  var accepted    : array[DequeueLane] of boolean;
+  var draining    : boolean;
+  var picked      : boolean;
+  var next        : DequeueLane;
   var b           : Bank;
   var setCell     : Cell;
   var merged      : Op;
@@ -377,14 +461,19 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
     -- ===== modify and write =====
     appliedSet := false;
     if modifyStage.op.valid then
-      if forward1.valid & forward1.word = WordOf(modifyStage.op.cell) then
+      -- A queue of one spaces a bank's updates too far apart to forward.
+      fromFirst := forward1.valid & forward1.word = WordOf(modifyStage.op.cell);
+      fromSecond := !fromFirst & forward2.valid & forward2.word = WordOf(modifyStage.op.cell);
+      cover "same word written one edge earlier" QUEUE_DEPTH = 1 | fromFirst;
+      cover "read at the write edge replaced by the second forward"
+        QUEUE_DEPTH = 1 | (fromSecond & !modifyStage.known);
+      if fromFirst then
         source := forward1.data;
-        cover "same word written one edge earlier" true;
-      elsif forward2.valid & forward2.word = WordOf(modifyStage.op.cell) then
+      elsif fromSecond then
         source := forward2.data;
-        cover "read at the write edge replaced by the second forward" !modifyStage.known;
       else
-        cover "forward registers hold another word" BANK0_CELLS <= SLOTS | (forward1.valid & forward2.valid);
+        cover "forward registers hold another word"
+          BANK0_CELLS <= SLOTS | QUEUE_DEPTH = 1 | (forward1.valid & forward2.valid);
         assert modifyStage.known "read data taken from a word written at the read edge";
         source := modifyStage.data;
       end;
@@ -455,7 +544,9 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
     -- design registers it.
     for i: DequeueLane do
       eligible[i] := dequeues[i].valid & Eligible(i);
+      held[i] := DequeueHeld(i);
     end;
+    setHeld := SetHeld();
 
     available[0] := credits;
     available[1] := otherCredits;
@@ -476,7 +567,11 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
 
     if candidate.valid then
       b := BankOf(candidate.cell);
-      if available[b] > 0 then
+      if !setHeld & available[b] > 0 then
+        if turnValid then
+          assert candidate.aheadOf[turnLane] "set sent during a turn, accepted after its dequeue";
+        end;
+        cover "set sent during a turn" turnValid;
         available[b] := available[b] - 1;
         if b = 0 then
           newBus[0] := candidate;
@@ -509,9 +604,12 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
       | (setLength = 2 & BankOf(setFifo[0].cell) = 0 & BankOf(setFifo[1].cell) = 1
          & (Holds(dequeues[0], setFifo[1].cell) | Holds(dequeues[1], setFifo[1].cell)));
     for i: DequeueLane do
-      if eligible[i] then
+      if eligible[i] & !held[i] then
         b := BankOf(dequeues[i].cell);
         if available[b] > 0 then
+          if turnValid then
+            assert i = turnLane "dequeue sent during another lane's turn";
+          end;
           available[b] := available[b] - 1;
           for k: 0..SET_FIFO_DEPTH-1 do
             if k < setLength then
@@ -536,6 +634,45 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
             if k < setLength then setFifo[k].aheadOf[i] := false; end;
           end;
         end;
+      end;
+    end;
+
+    -- ===== turns: end at the sending edge, start an edge later =====
+    draining := !stall & (otherReturn | otherCredits = OTHER_DEPTH);
+    for i: DequeueLane do
+      waiting[i] := dequeues[i].valid;
+    end;
+    cover "dequeue held for another lane's turn"
+      DEQUEUE_PORTS = 1 | exists i: DequeueLane do waiting[i] & eligible[i] & held[i] end;
+    if turnValid then
+      if !waiting[turnLane] then
+        turnValid := false;
+      end;
+    else
+      -- nearest aged lane after the last turn
+      picked := false;
+      for k := 1 to 2 do
+        next := (turnLane + k) % 2;
+        if !picked & waiting[next] & age[next] = AGE_LIMIT then
+          picked := true;
+          turnValid := true;
+          turnLane := next;
+        end;
+      end;
+      cover "turns of both lanes waiting"
+        DEQUEUE_PORTS = 1 | (waiting[0] & waiting[1] & age[0] = AGE_LIMIT & age[1] = AGE_LIMIT);
+    end;
+    for i: DequeueLane do
+      if waiting[i] then
+        if age[i] < AGE_LIMIT then age[i] := age[i] + 1; end;
+        if !draining then
+          undefine wait[i];
+        elsif !isundefined(wait[i]) & wait[i] <= WAIT_BOUND then
+          wait[i] := wait[i] + 1;
+        end;
+      else
+        age[i] := 0;
+        undefine wait[i];
       end;
     end;
 
@@ -579,8 +716,15 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
     cover "merged dequeue" DEQUEUE_PORTS = 1 | (dequeue0 = dequeue1 & dequeue0 < CELLS);
 
     if dequeue0 < CELLS | dequeue1 < CELLS then
-      assert !dequeues[0].valid & !dequeues[1].valid "dequeue accepted while the lanes hold";
+      accepted[0] := dequeue0 < CELLS;
+      accepted[1] := dequeue1 < CELLS & dequeue1 != dequeue0;
+      for i: DequeueLane do
+        if accepted[i] then
+          assert !dequeues[i].valid "dequeue accepted while its lane holds";
+        end;
+      end;
       if dequeue0 = dequeue1 then
+        assert !dequeues[1].valid "merged dequeue accepted while lane 1 holds";
         merged.valid := true;
         merged.isSet := false;
         merged.cell := dequeue0;
@@ -601,8 +745,9 @@ ruleset setChoice: 0..CELLS*(SET_MAX-1); dequeue0: 0..CELLS; dequeue1: 0..CELLS;
         end;
       end;
       for i: DequeueLane do
-        if dequeues[i].valid then
+        if accepted[i] then
           dequeues[i].afterSet := SetWaiting(dequeues[i].cell);
+          wait[i] := 0;
 
           -- sets ahead, this edge's set included
           dequeues[i].ahead := setLength;
@@ -643,3 +788,11 @@ invariant "dequeue held by two earlier sets, never by a later one"
 
 invariant "pipeline drains once the ports go idle"
   quietEdges = DRAIN_EDGES -> Drained();
+
+invariant "a turn belongs to a waiting dequeue"
+  turnValid -> dequeues[turnLane].valid;
+
+invariant "wait at the head of a lane within its bound"
+  forall i: DequeueLane do
+    !isundefined(wait[i]) -> wait[i] <= WAIT_BOUND
+  end;
