@@ -141,9 +141,9 @@ testbench, and a cover marked (planned) has not been run yet.
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | D4   | A dequeue of bank B waits for a credit   | serious  | A dequeue that has waited 16       | dispatch_wait (35      |
 |      | while sets of other cells of B, and      |          | cycles takes a turn, in which      | cycles measured);      |
-|      | dequeues of B on lower ports, keep       |          | every other lane is held except    | pipeline model         |
-|      | coming. Each returned credit goes to     |          | the sets counted ahead of it. Its  | without turns          |
-|      | them first, so the wait is bounded only  |          | deq_ready is low for at most 350   |                        |
+|      | dequeues of B on lower ports, keep       |          | every other lane is held except    | pipeline model, whose  |
+|      | coming. Each returned credit goes to     |          | the sets counted ahead of it. Its  | wait bound fails       |
+|      | them first, so the wait is bounded only  |          | deq_ready is low for at most 350   | without turns          |
 |      | by their traffic, which legal traffic    |          | cycles (interface specification,   |                        |
 |      | can keep up indefinitely (port 7 waited  |          | section 3.3).                      |                        |
 |      | 1,788 cycles in the bench run on the old |          |                                    |                        |
