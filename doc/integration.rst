@@ -59,8 +59,8 @@ Level                                  SS                          TT           
 ``rcfl_cbank``                         189 ps                      137 ps        108 ps        r02
 ``rcfl_flist``                         252 ps                      184 ps        146 ps        r02
 ``rcfl_top``, t01 layout               403 ps                      not recorded  not recorded  t01
-``rcfl_top``, hand-off layout          [fig: top insertion base]                               release run
-``rcfl_top``, final revision           [fig: top insertion final]                              release run
+``rcfl_top``, hand-off layout          373 ps (410 latest)         not recorded  229 ps        f01 (own check)
+``rcfl_top``, final revision           391 ps (431 latest)         not recorded  237 ps        f01 (own check)
 =====================================  ==========================  ============  ============  ===========
 
 In the t01 layout the latest top register is clocked at 429 ps at SS (own
@@ -435,8 +435,8 @@ core, is given below.
 Level           Base, routed  Final (estimate,       Final, routed                   Limit
                               specification)
 ==============  ============  =====================  ==============================  =====
-``rcfl_cbank``  45.8% (r02)   about 46.4%            [fig: cbank utilization final]  48%
-``rcfl_flist``  44.1% (r02)   about 45.0%            [fig: flist utilization final]  48%
+``rcfl_cbank``  45.8% (r02)   about 46.4%            46.7% (f01)                     48%
+``rcfl_flist``  44.1% (r02)   about 45.0%            44.9% (f01)                     48%
 ``rcfl_top``    20.6% (t01)   about 24%              not judged                      none
 ==============  ============  =====================  ==============================  =====
 
