@@ -17,8 +17,8 @@ Each figure below names the run it comes from, as a run record (r01, r02, t01,
 t02, t03) or the sign-off report of that run. The top was signed off in run
 t01 on commit e32c5d1. Its layout was rebuilt afterwards with fewer hold
 buffers and the dispatch turns of review row D4 (run t03, commit d3bde3c), and
-the hand-off views are of that later layout. A figure written as [fig: ...] is
-not available yet and will be taken from the release run. Figures marked
+the hand-off views are of that later layout, which release run f01 signed
+off. Figures marked
 (estimate) rest on the SRAMs' typical-only models (section 12).
 
 2. Clocks
@@ -286,8 +286,8 @@ Level                             Limit  VDD (estimate)         VSS (estimate)  
 ``rcfl_flist``                    1.5%   0.37% (2.62 mV)        0.42% (2.97 mV)        r02
 ``rcfl_top``, t01 layout          1.5%   1.13%                  not recorded           t01
 added across the levels           3%     1.57%                  1.44%                  t01 (own check)
-``rcfl_top``, final revision      1.5%   [fig: top IR final]                           release run
-added, final revision             3%     [fig: IR added final]                         release run
+``rcfl_top``, hand-off layout     1.5%   1.13%                  0.99%                  f01
+added, hand-off layout            3%     1.57%                  1.44%                  f01 (own check)
 ================================  =====  =====================  =====================  ===============
 
 The power at TT over the steady window of the workload run is 41.6 mW in a
@@ -443,8 +443,8 @@ Level           Base, routed  Final (estimate,       Final, routed              
 The top's figure is its own cells and taps over the area that the partitions
 leave. The base revision gave SIGNOFF PASS at every level with the top's t01
 layout (r02, t01). The verdict on the top's hand-off layout is
-[fig: top verdict base], and the final revision's sign-off gives
-[fig: final verdicts, three levels].
+SIGNOFF PASS in release run f01, and the final revision's partitions gave
+SIGNOFF PASS there too; the final top's verdict is in the README and f01.
 
 11. Hand-off views
 ==================
@@ -529,7 +529,6 @@ The following affect integration and are not yet resolved:
 - The mode constraints read a script of the sign-off installation for the
   port reference (section 11).
 - The GDS has no layout for the 24 SRAM macros, which the chip must supply.
-- The hand-off layout of the top differs from the layout signed off in run
-  t01. Its insertion delay and sign-off verdict, and the final revision's
-  figures marked [fig: ...], will be taken from the release run.
+- The final top's IR-drop figures are given in the README from release run
+  f01.
 

@@ -1,4 +1,6 @@
 name,figure,value
+rcfl_cbank,bench_alloc_latency_max_cycles,5
+rcfl_cbank,bench_alloc_latency_min_cycles,5
 rcfl_cbank,bench_allocations_per_cycle,4
 rcfl_cbank,bench_cycles,14658
 rcfl_cbank,bench_decrements_per_cycle,8
@@ -23,6 +25,55 @@ rcfl_cbank,setup_slack_ns,0.081661
 rcfl_cbank,synth_cells,16628
 rcfl_cbank,timed_endpoints,13376
 rcfl_cbank,wire_length_um,187317
+rcfl_cbank_final,bench_alloc_latency_max_cycles,5
+rcfl_cbank_final,bench_alloc_latency_min_cycles,5
+rcfl_cbank_final,bench_allocations_per_cycle,4
+rcfl_cbank_final,bench_cycles,18436
+rcfl_cbank_final,bench_decrements_per_cycle,8
+rcfl_cbank_final,bench_deny_latency_max_cycles,5
+rcfl_cbank_final,bench_deny_latency_min_cycles,5
+rcfl_cbank_final,bench_deq_ready_low_cycles,35
+rcfl_cbank_final,bench_deq_ready_low_port0_cycles,35
+rcfl_cbank_final,bench_deq_ready_low_port1_cycles,35
+rcfl_cbank_final,bench_deq_ready_low_port2_cycles,35
+rcfl_cbank_final,bench_deq_ready_low_port3_cycles,35
+rcfl_cbank_final,bench_deq_ready_low_port4_cycles,35
+rcfl_cbank_final,bench_deq_ready_low_port5_cycles,35
+rcfl_cbank_final,bench_deq_ready_low_port6_cycles,35
+rcfl_cbank_final,bench_deq_ready_low_port7_cycles,35
+rcfl_cbank_final,bench_dispatch_stall_cycles,0
+rcfl_cbank_final,bench_fence_full_cycles,54
+rcfl_cbank_final,bench_one_port_allocations_per_cycle,1
+rcfl_cbank_final,bench_one_port_decrements_per_cycle,8
+rcfl_cbank_final,bench_one_port_hold_allocations_per_cycle,0.999
+rcfl_cbank_final,bench_one_port_sets_per_cycle,1
+rcfl_cbank_final,bench_pool_bound_allocations_per_cycle,3.763
+rcfl_cbank_final,bench_pool_bound_denials_per_cycle,0.237
+rcfl_cbank_final,bench_sets_per_cycle,4
+rcfl_cbank_final,bench_steady_end_ns,6121.1
+rcfl_cbank_final,bench_steady_start_ns,946.7
+rcfl_cbank_final,bench_turn_period_port0_cycles,18
+rcfl_cbank_final,bench_turn_period_port1_cycles,18
+rcfl_cbank_final,bench_turn_period_port2_cycles,18
+rcfl_cbank_final,bench_turn_period_port3_cycles,18
+rcfl_cbank_final,bench_turn_period_port4_cycles,18
+rcfl_cbank_final,bench_turn_period_port5_cycles,18
+rcfl_cbank_final,bench_turn_period_port6_cycles,18
+rcfl_cbank_final,bench_turn_period_port7_cycles,18
+rcfl_cbank_final,cell_area_um2,3029.97
+rcfl_cbank_final,core_area_um2,8985.77
+rcfl_cbank_final,die_area_um2,9415.47
+rcfl_cbank_final,excepted_endpoints,0
+rcfl_cbank_final,exceptions,2
+rcfl_cbank_final,hold_slack_ns,0.009345
+rcfl_cbank_final,period_ns,1.176
+rcfl_cbank_final,power_mw,41.9618
+rcfl_cbank_final,setup_slack_ns,0.047465
+rcfl_cbank_final,synth_cells,16697
+rcfl_cbank_final,timed_endpoints,13748
+rcfl_cbank_final,wire_length_um,181173
+rcfl_flist,bench_alloc_latency_max_cycles,5
+rcfl_flist,bench_alloc_latency_min_cycles,5
 rcfl_flist,bench_allocations_per_cycle,4
 rcfl_flist,bench_cycles,14658
 rcfl_flist,bench_decrements_per_cycle,8
@@ -47,9 +98,67 @@ rcfl_flist,setup_slack_ns,0.086811
 rcfl_flist,synth_cells,18178
 rcfl_flist,timed_endpoints,28188
 rcfl_flist,wire_length_um,213014
+rcfl_flist_final,bench_alloc_latency_max_cycles,5
+rcfl_flist_final,bench_alloc_latency_min_cycles,5
+rcfl_flist_final,bench_allocations_per_cycle,4
+rcfl_flist_final,bench_cycles,18436
+rcfl_flist_final,bench_decrements_per_cycle,8
+rcfl_flist_final,bench_deny_latency_max_cycles,5
+rcfl_flist_final,bench_deny_latency_min_cycles,5
+rcfl_flist_final,bench_deq_ready_low_cycles,35
+rcfl_flist_final,bench_deq_ready_low_port0_cycles,35
+rcfl_flist_final,bench_deq_ready_low_port1_cycles,35
+rcfl_flist_final,bench_deq_ready_low_port2_cycles,35
+rcfl_flist_final,bench_deq_ready_low_port3_cycles,35
+rcfl_flist_final,bench_deq_ready_low_port4_cycles,35
+rcfl_flist_final,bench_deq_ready_low_port5_cycles,35
+rcfl_flist_final,bench_deq_ready_low_port6_cycles,35
+rcfl_flist_final,bench_deq_ready_low_port7_cycles,35
+rcfl_flist_final,bench_dispatch_stall_cycles,0
+rcfl_flist_final,bench_fence_full_cycles,54
+rcfl_flist_final,bench_one_port_allocations_per_cycle,1
+rcfl_flist_final,bench_one_port_decrements_per_cycle,8
+rcfl_flist_final,bench_one_port_hold_allocations_per_cycle,0.999
+rcfl_flist_final,bench_one_port_sets_per_cycle,1
+rcfl_flist_final,bench_pool_bound_allocations_per_cycle,3.763
+rcfl_flist_final,bench_pool_bound_denials_per_cycle,0.237
+rcfl_flist_final,bench_sets_per_cycle,4
+rcfl_flist_final,bench_steady_end_ns,6121.1
+rcfl_flist_final,bench_steady_start_ns,946.7
+rcfl_flist_final,bench_turn_period_port0_cycles,18
+rcfl_flist_final,bench_turn_period_port1_cycles,18
+rcfl_flist_final,bench_turn_period_port2_cycles,18
+rcfl_flist_final,bench_turn_period_port3_cycles,18
+rcfl_flist_final,bench_turn_period_port4_cycles,18
+rcfl_flist_final,bench_turn_period_port5_cycles,18
+rcfl_flist_final,bench_turn_period_port6_cycles,18
+rcfl_flist_final,bench_turn_period_port7_cycles,18
+rcfl_flist_final,cell_area_um2,4420.58
+rcfl_flist_final,core_area_um2,35117.4
+rcfl_flist_final,die_area_um2,36047.5
+rcfl_flist_final,excepted_endpoints,0
+rcfl_flist_final,exceptions,2
+rcfl_flist_final,hold_slack_ns,0.009152
+rcfl_flist_final,period_ns,1.176
+rcfl_flist_final,power_mw,73.8027
+rcfl_flist_final,setup_slack_ns,0.075564
+rcfl_flist_final,synth_cells,19245
+rcfl_flist_final,timed_endpoints,30732
+rcfl_flist_final,wire_length_um,226886
+rcfl_top,bench_alloc_latency_max_cycles,5
+rcfl_top,bench_alloc_latency_min_cycles,5
 rcfl_top,bench_allocations_per_cycle,4
 rcfl_top,bench_cycles,14658
 rcfl_top,bench_decrements_per_cycle,8
+rcfl_top,bench_deq_ready_low_cycles,35
+rcfl_top,bench_deq_ready_low_port0_cycles,35
+rcfl_top,bench_deq_ready_low_port1_cycles,35
+rcfl_top,bench_deq_ready_low_port2_cycles,35
+rcfl_top,bench_deq_ready_low_port3_cycles,35
+rcfl_top,bench_deq_ready_low_port4_cycles,35
+rcfl_top,bench_deq_ready_low_port5_cycles,35
+rcfl_top,bench_deq_ready_low_port6_cycles,35
+rcfl_top,bench_deq_ready_low_port7_cycles,35
 rcfl_top,bench_dispatch_stall_cycles,0
 rcfl_top,bench_fence_full_cycles,45
 rcfl_top,bench_one_port_allocations_per_cycle,1
@@ -59,16 +168,24 @@ rcfl_top,bench_one_port_sets_per_cycle,1
 rcfl_top,bench_sets_per_cycle,4
 rcfl_top,bench_steady_end_ns,6121.1
 rcfl_top,bench_steady_start_ns,946.7
-rcfl_top,cell_area_um2,3607.18
+rcfl_top,bench_turn_period_port0_cycles,18
+rcfl_top,bench_turn_period_port1_cycles,18
+rcfl_top,bench_turn_period_port2_cycles,18
+rcfl_top,bench_turn_period_port3_cycles,18
+rcfl_top,bench_turn_period_port4_cycles,18
+rcfl_top,bench_turn_period_port5_cycles,18
+rcfl_top,bench_turn_period_port6_cycles,18
+rcfl_top,bench_turn_period_port7_cycles,18
+rcfl_top,cell_area_um2,3450.12
 rcfl_top,core_area_um2,92027.3
 rcfl_top,die_area_um2,93347.5
 rcfl_top,excepted_endpoints,216
 rcfl_top,exceptions,15
-rcfl_top,hold_slack_ns,0.016945
+rcfl_top,hold_slack_ns,0.010481
 rcfl_top,max_delays_ns,11.176
 rcfl_top,period_ns,1.176
-rcfl_top,power_mw,249.495
-rcfl_top,setup_slack_ns,0.011624
-rcfl_top,synth_cells,14037
-rcfl_top,timed_endpoints,17384
-rcfl_top,wire_length_um,264445
+rcfl_top,power_mw,249.516
+rcfl_top,setup_slack_ns,0.105279
+rcfl_top,synth_cells,14538
+rcfl_top,timed_endpoints,17608
+rcfl_top,wire_length_um,257589

@@ -23,4 +23,10 @@ t01-top-signoff, run 2       rcfl_top    sign-off FAIL      +11.6     0        +
 t01-top-signoff, run 3       rcfl_top    sign-off FAIL      +11.6     0        +16.9    0         0      3,607       652dea1
 t01-top-signoff, run 4       rcfl_top    sign-off PASS      +11.6     0        +16.9    0         0      3,607       e32c5d1
 t02-top-checks-seen-to-fail  rcfl_top    own checks         n/a       n/a      n/a      n/a       n/a    n/a         e32c5d1
+t03-top-hold-buffers         rcfl_top    sign-off slack     +105.3    0        +10.5    0         0      3,450       d3bde3c
+f01-release-run              rcfl_cbank  sign-off PASS      +81.7     0        +9.7     0         0      2,948       bc5b6a7
+f01-release-run              rcfl_flist  sign-off PASS      +86.8     0        +9.5     0         0      4,133       bc5b6a7
+f01-release-run              rcfl_top    sign-off PASS      +105.3    0        +10.5    0         0      3,450       bc5b6a7
+f01-release-run, final       rcfl_cbank  sign-off PASS      +47.5     0        +9.3     0         0      3,030       bc5b6a7
+f01-release-run, final       rcfl_flist  sign-off PASS      +75.6     0        +9.2     0         0      4,421       bc5b6a7
 ===========================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
