@@ -288,6 +288,8 @@ Level                             Limit  VDD (estimate)         VSS (estimate)  
 added across the levels           3%     1.57%                  1.44%                  t01 (own check)
 ``rcfl_top``, hand-off layout     1.5%   1.13%                  0.99%                  f01
 added, hand-off layout            3%     1.57%                  1.44%                  f01 (own check)
+``rcfl_top``, final revision      1.5%   1.14%                  0.99%                  f01
+added, final revision             3%     1.58%                  1.46%                  f01 (own check)
 ================================  =====  =====================  =====================  ===============
 
 The power at TT over the steady window of the workload run is 41.6 mW in a
@@ -443,8 +445,8 @@ Level           Base, routed  Final (estimate,       Final, routed              
 The top's figure is its own cells and taps over the area that the partitions
 leave. The base revision gave SIGNOFF PASS at every level with the top's t01
 layout (r02, t01). The verdict on the top's hand-off layout is
-SIGNOFF PASS in release run f01, and the final revision's partitions gave
-SIGNOFF PASS there too; the final top's verdict is in the README and f01.
+SIGNOFF PASS in release run f01, and every level of the final revision gave
+SIGNOFF PASS there too.
 
 11. Hand-off views
 ==================
@@ -529,6 +531,4 @@ The following affect integration and are not yet resolved:
 - The mode constraints read a script of the sign-off installation for the
   port reference (section 11).
 - The GDS has no layout for the 24 SRAM macros, which the chip must supply.
-- The final top's IR-drop figures are given in the README from release run
-  f01.
 

@@ -13,13 +13,14 @@ in its base revision's frame, ran sign-off on all six configurations with
 --record, and then the project's own checks. The layouts repeated the
 figures of the working build exactly (three layout threads).
 
-Two things did not go as one make run. The final partitions' sign-off runs
-were killed by the kernel for want of memory, 20 minutes in, while CI ran
-beside the release run; they were started again by hand on the same build
-folder with make's own command lines and ran to the end. The own checks were
-then started by hand with the make targets that ``make signoff`` runs after
-the sign-off runs, because make -k does not run a target whose prerequisite
-failed.
+Two things did not go as one make run. The kernel killed the final
+revision's three sign-off runs for want of memory while CI ran beside the
+release run, the partitions' 20 minutes in and the top's later. They were
+started again by hand on the same build folder with make's own command lines,
+the final top's with eight jobs instead of four, and ran to the end. The own
+checks were then started by hand with the make targets that ``make signoff``
+runs after the sign-off runs, because make -k does not run a target whose
+prerequisite failed.
 
 Verdicts
 ========
@@ -34,7 +35,7 @@ rcfl_flist          SIGNOFF PASS                    28 passed
 rcfl_top            SIGNOFF PASS                    29 passed
 rcfl_cbank_final    SIGNOFF PASS (run again)        29 passed, frozen and goals included
 rcfl_flist_final    SIGNOFF PASS (run again)        29 passed, frozen and goals included
-rcfl_top_final      not ended
+rcfl_top_final      SIGNOFF PASS (run again)        30 passed
 ==================  ==============================  ===================================
 
 Pin compare
@@ -49,7 +50,7 @@ Level           ports      pins       pin_order  outline    cells added  cells m
 ==============  =========  =========  =========  =========  ===========  ===========
 ``rcfl_cbank``  0 changes  0 changes  0 changes  0 changes  2,762        17,033
 ``rcfl_flist``  0 changes  0 changes  0 changes  0 changes  3,303        20,493
-``rcfl_top``    not ended
+``rcfl_top``    0 changes  0 changes  0 changes  0 changes  25,667       10,840
 ==============  =========  =========  =========  =========  ===========  ===========
 
 Base and final
@@ -61,14 +62,14 @@ given below (setup at SS, hold at FF, in ps).
 ================================  ==================  ==================  ==================
 Figure                            rcfl_cbank          rcfl_flist          rcfl_top
 ================================  ==================  ==================  ==================
-setup, base / final               +81.7 / +47.5       +86.8 / +75.6       +105.3 / pending
-hold, base / final                +9.7 / +9.3         +9.5 / +9.2         +10.5 / pending
+setup, base / final               +81.7 / +47.5       +86.8 / +75.6       +105.3 / +36.2
+hold, base / final                +9.7 / +9.3         +9.5 / +9.2         +10.5 / +8.4
 utilization routed, base / final  45.8% / 46.7%       44.1% / 44.9%       n/a
-placed cells, base / final        19,682 / 19,801     22,813 / 23,809     26,309 / pending
-registers, base / final           2,983 / 3,073       6,343 / 6,967       3,741 / pending
-clock skew, base / final          27.4 / 24.2         36.9 / 35.8         41.4 / pending
-static IR drop %, base / final    0.46 / 0.46         0.42 / 0.47         1.13 / pending
-mutants caught (final: all, ctl)  29/30, 19/20        30/30, 19/20        pending
+placed cells, base / final        19,682 / 19,801     22,813 / 23,809     26,309 / 36,511
+registers, base / final           2,983 / 3,073       6,343 / 6,967       3,741 / 4,838
+clock skew, base / final          27.4 / 24.2         36.9 / 35.8         41.4 / 31.2
+static IR drop %, base / final    0.46 / 0.46         0.42 / 0.47         1.13 / 1.14
+mutants caught (final: all, ctl)  29/30, 19/20        30/30, 19/20        30/30, 20/20
 ================================  ==================  ==================  ==================
 
 Own checks
@@ -101,7 +102,7 @@ flat timing shift SS / FF          +474.5 / +9.7 ps                  +489.8 / +8
 floorplan and scan targets (top)   pass                              not run on the final top
 hold buffers by class (top)        1,405, every one classified       not run on the final top
 four-state check, netlists         0 unknown of 31,200 bits          not run (bench not extended)
-IR drop added across the levels    1.57% VDD, 1.44% VSS, pass        not run, final top pending
+IR drop added across the levels    1.57% VDD, 1.44% VSS, pass        1.58% VDD, 1.46% VSS, pass
 =================================  ================================  ================================
 
 Not checked

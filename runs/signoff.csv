@@ -189,3 +189,51 @@ rcfl_top,setup_slack_ns,0.105279
 rcfl_top,synth_cells,14538
 rcfl_top,timed_endpoints,17608
 rcfl_top,wire_length_um,257589
+rcfl_top_final,bench_alloc_latency_max_cycles,5
+rcfl_top_final,bench_alloc_latency_min_cycles,5
+rcfl_top_final,bench_allocations_per_cycle,4
+rcfl_top_final,bench_cycles,18436
+rcfl_top_final,bench_decrements_per_cycle,8
+rcfl_top_final,bench_deny_latency_max_cycles,5
+rcfl_top_final,bench_deny_latency_min_cycles,5
+rcfl_top_final,bench_deq_ready_low_cycles,35
+rcfl_top_final,bench_deq_ready_low_port0_cycles,35
+rcfl_top_final,bench_deq_ready_low_port1_cycles,35
+rcfl_top_final,bench_deq_ready_low_port2_cycles,35
+rcfl_top_final,bench_deq_ready_low_port3_cycles,35
+rcfl_top_final,bench_deq_ready_low_port4_cycles,35
+rcfl_top_final,bench_deq_ready_low_port5_cycles,35
+rcfl_top_final,bench_deq_ready_low_port6_cycles,35
+rcfl_top_final,bench_deq_ready_low_port7_cycles,35
+rcfl_top_final,bench_dispatch_stall_cycles,0
+rcfl_top_final,bench_fence_full_cycles,54
+rcfl_top_final,bench_one_port_allocations_per_cycle,1
+rcfl_top_final,bench_one_port_decrements_per_cycle,8
+rcfl_top_final,bench_one_port_hold_allocations_per_cycle,0.999
+rcfl_top_final,bench_one_port_sets_per_cycle,1
+rcfl_top_final,bench_pool_bound_allocations_per_cycle,3.763
+rcfl_top_final,bench_pool_bound_denials_per_cycle,0.237
+rcfl_top_final,bench_sets_per_cycle,4
+rcfl_top_final,bench_steady_end_ns,6121.1
+rcfl_top_final,bench_steady_start_ns,946.7
+rcfl_top_final,bench_turn_period_port0_cycles,18
+rcfl_top_final,bench_turn_period_port1_cycles,18
+rcfl_top_final,bench_turn_period_port2_cycles,18
+rcfl_top_final,bench_turn_period_port3_cycles,18
+rcfl_top_final,bench_turn_period_port4_cycles,18
+rcfl_top_final,bench_turn_period_port5_cycles,18
+rcfl_top_final,bench_turn_period_port6_cycles,18
+rcfl_top_final,bench_turn_period_port7_cycles,18
+rcfl_top_final,cell_area_um2,4777.84
+rcfl_top_final,core_area_um2,92027.3
+rcfl_top_final,die_area_um2,93347.5
+rcfl_top_final,excepted_endpoints,252
+rcfl_top_final,exceptions,15
+rcfl_top_final,hold_slack_ns,0.008369
+rcfl_top_final,max_delays_ns,11.176
+rcfl_top_final,period_ns,1.176
+rcfl_top_final,power_mw,254.533
+rcfl_top_final,setup_slack_ns,0.036243
+rcfl_top_final,synth_cells,20058
+rcfl_top_final,timed_endpoints,22244
+rcfl_top_final,wire_length_um,369842
