@@ -27,6 +27,8 @@ help:
 	@echo "make synth place abstract   partition flow through placement"
 	@echo "make xcheck      four-state check of the control outputs on the RTL"
 	@echo "make xcheck-netlist   the same on the routed netlists"
+	@echo "make xcheck-final     four-state check of the final revision's RTL"
+	@echo "make xcheck-netlist-final   the same on the final revision's routed netlists"
 
 ci:
 	scripts/ci.sh
@@ -56,10 +58,11 @@ XCHECK_BENCH  = tb/rcfl_xcheck.sv
 XCHECK_RTL    = $(rtl_common) $(foreach level,cbank flist top,$(sort $(wildcard rtl/$(level)/*.sv)))
 XCHECK_MODELS = $(sort $(wildcard models/*.v))
 
-# The simulator exits non-zero on any error, and the log must hold the pass line.
+# The simulator exits non-zero on any error, and the log must hold the pass
+# line. $(1) folder, $(2) defines, $(3) sources, $(4) bench if not the base's
 define xcheck_run
 	@mkdir -p $(1)
-	timeout 600 $(call SIMULATE_BENCH,rcfl_xcheck,$(2),$(3) $(XCHECK_BENCH)) > $(1)/simulation.log 2>&1 \
+	timeout 600 $(call SIMULATE_BENCH,rcfl_xcheck,$(2),$(3) $(or $(4),$(XCHECK_BENCH))) > $(1)/simulation.log 2>&1 \
 	  || { tail -30 $(1)/simulation.log; echo "xcheck failed: see $(1)/simulation.log"; exit 1; }
 	@grep -q "^XCHECK PASS" $(1)/simulation.log || { tail -30 $(1)/simulation.log; echo "xcheck: no pass line"; exit 1; }
 	@grep -E "^(FIGURE|traffic|checked|outputs|XCHECK)" $(1)/simulation.log

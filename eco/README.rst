@@ -13,6 +13,8 @@ Patch                     Content
 ========================  =====================================================
 ``10-pool-rtl.patch``     RTL of the final revision (under ``rtl/``)
 ``20-pool-bench.patch``   bench of the final revision (under ``tb/``)
+``30-pool-xcheck.patch``  four-state bench of the final revision
+                          (``tb/rcfl_xcheck.sv``)
 ========================  =====================================================
 
 The patches are generated files. Each is the ``git diff`` of an
@@ -35,6 +37,8 @@ Target                       What it does
                              configuration (``signoff/*_final.toml``)
 ``make synth-final``         synthesis of the three final levels, in
                              ``build/flow_final_*/synth/``
+``make xcheck-final``        four-state check after reset on the final RTL
+                             (section 4)
 ===========================  ===================================================
 
 The final configurations include the same locked limits files as the base
@@ -53,7 +57,9 @@ The RTL patch is regenerated from an editable copy::
 New files under ``rtl/`` are included, because ``eco-rtl-patch`` marks them
 for addition before taking the difference. ``build/eco-edit`` must be removed
 before ``make eco-edit`` makes a new one. The bench patch is taken the same way
-from ``tb/`` (``git diff -- tb`` in the editable copy).
+from ``tb/`` without the four-state bench (``git diff -- tb
+':!tb/rcfl_xcheck.sv'`` in the editable copy), and ``make eco-xcheck-patch``
+writes the four-state bench's difference to ``30-pool-xcheck.patch``.
 
 3. Bench of the final revision
 ==============================
@@ -104,3 +110,40 @@ Run                                Cases added
 
 The other runs (``slow_fast``, ``long_latency``) carry pools and check the
 counts and limits with every register check.
+
+4. Four-state check of the final revision
+=========================================
+
+The four-state check after reset runs the bench of ``30-pool-xcheck.patch``
+on the final RTL (``make xcheck-final``, in CI) and on the routed final
+netlists of every level (``make xcheck-netlist-final``, among the own checks
+of ``make signoff``). The netlists default to the build's own final layouts
+and can be given as ``XCHECK_FINAL_NETLISTS``, top first. The run record x01
+gives the figures and the bad inputs that the check was seen to fail on.
+
+The pool pins are driven as the interface specification allows (its
+Overview, and section Pools and counts), and nothing inside the design is
+forced. ``deq_pool`` and ``alloc_pool`` are unknown in every cycle in which
+their valid is low, and under a valid they carry a pool. Each
+allocation asks for a pool, so that the eight pools are all used, and every
+dequeue carries the pool of its cell's allocation. A limit of 1 written to
+pool 7 before the allocations makes four of the five requests for it come
+back denied. The table gives the outputs whose check differs from the base
+revision's.
+
+=============================  ==============================================
+Output                         Checked
+=============================  ==============================================
+``alloc_rsp_deny``             known from the fifth edge of the core reset,
+                               as in the base revision, and now high in four
+                               responses
+``alloc_rsp_id``               under ``alloc_rsp_valid`` with
+                               ``alloc_rsp_deny`` low only, because a
+                               denial carries no ID
+``free_pool`` (count banks),   under the valid of their channel only, because
+``rel_pool`` (free list)       in the final revision they carry the pool of
+                               the ID beside them (RTL run only)
+``reg_rdata``                  in each read, including ``ALLOC_DENIED``,
+                               ``ERR_POOL``, ``POOL_LIMIT[7]`` and all eight
+                               ``POOL_OCCUPANCY``
+=============================  ==============================================

@@ -57,6 +57,16 @@ function-final: $(addprefix function-final-,$(FINAL_LEVELS))
 function-final-%: final-tree FORCE
 	signoff run signoff/$*_final.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/$*_final.function
 
+# Four-state check after reset, with the pool pins driven under their valids
+XCHECK_FINAL_DIR    = $(BUILD)/xcheck_final
+XCHECK_FINAL_BENCH  = $(FINAL)/tb/rcfl_xcheck.sv
+XCHECK_FINAL_MODELS = $(addprefix $(FINAL)/,$(XCHECK_MODELS))
+XCHECK_FINAL_RTL    = $(final_rtl_common) $(foreach level,cbank flist top,$(call final_files,rtl/$(level)))
+
+.PHONY: xcheck-final
+xcheck-final: final-tree
+	$(call xcheck_run,$(XCHECK_FINAL_DIR),,$(XCHECK_FINAL_MODELS) $(XCHECK_FINAL_RTL),$(XCHECK_FINAL_BENCH))
+
 # ------------------------------------------------------------------------------
 # Synthesis of the final revision
 # ------------------------------------------------------------------------------
@@ -93,11 +103,13 @@ synth-final: synth-final-cbank synth-final-flist synth-final-top
 
 # The base tree as a git repository, committed, with every patch applied on
 # top and left uncommitted. After the RTL is edited there, eco-rtl-patch
-# writes the difference under rtl/ back to the RTL patch.
-ECO_EDIT      = $(BUILD)/eco-edit
-ECO_RTL_PATCH = eco/10-pool-rtl.patch
+# writes the difference under rtl/ back to the RTL patch, and
+# eco-xcheck-patch that of the four-state bench to its own patch.
+ECO_EDIT         = $(BUILD)/eco-edit
+ECO_RTL_PATCH    = eco/10-pool-rtl.patch
+ECO_XCHECK_PATCH = eco/30-pool-xcheck.patch
 
-.PHONY: eco-edit eco-rtl-patch
+.PHONY: eco-edit eco-rtl-patch eco-xcheck-patch
 eco-edit:
 	@test ! -e $(ECO_EDIT) || { echo "eco-edit: $(ECO_EDIT) exists, remove it first"; exit 1; }
 	mkdir -p $(ECO_EDIT)
@@ -109,3 +121,6 @@ eco-edit:
 
 eco-rtl-patch:
 	cd $(ECO_EDIT) && git add --intent-to-add rtl && git diff --no-color --no-ext-diff -- rtl > $(abspath $(ECO_RTL_PATCH))
+
+eco-xcheck-patch:
+	cd $(ECO_EDIT) && git diff --no-color --no-ext-diff -- tb/rcfl_xcheck.sv > $(abspath $(ECO_XCHECK_PATCH))

@@ -54,14 +54,16 @@ launch place_flist make place-flist
 launch synth_top make synth-top
 wait_all
 
-# The final revision's patch and its function checks at each level, beside the
-# early sign-off of the partitions on their placed DEF
+# The final revision's patch, its function checks at each level and its
+# four-state check, beside the early sign-off of the partitions on their
+# placed DEF
 launch final_tree make final-tree
 wait_all
 for level in rcfl_top rcfl_cbank rcfl_flist; do
   launch "function_${level}_final" signoff run "signoff/${level}_final.toml" --only lock,design,bench -j 4 \
     --out "build/ci/signoff_${level}_final"
 done
+launch xcheck_final make xcheck-final
 launch early_rcfl_cbank make early-rcfl_cbank
 launch early_rcfl_flist make early-rcfl_flist
 wait_all
