@@ -273,6 +273,20 @@ flat-timing-top-final: $(top_final_RESULTS)/6_final.def
 	  $(top_final_COPIES) --sdc func=constraints/rcfl_top.func.sdc --sdc shift=constraints/rcfl_top.shift.sdc \
 	  --work $(top_final_DIR)/flat_timing --jobs $(FLOW_THREADS)
 
+# Four-state check after reset on the final netlists, which are only checked
+# for, never built from here
+XCHECK_FINAL_NETLISTS = $(top_final_RESULTS)/6_final.v $(cbank_final_RESULTS)/6_final.v $(flist_final_RESULTS)/6_final.v
+
+.PHONY: xcheck-netlist-final
+xcheck-netlist-final: final-tree
+	@for netlist in $(XCHECK_FINAL_NETLISTS); do \
+	  test -f $$netlist || { echo "xcheck-netlist-final: missing $$netlist"; exit 1; }; done
+	@mkdir -p $(XCHECK_FINAL_DIR)/netlist
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); import scan_shift; scan_shift.write_cell_library(sys.argv[1])' \
+	  $(XCHECK_FINAL_DIR)/netlist/cells.v
+	$(call xcheck_run,$(XCHECK_FINAL_DIR)/netlist,RCFL_XCHECK_NETLIST,$(XCHECK_FINAL_DIR)/netlist/cells.v \
+	  $(addprefix $(FINAL)/,$(XCHECK_MACROS)) $(XCHECK_FINAL_NETLISTS),$(XCHECK_FINAL_BENCH))
+
 # IR drop of the final top and the worst final partition added, from each sign-off
 .PHONY: ir-drop-top-final
 ir-drop-top-final:
@@ -281,4 +295,5 @@ ir-drop-top-final:
 
 .PHONY: checks-final
 checks-final: scan-shift-cbank-final scan-shift-flist-final scan-shift-top-final check-layout-cbank-final \
-              check-layout-flist-final check-layout-top-final check-clock-top-final flat-timing-top-final ir-drop-top-final
+              check-layout-flist-final check-layout-top-final check-clock-top-final flat-timing-top-final ir-drop-top-final \
+              xcheck-netlist-final
