@@ -127,34 +127,78 @@ signoff-rcfl_top_final: gds-top-final abstract-cbank-final abstract-flist-final 
 # ------------------------------------------------------------------------------
 
 # GDS, LEF, timing views, netlist, parasitics and constraints of each level.
-# The mode constraints place port budgets at the clock tree's mean arrival
-# through sign-off's SDC helper; the routed database's own SDC holds the
-# values resolved.
-HANDOFF = $(BUILD)/handoff
+# The LEF is written from the routed DEF and obstructs M7 only around the
+# level's own metal. The mode constraints place port budgets at the clock
+# tree's mean arrival through sign-off's SDC helper; the routed database's own
+# SDC holds the values resolved.
+HANDOFF          = $(BUILD)/handoff
+HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
+HANDOFF_LEFS     = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(HANDOFF_PLATFORM)/lef/asap7sc7p5t_DFFHQNV2X.lef \
+                   $(HANDOFF_PLATFORM)/lef/fakeregfile_128x64.lef $(HANDOFF_PLATFORM)/lef/fakeram_256x128.lef
 
+# $(1) results, $(2) level, $(3) revision, $(4) partition LEFs
 define handoff_level
-	@mkdir -p $(HANDOFF)/$(3)/$(2)
+	@mkdir -p $(HANDOFF)/$(3)/$(2) $(HANDOFF)/$(3)/logs
 	cp $(1)/6_final.gds $(HANDOFF)/$(3)/$(2)/$(2).gds
 	cp $(1)/6_final.v $(HANDOFF)/$(3)/$(2)/$(2).v
 	cp $(1)/6_final.spef $(HANDOFF)/$(3)/$(2)/$(2).spef
-	cp $(1)/$(2).lef $(HANDOFF)/$(3)/$(2)/$(2).lef
 	cp $(foreach corner,slow fast typical,$(1)/$(2)_$(corner).lib) $(HANDOFF)/$(3)/$(2)/
 	cp $(1)/6_final.sdc $(HANDOFF)/$(3)/$(2)/$(2).sdc
+	openroad -python -no_splash -exit scripts/handoff_lef.py --def $(1)/6_final.def \
+	  $(addprefix --lef ,$(HANDOFF_LEFS) $(4)) --out $(HANDOFF)/$(3)/$(2)/$(2).lef > $(HANDOFF)/$(3)/logs/$(2).lef.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(3)/logs/$(2).lef.log; exit 1; }
+	@grep -h "^handoff_lef:" $(HANDOFF)/$(3)/logs/$(2).lef.log
 	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(HANDOFF)/$(3)/$(2)/
 endef
 
-.PHONY: handoff
+.PHONY: handoff handoff-views
 handoff: gds-cbank abstract-cbank gds-flist abstract-flist gds-top abstract-top
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
 	$(call handoff_level,$(cbank_RESULTS),rcfl_cbank,base)
 	$(call handoff_level,$(flist_RESULTS),rcfl_flist,base)
-	$(call handoff_level,$(top_RESULTS),rcfl_top,base)
+	$(call handoff_level,$(top_RESULTS),rcfl_top,base,$(top_PARTITION_LEFS))
 
 # The final revision's views, beside the base revision's
-.PHONY: handoff-final
+.PHONY: handoff-final handoff-final-views
 handoff-final: gds-cbank-final abstract-cbank-final gds-flist-final abstract-flist-final gds-top-final abstract-top-final
+	$(MAKE) --no-print-directory handoff-final-views
+
+handoff-final-views:
 	$(call handoff_level,$(cbank_final_RESULTS),rcfl_cbank,final)
 	$(call handoff_level,$(flist_final_RESULTS),rcfl_flist,final)
-	$(call handoff_level,$(top_final_RESULTS),rcfl_top,final)
+	$(call handoff_level,$(top_final_RESULTS),rcfl_top,final,$(addsuffix .lef,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS)))
+
+# ------------------------------------------------------------------------------
+# Checks of the hand-off views
+# ------------------------------------------------------------------------------
+
+# The kept M7 tracks, x = 0.016 + 0.192 k um from the west edge for k = 0 to
+# 1,736, must stay free at wire width in the top's LEF, and every M7 shape of
+# the layout must lie inside its obstructions or pins. The partitions route to
+# M6 and must hold nothing on M7.
+KEPT_TRACKS = 0.016,0.192,1737
+
+# $(1) revision, $(2) results of cbank, flist and top, $(3) partition LEFs of the top
+define check_handoff_lef
+	python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/$(1)/rcfl_cbank/rcfl_cbank.lef --def $(word 1,$(2))/6_final.def \
+	  $(addprefix --library ,$(HANDOFF_LEFS)) --layer-free
+	python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/$(1)/rcfl_flist/rcfl_flist.lef --def $(word 2,$(2))/6_final.def \
+	  $(addprefix --library ,$(HANDOFF_LEFS)) --layer-free
+	python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/$(1)/rcfl_top/rcfl_top.lef --def $(word 3,$(2))/6_final.def \
+	  $(addprefix --library ,$(HANDOFF_LEFS) $(3)) --tracks $(KEPT_TRACKS)
+endef
+
+.PHONY: check-handoff-lef check-handoff-lef-final
+check-handoff-lef:
+	$(call check_handoff_lef,base,$(cbank_RESULTS) $(flist_RESULTS) $(top_RESULTS),$(top_PARTITION_LEFS))
+
+check-handoff-lef-final:
+	$(call check_handoff_lef,final,$(cbank_final_RESULTS) $(flist_final_RESULTS) $(top_final_RESULTS),\
+	  $(addsuffix .lef,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS)))
 
 # ------------------------------------------------------------------------------
 # Layout pictures for the documents
