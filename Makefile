@@ -128,17 +128,18 @@ signoff-rcfl_top_final: gds-top-final abstract-cbank-final abstract-flist-final 
 
 # GDS, LEF, timing views, netlist, parasitics and constraints of each level.
 # The LEF is written from the routed DEF and obstructs M7 only around the
-# level's own metal. The mode constraints place port budgets at the clock
-# tree's mean arrival through sign-off's SDC helper; the routed database's own
-# SDC holds the values resolved.
+# level's own metal. The mode constraints are written for each corner, with
+# the port reference that the level's last sign-off run chose at that corner.
 HANDOFF          = $(BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_CORNERS  = SS TT FF
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_LEFS     = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,R L SL,$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(HANDOFF_PLATFORM)/lef/asap7sc7p5t_DFFHQNV2X.lef \
                    $(HANDOFF_PLATFORM)/lef/fakeregfile_128x64.lef $(HANDOFF_PLATFORM)/lef/fakeram_256x128.lef
 
-# $(1) results, $(2) level, $(3) revision, $(4) partition LEFs
+# $(1) results, $(2) level, $(3) revision, $(4) sign-off name, $(5) partition LEFs
 define handoff_level
 	@mkdir -p $(HANDOFF)/$(3)/$(2) $(HANDOFF)/$(3)/logs
 	cp $(1)/6_final.gds $(HANDOFF)/$(3)/$(2)/$(2).gds
@@ -147,10 +148,13 @@ define handoff_level
 	cp $(foreach corner,slow fast typical,$(1)/$(2)_$(corner).lib) $(HANDOFF)/$(3)/$(2)/
 	cp $(1)/6_final.sdc $(HANDOFF)/$(3)/$(2)/$(2).sdc
 	openroad -python -no_splash -exit scripts/handoff_lef.py --def $(1)/6_final.def \
-	  $(addprefix --lef ,$(HANDOFF_LEFS) $(4)) --out $(HANDOFF)/$(3)/$(2)/$(2).lef > $(HANDOFF)/$(3)/logs/$(2).lef.log 2>&1 \
+	  $(addprefix --lef ,$(HANDOFF_LEFS) $(5)) --out $(HANDOFF)/$(3)/$(2)/$(2).lef > $(HANDOFF)/$(3)/logs/$(2).lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/$(3)/logs/$(2).lef.log; exit 1; }
 	@grep -h "^handoff_lef:" $(HANDOFF)/$(3)/logs/$(2).lef.log
-	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(HANDOFF)/$(3)/$(2)/
+	rm -f $(HANDOFF)/$(3)/$(2)/$(2).func.sdc $(HANDOFF)/$(3)/$(2)/$(2).shift.sdc
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),python3 scripts/handoff_sdc.py \
+	  --sdc constraints/$(2).$(mode).sdc --signoff $(HANDOFF_SIGNOFF)/$(4)/timing/$(mode)/$(corner) \
+	  --corner $(corner) --out $(HANDOFF)/$(3)/$(2)/$(2).$(mode).$(corner).sdc &&)) true
 endef
 
 .PHONY: handoff handoff-views
@@ -158,9 +162,9 @@ handoff: gds-cbank abstract-cbank gds-flist abstract-flist gds-top abstract-top
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
-	$(call handoff_level,$(cbank_RESULTS),rcfl_cbank,base)
-	$(call handoff_level,$(flist_RESULTS),rcfl_flist,base)
-	$(call handoff_level,$(top_RESULTS),rcfl_top,base,$(top_PARTITION_LEFS))
+	$(call handoff_level,$(cbank_RESULTS),rcfl_cbank,base,rcfl_cbank)
+	$(call handoff_level,$(flist_RESULTS),rcfl_flist,base,rcfl_flist)
+	$(call handoff_level,$(top_RESULTS),rcfl_top,base,rcfl_top,$(top_PARTITION_LEFS))
 
 # The final revision's views, beside the base revision's
 .PHONY: handoff-final handoff-final-views
@@ -168,9 +172,9 @@ handoff-final: gds-cbank-final abstract-cbank-final gds-flist-final abstract-fli
 	$(MAKE) --no-print-directory handoff-final-views
 
 handoff-final-views:
-	$(call handoff_level,$(cbank_final_RESULTS),rcfl_cbank,final)
-	$(call handoff_level,$(flist_final_RESULTS),rcfl_flist,final)
-	$(call handoff_level,$(top_final_RESULTS),rcfl_top,final,$(addsuffix .lef,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS)))
+	$(call handoff_level,$(cbank_final_RESULTS),rcfl_cbank,final,rcfl_cbank_final)
+	$(call handoff_level,$(flist_final_RESULTS),rcfl_flist,final,rcfl_flist_final)
+	$(call handoff_level,$(top_final_RESULTS),rcfl_top,final,rcfl_top_final,$(addsuffix .lef,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS)))
 
 # ------------------------------------------------------------------------------
 # Checks of the hand-off views
@@ -199,6 +203,32 @@ check-handoff-lef:
 check-handoff-lef-final:
 	$(call check_handoff_lef,final,$(cbank_final_RESULTS) $(flist_final_RESULTS) $(top_final_RESULTS),\
 	  $(addsuffix .lef,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS)))
+
+# Each level is timed from its hand-off folder alone in a plain timer session,
+# and the worst slack of every port group in the functional mode at SS and FF
+# must come within HANDOFF_TOLERANCE_PS of sign-off's. The two differ only by
+# their parasitics, because the hand-off SPEF is the layout's own and sign-off
+# extracts afresh. They differ by up to 15.3 ps on the top's long rst_n wire.
+HANDOFF_TOLERANCE_PS ?= 20
+HANDOFF_MACROS = $(HANDOFF_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+
+# $(1) revision, $(2) level, $(3) sign-off name, $(4) partitions
+define check_handoff_sdc
+	python3 scripts/check_handoff_sdc.py --level $(2) --handoff $(HANDOFF)/$(1) --signoff $(HANDOFF_SIGNOFF)/$(3) \
+	  $(addprefix --partition ,$(4)) --cells $(HANDOFF_PLATFORM)/lib/NLDM $(addprefix --macro ,$(HANDOFF_MACROS)) \
+	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --work $(HANDOFF)/$(1)/logs/timing
+endef
+
+.PHONY: check-handoff-sdc check-handoff-sdc-final
+check-handoff-sdc:
+	$(call check_handoff_sdc,base,rcfl_cbank,rcfl_cbank)
+	$(call check_handoff_sdc,base,rcfl_flist,rcfl_flist)
+	$(call check_handoff_sdc,base,rcfl_top,rcfl_top,rcfl_cbank rcfl_flist)
+
+check-handoff-sdc-final:
+	$(call check_handoff_sdc,final,rcfl_cbank,rcfl_cbank_final)
+	$(call check_handoff_sdc,final,rcfl_flist,rcfl_flist_final)
+	$(call check_handoff_sdc,final,rcfl_top,rcfl_top_final,rcfl_cbank rcfl_flist)
 
 # ------------------------------------------------------------------------------
 # Layout pictures for the documents
