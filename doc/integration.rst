@@ -14,8 +14,8 @@ revisions, the base revision and the final revision with pool accounting, have
 the same outline and the same pins.
 
 Each figure below names the run it comes from, as a run record (r01, r02, t01,
-t02, t03) or the sign-off report of that run. The top was signed off in run
-t01 on commit e32c5d1. Its layout was rebuilt afterwards with fewer hold
+t02, t03, h01) or the sign-off report of that run. The top was signed off in
+run t01 on commit e32c5d1. Its layout was rebuilt afterwards with fewer hold
 buffers and the dispatch turns of review row D4 (run t03, commit d3bde3c), and
 the hand-off views are of that later layout, which release run f01 signed
 off. Figures marked
@@ -79,9 +79,8 @@ partitions.
 2.3 Timing views
 ----------------
 
-One script writes the timing views and the LEF of every level from its routed
-database, its parasitics and the layout's functional constraints. It works as
-follows:
+One script writes the timing views of every level from its routed database,
+its parasitics and the layout's functional constraints. It works as follows:
 
 - Each corner (slow, typical, fast) is written in a session of its own, so
   that no corner's delays leak into another corner's view.
@@ -92,7 +91,9 @@ follows:
   is set to 0. An arc from the clock pin therefore includes the level's
   insertion delay and nothing before the pin. The chip adds its own latency
   up to the pin.
-- The LEF is written once, in the slow session.
+- The flow's own LEF, which the top's layout reads for the partitions, is
+  written once, in the slow session. The hand-off LEF is written apart from
+  the routed DEF (section 7).
 
 The views hold the functional mode, with ``scan_mode`` at 0 and ``scan_en``
 left free, as the layout's constraints give them. Shift mode is timed from the
@@ -320,20 +321,41 @@ View   Kept tracks
 =====  ==========================================================================
 GDS    free, with no shape of the block on them or within the layer's spacing
        (t02)
-LEF    covered by one M7 obstruction over the whole outline
+LEF    free at wire width. M7 is obstructed only around the block's own M7
+       shapes (h01).
 DEF    not handed off. The routed DEF holds no M7 blockages, because the flow's
        last step deletes routing obstructions before it writes the final
        database (t02).
 =====  ==========================================================================
 
-The LEF is written by ``write_abstract_lef -bloat_occupied_layers``, which
-draws one obstruction over the outline on every layer that the block uses, M1
-to M7. It therefore does not show the kept tracks as free, and a router that
-reads it keeps off M7 over the whole block. This is a known limitation of the
-view, and it was not changed. To route on the kept tracks, the chip's copy of
-the LEF must have its M7 obstruction opened at each track given by the rule
-above, one wire width wide. The block's own M7 shapes keep the layer's spacing
-from these openings.
+The hand-off LEF is written from the routed DEF. On M7 every wire, via and
+supply strap of the block is obstructed, grown on each side by the spacing
+that the layer's rule gives for its width, 32 nm for the block's 32 nm wires
+and straps. The supply straps are the block's pins, so only their 32 nm
+margin is obstructed and the chip can place its vias on them. Below M7 every
+layer that the block uses is obstructed over the whole outline. The partitions
+route only up to M6, and their LEFs obstruct M1 to M6 and nothing on M7, so
+the kept tracks are free over them too. The flow's own partition abstracts,
+which the top's layout reads, have no M7 obstruction either and were left as
+they are.
+
+The obstructions in the LEF of each revision are counted below (h01).
+
+==========  ==================  ===============  ==============  ===================
+Revision    M7 shapes (layout)  M7 obstructions  M7 pin shapes   Kept tracks covered
+==========  ==================  ===============  ==============  ===================
+base        18,406              2,891            230             0 of 1,737
+final       20,225              3,466            230             0 of 1,737
+==========  ==================  ===============  ==============  ===================
+
+A chip wire on a kept track next to a supply strap or a wire of the block
+stands exactly at the edge of an obstruction, because the obstruction already
+holds the layer's spacing. A router that adds its own spacing to an
+obstruction will keep off those tracks unless it is told that the
+obstructions' spacing is 0. Three clock wires of the top's tree carry a
+double-spacing rule and run one track from a kept track (k = 507, 1,139 and
+1,190 in the base revision). A chip wire there keeps the layer's spacing from
+them, as the block's own router did, but not their rule's.
 
 8. Scan
 =======
@@ -456,29 +478,79 @@ build/handoff/base/<level>/, and ``make handoff-final`` writes the final
 revision's to build/handoff/final/<level>/. The levels are ``rcfl_top``,
 ``rcfl_cbank`` and ``rcfl_flist``. Each folder holds the files below.
 
-===================  ===================================================================
-File                 Content
-===================  ===================================================================
-<level>.gds          layout. The top's GDS has the partitions' layouts merged in. The
-                     SRAM macros have no layout in it.
-<level>.lef          abstract with pins and obstructions (section 7)
-<level>_slow.lib     timing view at the slow corner (SS)
-<level>_typical.lib  timing view at the typical corner (TT)
-<level>_fast.lib     timing view at the fast corner (FF)
-<level>.v            routed netlist. The top's netlist instantiates the partitions, whose
-                     netlists stand in their own folders.
-<level>.spef         parasitics of the level's own nets, one file for every corner,
-                     because one set of RC rules serves the slow and fast corners
-<level>.func.sdc     functional-mode constraints, as signed off
-<level>.shift.sdc    shift-mode constraints, as signed off
-<level>.sdc          the layout's own constraints from the routed database, in the
-                     functional mode with ``scan_en`` left free, the reset hold check
-                     kept and the port reference resolved to one register
-===================  ===================================================================
+==========================  ===================================================================
+File                        Content
+==========================  ===================================================================
+<level>.gds                 layout. The top's GDS has the partitions' layouts merged in. The
+                            SRAM macros have no layout in it.
+<level>.lef                 abstract with pins and obstructions, M7 obstructed only around the
+                            level's own metal (section 7)
+<level>_slow.lib            timing view at the slow corner (SS)
+<level>_typical.lib         timing view at the typical corner (TT)
+<level>_fast.lib            timing view at the fast corner (FF)
+<level>.v                   routed netlist. The top's netlist instantiates the partitions, whose
+                            netlists stand in their own folders.
+<level>.spef                parasitics of the level's own nets, one file for every corner,
+                            because one set of RC rules serves the slow and fast corners
+<level>.func.<corner>.sdc   functional-mode constraints as signed off, for SS, TT and FF, with
+                            the port reference resolved
+<level>.shift.<corner>.sdc  shift-mode constraints as signed off, for SS, TT and FF, with the
+                            port reference resolved
+<level>.sdc                 the layout's own constraints from the routed database, in the
+                            functional mode with ``scan_en`` left free, the reset hold check
+                            kept and the port reference resolved to one register
+==========================  ===================================================================
 
-The mode constraints take their port reference from a script of the sign-off
-installation. A chip flow without it must give the same reference itself, the
-block's register nearest the mean clock arrival.
+The port budgets count from the clock's arrival at one register of the level,
+the one nearest the mean arrival over the level's registers (section 4.1).
+Sign-off picks that register at each corner, and the picks differ between
+corners, so each corner has its own constraint file. Each file names the
+register's clock pin as the budgets' reference pin and propagates the clocks,
+and it reads no file outside the folder. The files are written by
+scripts/handoff_sdc.py from the committed mode constraints and from the
+constraints as read by the level's last sign-off run, which ``make handoff``
+therefore needs (``HANDOFF_SIGNOFF``, build/signoff by default). The
+reference register of ``clk`` and the arrival that sign-off measured at it
+are listed below for the functional mode. The shift mode has the same
+registers.
+
+==============  ========  ======  ==================================================  ========
+Level           Revision  Corner  Register                                            Arrival
+==============  ========  ======  ==================================================  ========
+``rcfl_cbank``  base      SS      ``g_bank[0].u_bank.last_word[27]``                  189.1 ps
+``rcfl_cbank``  base      TT      ``g_bank[1].u_bank.prior_word[48]``                 136.9 ps
+``rcfl_cbank``  base      FF      ``g_bank[1].u_bank.prior_word[33]``                 107.9 ps
+``rcfl_flist``  base      SS      ``g_lane[0].u_stack.g_entry[28].entry_q[5]``        252.5 ps
+``rcfl_flist``  base      TT      ``g_lane[3].u_stack.g_entry[3].entry_q[1]``         184.4 ps
+``rcfl_flist``  base      FF      ``g_lane[1].u_stack.g_entry[8].entry_q[8]``         145.7 ps
+``rcfl_top``    base      SS      ``u_merge.lane_amount[26]``                         388.8 ps
+``rcfl_top``    base      TT      ``u_merge.lane_id[111]``                            295.1 ps
+``rcfl_top``    base      FF      ``g_deq_port[7].u_port.u_skid.g_slot[0].entry[6]``  241.0 ps
+``rcfl_cbank``  final     SS      ``g_bank[1].u_bank.read_word[22]``                  193.2 ps
+``rcfl_cbank``  final     TT      ``g_bank[3].u_bank.read_word[61]``                  139.4 ps
+``rcfl_cbank``  final     FF      ``g_bank[1].u_bank.prior_word[57]``                 109.3 ps
+``rcfl_flist``  final     SS      ``g_lane[3].u_fence.g_entry[17].odd_q[3]``          277.3 ps
+``rcfl_flist``  final     TT      ``u_epoch.g_record[7].record_q[35]``                200.6 ps
+``rcfl_flist``  final     FF      ``g_lane[1].u_fence.g_entry[8].odd_q[0]``           157.2 ps
+``rcfl_top``    final     SS      ``u_pool.headroom[120]``                            401.8 ps
+``rcfl_top``    final     TT      ``u_dispatch.req_value[8]``                         302.6 ps
+``rcfl_top``    final     FF      ``u_dispatch.g_set[2].u_fifo.g_slot[4].entry[0]``   245.5 ps
+==============  ========  ======  ==================================================  ========
+
+At the top, ``reg_clk`` is referred to a register of the front end that
+sign-off finds at 46.5 ps (SS), 32.8 ps (TT) and 25.4 ps (FF) in the base
+revision and 60.3, 44.4 and 35.3 ps in the final revision. Each arrival is
+what the reference pin stands for at its corner.
+
+Every level of both revisions was timed from its hand-off folder alone, with
+the kit's cell Liberty and the partitions' timing views, in a plain timer
+session (``make check-handoff-sdc``). In the functional mode the worst slack of
+every port group at SS and FF came within 15.3 ps of sign-off's. The
+difference comes from the parasitics alone: the hand-off SPEF is the layout's
+own extraction, from which the timing views were also written, while sign-off
+extracts afresh. With sign-off's parasitics in place of the hand-off SPEF the
+top's port slacks at SS equalled sign-off's in every group to 0.01 ps (run
+record h01).
 
 12. Estimates from the SRAM models
 ==================================
@@ -526,9 +598,11 @@ those trees.
 
 The following affect integration and are not yet resolved:
 
-- The top's LEF shows M7 as blocked over the whole outline, and the kept
-  tracks must be opened in the chip's copy (section 7).
-- The mode constraints read a script of the sign-off installation for the
-  port reference (section 11).
 - The GDS has no layout for the 24 SRAM macros, which the chip must supply.
+- A plain timer session with the kit's own cell Liberty found no port path in
+  shift mode, so the hand-off shift-mode constraints were not compared with
+  sign-off's (run record h01). The kit's clock-gate view has a condition on
+  its clock arc that sign-off's own copy of the view leaves out. With that
+  copy the count bank's shift-mode port slacks at SS came within 4.9 ps of
+  sign-off's.
 

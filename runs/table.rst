@@ -30,4 +30,5 @@ f01-release-run              rcfl_top    sign-off PASS      +105.3    0        +
 f01-release-run, final       rcfl_cbank  sign-off PASS      +47.5     0        +9.3     0         0      3,030       bc5b6a7
 f01-release-run, final       rcfl_flist  sign-off PASS      +75.6     0        +9.2     0         0      4,421       bc5b6a7
 f01-release-run, final       rcfl_top    sign-off PASS      +36.2     0        +8.4     0         0      4,778       bc5b6a7
+h01-handoff-views            all levels  hand-off checks    n/a       n/a      n/a      n/a       n/a    n/a         bc5b6a7
 ===========================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
