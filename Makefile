@@ -90,40 +90,95 @@ xcheck-netlist:
 # Whole sign-off of each level
 # ------------------------------------------------------------------------------
 
-# Each run empties its own folder, which the top's IR-drop sum reads. The own
-# checks follow the sign-off runs, since the IR-drop sum reads their reports.
-# A release run records its figures in runs/signoff.csv with
-# SIGNOFF_FLAGS=--record.
-SIGNOFF_FLAGS ?=
+# make signoff runs the six sign-off runs and every own check to the end, and
+# fails at the end if any of them failed. SIGNOFF_FLAGS goes to every run
+# (--record to renew runs/signoff.csv, or --release).
+#
+# Memory and time, measured once on an idle machine (run record f02):
+#
+#   run                      jobs  peak     wall
+#   partition, either        4     see f02  see f02
+#   top, either revision     4     see f02  see f02
+#   layout flow, any level   3     see f02  see f02
+#
+# Rule: the four partition runs take two fixed slots (one for each partition,
+# base then final), and each top run starts once its layout and its
+# partitions' runs exist, so at most two partition runs, two top runs and the
+# layouts in flight stay within the machine's 47 GiB. The own checks of a
+# revision start after that revision's top run.
+SIGNOFF_FLAGS     ?=
+SIGNOFF_MAKE_JOBS ?= 6
+SIGNOFF_JOBS_PARTITION = 4
+SIGNOFF_JOBS_TOP       = 4
+SIGNOFF_LOGS = $(BUILD)/logs/signoff
 
-.PHONY: signoff signoff-runs own-checks signoff-rcfl_cbank signoff-rcfl_flist signoff-rcfl_top
-signoff: own-checks
+# $(1) configuration, $(2) jobs, $(3) slot or empty. Inside make signoff a
+# failed run leaves a mark and lets the runs and checks after it go on.
+define signoff_run
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/$(1).failed
+	$(if $(3),flock $(SIGNOFF_LOGS)/$(3).slot) python3 scripts/measure_run.py $(SIGNOFF_LOGS)/$(1).resources -- \
+	  signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) \
+	  $(if $(SIGNOFF_CONTINUE),|| touch $(SIGNOFF_LOGS)/$(1).failed)
+endef
+
+.PHONY: signoff signoff-runs own-checks own-checks-base
+.PHONY: signoff-rcfl_cbank signoff-rcfl_flist signoff-rcfl_top
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.failed
+	@date -u +"make signoff started %FT%TZ" | tee $(SIGNOFF_LOGS)/wall.txt
+	$(MAKE) -k -j$(SIGNOFF_MAKE_JOBS) --no-print-directory SIGNOFF_CONTINUE=1 signoff-runs own-checks; \
+	  status=$$?; date -u +"make signoff ended %FT%TZ" | tee -a $(SIGNOFF_LOGS)/wall.txt; \
+	  failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//'); \
+	  for run in $$failed; do echo "sign-off run failed: $$run"; done; \
+	  test $$status -eq 0 -a -z "$$failed" || { echo "make signoff: FAIL"; exit 1; }; \
+	  echo "make signoff: every sign-off run and own check passed"
 
 signoff-runs: $(addprefix signoff-,$(LEVELS)) $(addsuffix _final,$(addprefix signoff-,$(LEVELS)))
 
-own-checks: signoff-runs
-	$(MAKE) --no-print-directory checks-cbank checks-flist checks-top check-floorplan-top hold-buffers-top xcheck-netlist
-	$(MAKE) --no-print-directory checks-final
-
 signoff-rcfl_cbank: gds-cbank
-	signoff run signoff/rcfl_cbank.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcfl_cbank
+	$(call signoff_run,rcfl_cbank,$(SIGNOFF_JOBS_PARTITION),cbank)
 
 signoff-rcfl_flist: gds-flist
-	signoff run signoff/rcfl_flist.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcfl_flist
+	$(call signoff_run,rcfl_flist,$(SIGNOFF_JOBS_PARTITION),flist)
 
-signoff-rcfl_top: gds-top abstract-cbank abstract-flist
-	signoff run signoff/rcfl_top.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcfl_top
+# The top's run reads its partitions' runs (levels).
+signoff-rcfl_top: gds-top abstract-cbank abstract-flist signoff-rcfl_cbank signoff-rcfl_flist
+	$(call signoff_run,rcfl_top,$(SIGNOFF_JOBS_TOP),)
 
 # The final revision, laid out in the base revision's frame
 .PHONY: signoff-rcfl_cbank_final signoff-rcfl_flist_final signoff-rcfl_top_final
 signoff-rcfl_cbank_final: gds-cbank-final final-tree
-	signoff run signoff/rcfl_cbank_final.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcfl_cbank_final
+	$(call signoff_run,rcfl_cbank_final,$(SIGNOFF_JOBS_PARTITION),cbank)
 
 signoff-rcfl_flist_final: gds-flist-final final-tree
-	signoff run signoff/rcfl_flist_final.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcfl_flist_final
+	$(call signoff_run,rcfl_flist_final,$(SIGNOFF_JOBS_PARTITION),flist)
 
-signoff-rcfl_top_final: gds-top-final abstract-cbank-final abstract-flist-final final-tree
-	signoff run signoff/rcfl_top_final.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rcfl_top_final
+signoff-rcfl_top_final: gds-top-final abstract-cbank-final abstract-flist-final final-tree \
+    signoff-rcfl_cbank_final signoff-rcfl_flist_final
+	$(call signoff_run,rcfl_top_final,$(SIGNOFF_JOBS_TOP),)
+
+# Own checks of each revision. The light ones start with their layouts, and
+# those that time or simulate the whole top wait for that revision's top run.
+# The IR-drop sums read the sign-off reports.
+own-checks: own-checks-base checks-final handoff-checks-final
+
+own-checks-base: checks-cbank checks-flist checks-top check-floorplan-top hold-buffers-top xcheck-netlist \
+                 handoff-checks
+
+# The hand-off constraints take the port reference from each level's run.
+.PHONY: handoff-checks handoff-checks-final
+handoff-checks: handoff
+	$(MAKE) --no-print-directory check-handoff-lef check-handoff-sdc
+
+handoff-checks-final: handoff-final
+	$(MAKE) --no-print-directory check-handoff-lef-final check-handoff-sdc-final
+
+ifdef SIGNOFF_CONTINUE
+scan-shift-top flat-timing-top hold-buffers-top xcheck-netlist ir-drop-top handoff: | signoff-rcfl_top
+scan-shift-top-final flat-timing-top-final ir-drop-top-final handoff-final: | signoff-rcfl_top_final
+endif
 
 # ------------------------------------------------------------------------------
 # Hand-off views for chip integration
