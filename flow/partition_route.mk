@@ -8,8 +8,12 @@
 
 export MIN_CLK_ROUTING_LAYER = M5
 
+# A partition may name its own root cell and add to the buffers.
+CTS_BUFFERS   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_ARGS =
+
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $(PNR_CTS_OPTIONS)
+  -buf_list {$(CTS_BUFFERS)} $(PNR_CTS_OPTIONS) $(CTS_ROOT_ARGS)
 
 # Timing is repaired in the hook after the tree, once the constraints are read
 # again with port delays that follow the tree.

@@ -18,3 +18,14 @@ export DIE_AREA  = 0 0 320.166 112.59
 
 export MACRO_PLACEMENT_TCL  = $(RCFL_FLOW)/flist_macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(RCFL_FLOW)/flist_pins.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The root is a BUFx16f, so that it drives both halves of the 320 um outline
+# without repeaters. Left to pick it, the tree builder took a BUFx8 for the
+# final netlist, placed it 46 um off the clock pin and fed the halves through
+# a rank of single-fanout repeaters, one level more than the base revision.
+CTS_BUFFERS   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_ROOT_ARGS = -root_buf BUFx16f_ASAP7_75t_L
