@@ -124,16 +124,34 @@ The check now reads as follows on the final free list::
     pass  insertion     258.9 ps, latest arrival at the slow corner (at most 300)
     PASSED: 0 failed
 
-The stronger tree costs 500 to 600 more hold buffers in each free list, mostly on
-shift paths, and 0.6 to 0.7 mW of clock power at SS. Setup slack fell by 1.3
-and 2.8 ps.
+Sign-off was run on both new free lists with ``--only slack,clocks,electrical``,
+and all three checks passed in each. The table sets its figures beside those
+of release run f01, where they were recorded.
+
+==================================  ==============  ==============  ==============  ==============
+Sign-off figure                     Base, f01       Base, c01       Final, f01      Final, c01
+==================================  ==============  ==============  ==============  ==============
+setup WNS, SS (ps)                  +86.8           +81.6           +75.6           +74.5
+hold WNS, FF (ps)                   +9.5            +9.2            +9.2            +11.0
+clock skew, SS (ps)                 36.9 (r02)      22.1            not recorded    17.1
+mean clock arrival, SS (ps)         252 (r02)       226.4           not recorded    226.6
+port register skew, SS (ps)         not recorded    11.4            not recorded    9.4
+==================================  ==============  ==============  ==============  ==============
+
+The stronger tree costs 500 to 600 more hold buffers in each free list, where
+they were not sorted by path class, and 0.6 to 0.7 mW of clock power at SS.
+Setup slack fell by 1.1 ps (final) and 5.2 ps (base) at sign-off.
 
 Not run
 =======
 
-The GDS, timing views and LEF of the new free-list layouts were not made, and
-neither top was rebuilt on them. The free list's mean clock arrival fell by
-26 ps (base) and 50 ps (final), and the top's tree is balanced to it, so the
-top's tree, flat timing and hold at the partition boundary in both revisions
-are unchecked. The scan shift simulation and the final revision's other own
-checks (make checks-final) were not run.
+Sign-off's other checks (equivalence, structure, routing, antennas, power,
+IR drop, DRC, LVS and the rest) were not run on the new layouts. The GDS,
+timing views and LEF of the new free-list layouts were not made, and neither
+top was rebuilt on them. The free list's mean clock arrival fell by 26 ps
+(base) and 50 ps (final), and the top's tree is balanced to it, so the top's
+tree, flat timing and hold at the partition boundary in both revisions are
+unchecked. The base free list's sign-off setup slack moved by 6% against
+runs/signoff.csv, so the next recording run will differ there. The scan shift
+simulation and the final revision's other own checks (make checks-final) were
+not run.
