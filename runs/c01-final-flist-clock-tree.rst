@@ -152,6 +152,7 @@ top was rebuilt on them. The free list's mean clock arrival fell by 26 ps
 (base) and 50 ps (final), and the top's tree is balanced to it, so the top's
 tree, flat timing and hold at the partition boundary in both revisions are
 unchecked. The base free list's sign-off setup slack moved by 6% against
-runs/signoff.csv, so the next recording run will differ there. The scan shift
-simulation and the final revision's other own checks (make checks-final) were
-not run.
+runs/signoff.csv, so the next recording run will differ there. Of the own
+checks, check-layout-flist, check-layout-flist-final and scan-shift-flist-final
+were run and passed (15 chains, no wrong bit). The rest of make checks-final,
+which needs the final top, was not run.
