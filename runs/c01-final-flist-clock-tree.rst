@@ -15,9 +15,9 @@ Cause
 =====
 
 The clock net was walked from the ``clk`` pin through every buffer and clock
-gate of the routed database, by a short script in the router's Tcl that was
-run from the build folder and is not kept, counting the cells of each level from the pin
-and following the latest register back to the pin. The table gives the
+gate of the routed database, counting the cells of each level from the pin
+and following the latest register back to the pin. The walk was a short
+script in the router's Tcl, run from the build folder and not kept. The table gives the
 trunk's first levels and, for the clock pins of registers and macros, the
 number of cells between them and the ``clk`` pin.
 
@@ -70,8 +70,8 @@ repeater rank is gone, and every register and macro clock pin of the final
 free list is 6 cells from the pin.
 
 Other settings were first compared at the clock-tree stage, on the placed
-databases of the release. The table gives the latest arrival that the tree
-builder reports (CTS-0901), which reads 12 to 17 ps above the routed figure.
+databases of the release. The table gives the latest arrival in ps that the tree
+builder reports, which read 4 to 17 ps above the routed figure in these runs.
 
 ============================================  ============  ============  ============
 Tree settings                                 Final flist   Base flist    Count bank
