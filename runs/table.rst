@@ -8,31 +8,6 @@ and its figures at that stage. Setup figures are at the slow corner (SS,
 Area is the standard-cell area without macros, and TNS and hold are in ps. A record of each run stands
 beside this table under the run's name.
 
-Run                          Level       Stage reached      WNS (ps)  TNS      Hold     Overflow  DRC    Area (um2)  Commit of the RTL
-===========================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
-p01-partitions-placed        rcfl_cbank  detailed place     +73.6     0        +4.9     n/a       n/a    see record  c4e9999
-p01-partitions-placed        rcfl_flist  detailed place     +126.7    0        +0.2     n/a       n/a    see record  7253657
-b01-dequeue-starvation       rcfl_top    bench              n/a       n/a      n/a      n/a       n/a    n/a         6f9a357
-r01-partitions-routed        rcfl_cbank  sign-off PASS      +81.7     0        +9.7     0         0      2,948       5263334
-r01-partitions-routed        rcfl_flist  sign-off PASS      +86.8     0        +9.5     0         0      4,133       5263334
-t00 (flow report)            rcfl_top    routed             +85.5     0        +12.5    n/a       0      n/a         5263334
-r02-partitions-rebuilt       rcfl_cbank  sign-off PASS      +81.7     0        +9.7     0         0      2,948       5263334
-r02-partitions-rebuilt       rcfl_flist  sign-off PASS      +86.8     0        +9.5     0         0      4,133       5263334
-t01-top-signoff, run 2       rcfl_top    sign-off FAIL      +11.6     0        +16.9    0         0      3,607       41fb9c0
-t01-top-signoff, run 3       rcfl_top    sign-off FAIL      +11.6     0        +16.9    0         0      3,607       652dea1
-t01-top-signoff, run 4       rcfl_top    sign-off PASS      +11.6     0        +16.9    0         0      3,607       e32c5d1
-t02-top-checks-seen-to-fail  rcfl_top    own checks         n/a       n/a      n/a      n/a       n/a    n/a         e32c5d1
-t03-top-hold-buffers         rcfl_top    sign-off slack     +105.3    0        +10.5    0         0      3,450       d3bde3c
-f01-release-run              rcfl_cbank  sign-off PASS      +81.7     0        +9.7     0         0      2,948       bc5b6a7
-f01-release-run              rcfl_flist  sign-off PASS      +86.8     0        +9.5     0         0      4,133       bc5b6a7
-f01-release-run              rcfl_top    sign-off PASS      +105.3    0        +10.5    0         0      3,450       bc5b6a7
-f01-release-run, final       rcfl_cbank  sign-off PASS      +47.5     0        +9.3     0         0      3,030       bc5b6a7
-f01-release-run, final       rcfl_flist  sign-off PASS      +75.6     0        +9.2     0         0      4,421       bc5b6a7
-f01-release-run, final       rcfl_top    sign-off PASS      +36.2     0        +8.4     0         0      4,778       bc5b6a7
-x01-final-four-state         rcfl_top    four-state check   n/a       n/a      n/a      n/a       n/a    n/a         bc5b6a7
-h01-handoff-views            all levels  hand-off checks    n/a       n/a      n/a      n/a       n/a    n/a         bc5b6a7
-===========================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
-=======
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
 Run                                 Level       Stage reached      WNS (ps)  TNS      Hold     Overflow  DRC    Area (um2)  Commit of the RTL
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
@@ -55,6 +30,8 @@ f01-release-run                     rcfl_top    sign-off PASS      +105.3    0  
 f01-release-run, final              rcfl_cbank  sign-off PASS      +47.5     0        +9.3     0         0      3,030       bc5b6a7
 f01-release-run, final              rcfl_flist  sign-off PASS      +75.6     0        +9.2     0         0      4,421       bc5b6a7
 f01-release-run, final              rcfl_top    sign-off PASS      +36.2     0        +8.4     0         0      4,778       bc5b6a7
+x01-final-four-state                rcfl_top    four-state check   n/a       n/a      n/a      n/a       n/a    n/a         bc5b6a7
+h01-handoff-views                   all levels  hand-off checks    n/a       n/a      n/a      n/a       n/a    n/a         bc5b6a7
 c01-final-flist-clock-tree          rcfl_flist  final report       +77.0     0        +9.4     0         0      4,240       bc5b6a7
 c01-final-flist-clock-tree, final   rcfl_flist  final report       +72.9     0        +11.4    0         0      4,526       bc5b6a7
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
