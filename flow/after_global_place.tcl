@@ -4,6 +4,7 @@
 
 source $::env(RCFL_FLOW)/stage_util.tcl
 source $::env(RCFL_FLOW)/scan_stitch.tcl
+source $::env(RCFL_FLOW)/spare_place.tcl
 
 require_constrained_endpoints
 save_views 3_3_place_gp

@@ -18,10 +18,12 @@ $(top_RESULTS)/6_final.odb: $(top_RESULTS)/6_final.def ;
 final_FRAME = flow/frame.tcl flow/frame_util.tcl
 final_FLOORPLAN = flow/frame_floorplan.tcl flow/frame_tracks.tcl flow/frame_macros.tcl flow/frame_taps.tcl \
                   flow/frame_pdn.tcl flow/frame_check.tcl flow/frame_util.tcl flow/before_floorplan.tcl \
-                  flow/scan_swap.tcl flow/check_supply.tcl flow/after_floorplan.tcl flow/stage_util.tcl
+                  flow/scan_swap.tcl flow/check_supply.tcl flow/after_floorplan.tcl flow/stage_util.tcl \
+                  flow/spare_cells.tcl flow/spare_util.tcl
 
 cbank_final_HOOKS_floorplan    = $(final_FLOORPLAN) flow/partition_pdn.tcl
-cbank_final_HOOKS_global_place = flow/after_global_place.tcl flow/scan_stitch.tcl flow/stage_util.tcl
+cbank_final_HOOKS_global_place = flow/after_global_place.tcl flow/scan_stitch.tcl flow/stage_util.tcl \
+                                 flow/spare_place.tcl flow/spare_util.tcl
 cbank_final_HOOKS_place        = flow/after_detail_place.tcl flow/stage_util.tcl
 cbank_final_HOOKS_cts          = flow/before_cts.tcl flow/after_cts.tcl
 cbank_final_HOOKS_global_route = flow/after_global_route.tcl
@@ -35,7 +37,8 @@ flist_final_HOOKS_global_route = $(cbank_final_HOOKS_global_route)
 flist_final_HOOKS_final        = $(cbank_final_HOOKS_final)
 
 top_final_HOOKS_floorplan    = $(final_FLOORPLAN) flow/top_pdn.tcl flow/top_taps.tcl
-top_final_HOOKS_global_place = flow/top_global_place.tcl flow/top_scan.tcl flow/top_util.tcl flow/stage_util.tcl
+top_final_HOOKS_global_place = flow/top_global_place.tcl flow/top_scan.tcl flow/top_util.tcl flow/stage_util.tcl \
+                               flow/spare_place.tcl flow/spare_util.tcl
 top_final_HOOKS_place        = flow/top_placed.tcl flow/check_supply.tcl flow/stage_util.tcl
 top_final_HOOKS_cts          = flow/top_before_cts.tcl flow/top_after_cts.tcl flow/top_util.tcl
 top_final_HOOKS_global_route = flow/top_global_route.tcl
@@ -223,11 +226,11 @@ $(foreach corner,slow fast typical,$(top_final_FLIST_VIEWS)_$(corner).lib): $(to
 # limits, and at the top the channels and the M7 tracks kept for the chip
 .PHONY: check-layout-cbank-final check-layout-flist-final check-layout-top-final
 check-layout-cbank-final: $(cbank_final_RESULTS)/6_final.def
-	python3 scripts/check_cells.py $<
+	python3 scripts/check_cells.py --spares $<
 	python3 scripts/check_clock.py $(cbank_final_REPORTS)/6_final.clock.tsv
 
 check-layout-flist-final: $(flist_final_RESULTS)/6_final.def
-	python3 scripts/check_cells.py $<
+	python3 scripts/check_cells.py --spares $<
 	python3 scripts/check_clock.py $(flist_final_REPORTS)/6_final.clock.tsv
 
 check-layout-top-final: $(top_final_RESULTS)/6_final.def

@@ -72,7 +72,7 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/synth_odb.sha
 # Floorplan: outline, scan flops, macros, taps and power grid
 $$($(1)_STAMPS)/floorplan.sha: $$($(1)_RESULTS)/1_synth.odb flow/$(1)_macros.tcl flow/macro_util.tcl \
     flow/before_floorplan.tcl flow/scan_swap.tcl flow/partition_pdn.tcl flow/check_supply.tcl flow/after_floorplan.tcl \
-    flow/stage_util.tcl $$($(1)_CONFIG) FORCE
+    flow/spare_cells.tcl flow/spare_util.tcl flow/stage_util.tcl $$($(1)_CONFIG) FORCE
 	$$(call content_stamp,$$($(1)_STAGE))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/floorplan.sha
@@ -81,7 +81,8 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/floorplan.sha
 # Global placement, with the pins placed by interface between its two passes,
 # and the scan chains stitched after it
 $$($(1)_STAMPS)/global_place.sha: $$($(1)_RESULTS)/2_floorplan.odb flow/$(1)_pins.tcl flow/pin_util.tcl \
-    flow/after_global_place.tcl flow/scan_stitch.tcl flow/stage_util.tcl $$($(1)_CONFIG) FORCE
+    flow/after_global_place.tcl flow/scan_stitch.tcl flow/spare_place.tcl flow/spare_util.tcl flow/stage_util.tcl \
+    $$($(1)_CONFIG) FORCE
 	$$(call content_stamp,$$($(1)_STAGE))
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_STAMPS)/global_place.sha
@@ -149,7 +150,7 @@ scan-shift-$(1): $$($(1)_RESULTS)/6_final.def
 # Utilization, SLVT share, clock skew and insertion delay of the routed partition
 .PHONY: check-layout-$(1)
 check-layout-$(1): $$($(1)_RESULTS)/6_final.def
-	python3 scripts/check_cells.py $$($(1)_RESULTS)/6_final.def
+	python3 scripts/check_cells.py --spares $$($(1)_RESULTS)/6_final.def
 	python3 scripts/check_clock.py $$($(1)_DIR)/reports/asap7/$(2)/base/6_final.clock.tsv
 
 # Floorplan and scan targets of the placed partition

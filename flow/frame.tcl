@@ -15,6 +15,12 @@ set block [ord::get_db_block]
 # included. The macros' signal pins leave their nets, because the floorplan
 # reader joins pins to nets of the same name, which in the final netlist
 # need not be the same signals.
+# Nets kept from repair, the spares' ties among them, are freed first, since a
+# cell cannot leave a net that may not be touched.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
 set taps [open $::env(FRAME_TAPS) w]
 puts $taps "name\tmaster\tx\ty\torient\tstatus"
 set removed 0

@@ -63,7 +63,8 @@ $(top_RESULTS)/1_synth.odb: $(top_STAMPS)/synth_odb.sha
 # Floorplan: outline, scan flops, M7 tracks for the chip, partitions, taps and power grid
 $(top_STAMPS)/floorplan.sha: $(top_RESULTS)/1_synth.odb flow/top_outline.tcl flow/before_floorplan.tcl \
     flow/scan_swap.tcl flow/top_partitions.tcl flow/top_channels.tcl flow/top_taps.tcl flow/top_pdn.tcl \
-    flow/top_floorplan.tcl flow/after_floorplan.tcl flow/check_supply.tcl flow/stage_util.tcl $(top_CONFIG) FORCE
+    flow/top_floorplan.tcl flow/after_floorplan.tcl flow/check_supply.tcl flow/stage_util.tcl \
+    flow/spare_cells.tcl flow/spare_util.tcl $(top_CONFIG) FORCE
 	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/2_floorplan.odb: $(top_STAMPS)/floorplan.sha
@@ -71,7 +72,8 @@ $(top_RESULTS)/2_floorplan.odb: $(top_STAMPS)/floorplan.sha
 
 # Global placement, with the pins placed by interface between its two passes
 $(top_STAMPS)/global_place.sha: $(top_RESULTS)/2_floorplan.odb flow/top_pins.tcl flow/pin_util.tcl \
-    flow/top_global_place.tcl flow/top_scan.tcl flow/stage_util.tcl $(top_CONFIG) FORCE
+    flow/top_global_place.tcl flow/top_scan.tcl flow/spare_place.tcl flow/spare_util.tcl flow/stage_util.tcl \
+    $(top_CONFIG) FORCE
 	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/3_3_place_gp.odb: $(top_STAMPS)/global_place.sha
