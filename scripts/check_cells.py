@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_cells.py: utilization and SLVT share of a level
+# check_cells.py: utilization, SLVT share and spare cells of a level
 # ==============================================================================
 
 import argparse
@@ -11,7 +11,9 @@ import sys
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
 MAX_UTILIZATION_PCT = 48.0
 MAX_SLVT_PCT = 35.0
+MAX_SPARE_PCT = 2.0
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+SPARE_NAME = re.compile(r"spare_[a-z0-9]+_[a-z0-9]+(_[0-9]+)?$")
 
 
 def read_sizes(extra_lefs):
@@ -39,12 +41,12 @@ def read_def(path):
         site, x, y, across, up, step_x, step_y = match.groups()
         rows.append((int(x), int(y), int(x) + int(across) * int(step_x), int(y) + max(int(up) - 1, 0) * int(step_y), site))
     components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END\s+COMPONENTS", text, re.S | re.M).group(1)
-    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", components, re.M)
-    return {"units": units, "rows": rows, "masters": masters, "design": design, "die": die}
+    instances = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components, re.M)
+    return {"units": units, "rows": rows, "instances": instances, "design": design, "die": die}
 
 
 def measure(layout, sizes, partitions):
-    """Core, area of cells and taps, area of the partitions, and the cell and SLVT counts."""
+    """Core, area of cells and taps, area of the partitions, the logic cell and SLVT counts, and the spares."""
     units, rows = layout["units"], layout["rows"]
     row_height = min(sizes[name][1] for name in sizes if name.startswith("TAPCELL"))
     core = (min(r[0] for r in rows) / units, min(r[1] for r in rows) / units,
@@ -53,7 +55,8 @@ def measure(layout, sizes, partitions):
     partition_area = 0.0
     cells = 0
     slvt = 0
-    for master in layout["masters"]:
+    spares = {"cells": 0, "area": 0.0, "standard_area": 0.0}
+    for name, master in layout["instances"]:
         if master.startswith(("FILLER", "DECAP")):
             continue
         width, height = sizes[master]
@@ -61,12 +64,21 @@ def measure(layout, sizes, partitions):
             partition_area += width * height
             continue
         used += width * height
-        if master.startswith(PHYSICAL_ONLY) or "_ASAP7_75t_" not in master:
+        if "_ASAP7_75t_" not in master:
+            continue
+        spares["standard_area"] += width * height
+        if master.startswith(PHYSICAL_ONLY):
+            continue
+
+        # Spares are counted apart from the logic.
+        if SPARE_NAME.match(name):
+            spares["cells"] += 1
+            spares["area"] += width * height
             continue
         cells += 1
         if master.endswith("_ASAP7_75t_SL"):
             slvt += 1
-    return core, used, partition_area, cells, slvt
+    return core, used, partition_area, cells, slvt, spares
 
 
 def judge_utilization(name, core, used):
@@ -86,6 +98,7 @@ def main():
                              "and the limit applies to each partition on the DEF given with --partition-def")
     parser.add_argument("--partition-def", action="append", default=[],
                         help="DEF of a partition placed in this level, one for each --partition-lef")
+    parser.add_argument("--spares", action="store_true", help="the level must carry spare cells")
     args = parser.parse_args()
 
     partitions = {}
@@ -96,7 +109,7 @@ def main():
             partitions[name] = (float(width), float(height))
     sizes = read_sizes(args.partition_lef)
     layout = read_def(args.def_file)
-    core, used, partition_area, cells, slvt = measure(layout, sizes, partitions)
+    core, used, partition_area, cells, slvt, spares = measure(layout, sizes, partitions)
 
     failures = 0
     if partitions:
@@ -132,6 +145,19 @@ def main():
     ok = share <= MAX_SLVT_PCT
     failures += not ok
     print(f"{'pass' if ok else 'FAIL'}  SLVT share   {share:.1f}% ({slvt} of {cells} cells; at most {MAX_SLVT_PCT:.0f}%)")
+
+    # Share of the level's own standard cells and taps, macros and partitions
+    # left out
+    if spares["cells"]:
+        share = 100.0 * spares["area"] / spares["standard_area"]
+        ok = share <= MAX_SPARE_PCT
+        failures += not ok
+        print(f"{'pass' if ok else 'FAIL'}  spare cells  {spares['cells']} cells, {spares['area']:.1f} um2, "
+              f"{share:.2f}% of the level's {spares['standard_area']:.0f} um2 of standard cells "
+              f"(at most {MAX_SPARE_PCT:.0f}%)")
+    else:
+        failures += args.spares
+        print(f"{'FAIL' if args.spares else 'note'}  spare cells  none")
 
     print(f"{'FAILED' if failures else 'PASSED'}: {failures} failed")
     return 1 if failures else 0

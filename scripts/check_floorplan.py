@@ -828,10 +828,12 @@ def check_top_chains(report, design, require):
                 f"{len(first_stages)} chains end at a synchronizer's first stage"
                 + (": " + "; ".join(first_stages[:3]) if first_stages else ""))
 
+    # Spare flops have their clock pins tied and join no chain.
     plain = sorted(name for name, master in masters.items()
-                   if master.startswith(("DFF", "DHL", "DLL", "ASYNC")) and not re.search(r"\.u_(first|second)$", name))
+                   if master.startswith(("DFF", "DHL", "DLL", "ASYNC")) and not re.search(r"\.u_(first|second)$", name)
+                   and not re.match(r"spare_[a-z0-9]+_dff_[0-9]+$", name))
     report.item(not plain, "non-scan flops",
-                f"{len(plain)} plain flops or latches outside the reset synchronizers"
+                f"{len(plain)} plain flops or latches outside the reset synchronizers and spares"
                 + (f" ({', '.join(plain[:3])})" if plain else ""))
 
 
