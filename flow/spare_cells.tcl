@@ -28,7 +28,7 @@ foreach entry $plan {
     lassign $cell name type master_name
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
-      utl::error FLW 973 "the kit has no $master_name"
+      utl::error FLW 1013 "the kit has no $master_name"
     }
     set inst [odb::dbInst_create $block $master $name]
     if {$type in {tielo tiehi}} {
@@ -68,4 +68,4 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-utl::info FLW 974 "[llength $plan] spare groups, $created spare cells, $flagged of them and the tie nets kept from repair"
+utl::info FLW 1014 "[llength $plan] spare groups, $created spare cells, $flagged of them and the tie nets kept from repair"

@@ -6,9 +6,9 @@ source $::env(RCFL_FLOW)/spare_util.tcl
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
-set row   [[lindex [$block getRows] 0] getSite]
-set site_width  [$row getWidth]
-set site_height [$row getHeight]
+set site  [[lindex [$block getRows] 0] getSite]
+set site_width  [$site getWidth]
+set site_height [$site getHeight]
 
 # ------------------------------------------------------------------------------
 # Groups onto their points
@@ -27,7 +27,7 @@ foreach entry [spare_plan] {
   foreach cell [spare_group_cells $group] {
     set inst [$block findInst [lindex $cell 0]]
     if {$inst eq "NULL"} {
-      utl::error FLW 975 "spare cell [lindex $cell 0] was not created at the floorplan"
+      utl::error FLW 1015 "spare cell [lindex $cell 0] was not created at the floorplan"
     }
     lappend insts $inst
     incr width [[$inst getMaster] getWidth]
@@ -57,4 +57,4 @@ foreach entry [spare_plan] {
   puts $record [format "%s\t%.2f\t%.2f\t%d" $group [expr {$x / double($units)}] [expr {$y / double($units)}] [llength $insts]]
 }
 close $record
-utl::info FLW 976 "$moved spare cells moved to their groups' places"
+utl::info FLW 1016 "$moved spare cells moved to their groups' places"

@@ -66,7 +66,7 @@ set ::spare_clearance 3.0
 proc spare_level {} {
   set name [[ord::get_db_block] getName]
   if {![dict exists $::spare_levels $name]} {
-    utl::error FLW 971 "no spare cell groups are planned for $name"
+    utl::error FLW 1011 "no spare cell groups are planned for $name"
   }
   return [dict get $::spare_levels $name]
 }
@@ -180,7 +180,7 @@ proc spare_plan {} {
       }
     }
     if {![llength $points]} {
-      utl::info FLW 972 "no registers match $pattern, so the $prefix groups are left out"
+      utl::info FLW 1012 "no registers match $pattern, so the $prefix groups are left out"
       continue
     }
     set xs [lsort -integer [lmap point $points {lindex $point 0}]]
