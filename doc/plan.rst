@@ -373,6 +373,114 @@ rows on M7 to the north strip, with one register in the middle channel.
 The top has 160 pins on the north edge (2.1 um average pitch), 176 on the
 south edge (1.9 um) and 115 on the west edge (2.3 um).
 
+6.5 Spare cells
+---------------
+
+Every level carries groups of spare cells, so that a late functional fix can
+be made in the metal layers alone. A group contains the cells below, all of
+the kit's standard threshold voltage. The kit has no two-input multiplexer,
+so the AO22x1 serves as one, with one of the group's inverters on the select.
+The XOR gate is there for the parity of a count or ID word.
+
+========  ====================  =====  ================
+Type      Cell                  Count  Inputs tied to
+========  ====================  =====  ================
+invx1     INVx1_ASAP7_75t_R     2      TIELO
+invx2     INVx2_ASAP7_75t_R     2      TIELO
+nand2     NAND2xp5_ASAP7_75t_R  2      TIEHI
+nor2      NOR2xp33_ASAP7_75t_R  2      TIELO
+ao21      AO21x1_ASAP7_75t_R    1      TIEHI
+oa21      OA21x2_ASAP7_75t_R    1      TIELO
+mux2      AO22x1_ASAP7_75t_R    2      TIEHI
+xor2      XOR2xp5_ASAP7_75t_R   1      TIELO
+bufx2     BUFx2_ASAP7_75t_R     1      TIELO
+bufx4     BUFx4_ASAP7_75t_R     1      TIELO
+dff       DFFHQNx1_ASAP7_75t_R  2      TIELO
+tielo     TIELOx1_ASAP7_75t_R   1      n/a
+tiehi     TIEHIx1_ASAP7_75t_R   1      n/a
+========  ====================  =====  ================
+
+A group has 19 cells in 6.912 um of row, or 1.866 um2. Every input is tied to
+the group's own tie cell, and every output is left open. The flops' clock and
+data pins are tied low, so the flops are on no clock net, start and end no
+timed path, and join no scan chain, which takes only mux-scan flops. The
+gates, the tie cells and the tie nets are marked dont_touch, so that repair
+neither resizes nor removes them. The flops are left unmarked, since a marked
+flop can stop the clock tree builder, and nothing reaches them anyway.
+No sign-off entry lists the spares, since they drive nothing.
+
+Groups stand on an even grid over the core and, in addition, near the logic
+that a late fix most likely touches. That logic is found by register name in
+the flat netlist, and each of those groups stands at the centre of an equal
+slice of the matching registers, cut along the longer side of their spread.
+A grid point within 3 um of a macro or partition moves to the nearest edge of
+that keep-out. A point that then lies closer than half a pitch to an earlier
+group is dropped. The groups are created at the floorplan, so that the
+utilization at the floorplan counts them, and moved to their points after
+global placement and the scan stitch. Detailed placement then makes them
+legal, which moved them by about 1.5 um.
+
+The grid and the groups near logic of each level are as follows.
+
+==============  ==========================  ==================================================
+Level           Grid (pitch in um)          Groups near logic (registers)
+==============  ==========================  ==================================================
+``rcfl_cbank``  3 x 4 (24.0 x 31.2)         two at each bank's update loop (``read_word``,
+                                            ``prior_word``, ``last_word``, ``p7_*``)
+``rcfl_flist``  12 x 2 (26.5 x 55.2)        two at each fence lane, one at the epochs, two at
+                                            the allocation ports
+``rcfl_top``    6 x 4 (55.2 x 70.0), moved  four at dispatch, one at merge, two at the
+                into the strips and         allocation ports, two at pool accounting (final
+                channels                    revision only)
+==============  ==========================  ==================================================
+
+The next table gives the count, area and share of each level. The share is
+the spares' area over the level's own standard cells and taps on the routed
+layout, with macros and partitions left out, and must not exceed 2%. The
+utilization check measures it.
+
+==============  ==============  =====  ==========  ===========  ============
+Level           Groups          Cells  Area (um2)  Share, base  Share, final
+==============  ==============  =====  ==========  ===========  ============
+``rcfl_cbank``  20              380    37.3        1.23%        1.20%
+``rcfl_flist``  35              665    65.3        1.52%        1.43%
+``rcfl_top``    29 (final 31)   551    54.1        1.49%        1.16%
+                                (589)  (57.9)
+==============  ==============  =====  ==========  ===========  ============
+
+The spares add 0.41 points of utilization in a count-bank partition and 0.19
+in the free-list partition. With them the partitions stand as follows, within
+the limit of 48%.
+
+==============  ========  =========  ======
+Level           Revision  Floorplan  Routed
+==============  ========  =========  ======
+``rcfl_cbank``  base      43.4%      46.4%
+``rcfl_cbank``  final     44.0%      47.1%
+``rcfl_flist``  base      43.1%      44.2%
+``rcfl_flist``  final     43.9%      45.0%
+==============  ========  =========  ======
+
+A spare is named ``spare_<group>_<type>_<index>`` (for example
+``spare_loop2a_nand2_1``), its tie cells ``spare_<group>_tielo`` and
+``spare_<group>_tiehi``, and their nets ``spare_<group>_tielo_net`` and
+``spare_<group>_tiehi_net``. Grid groups are named by row and column from the
+south-west corner (``r0c0``), and the others by their logic and a letter
+(``loop0a``, ``fence3b``, ``dispatchc``). Each layout run lists its groups and
+their points in its report ``spare_groups.tsv``.
+
+An ECO finds the nearest unused spare of a type with ``nearest_spare`` of
+flow/spare_find.tcl, in a session with the routed database loaded. It takes
+the type and a point in um, and returns the name of the nearest spare of that
+type whose output is on no net, or an empty string when none is left::
+
+    source flow/spare_find.tcl
+    nearest_spare nand2 35.2 60.0
+
+The ECO must clear the dont_touch marks of the spare and of its tie net
+before it moves the spare's inputs off the tie, because the database refuses
+to change a marked net or cell.
+
 7. Timing budgets
 =================
 

@@ -30,4 +30,10 @@ f01-release-run              rcfl_top    sign-off PASS      +105.3    0        +
 f01-release-run, final       rcfl_cbank  sign-off PASS      +47.5     0        +9.3     0         0      3,030       bc5b6a7
 f01-release-run, final       rcfl_flist  sign-off PASS      +75.6     0        +9.2     0         0      4,421       bc5b6a7
 f01-release-run, final       rcfl_top    sign-off PASS      +36.2     0        +8.4     0         0      4,778       bc5b6a7
+s01-spare-cells              rcfl_cbank  sign-off partial   +72.0     0        +9.7     n/a       n/a    3,004       bc5b6a7
+s01-spare-cells              rcfl_flist  sign-off partial   +92.5     0        +6.8     n/a       n/a    4,185       bc5b6a7
+s01-spare-cells              rcfl_top    sign-off partial   +54.2     0        +7.2     n/a       n/a    3,473       bc5b6a7
+s01-spare-cells, final       rcfl_cbank  sign-off partial   +34.5     0        +8.8     n/a       n/a    3,064       bc5b6a7
+s01-spare-cells, final       rcfl_flist  routed (flow)      +83.9     0        +9.9     n/a       n/a    see record  bc5b6a7
+s01-spare-cells, final       rcfl_top    routed (flow)      +39.6     0        +8.4     n/a       n/a    see record  bc5b6a7
 ===========================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
