@@ -8,10 +8,10 @@ GDS on three layout threads, in a build folder that held the release layouts
 before. Synthesis gave netlists identical to the release run's, so the
 figures below differ from it by the spares and what placement did around them.
 Sign-off ran its structure, equivalence, crossings, constraint, clock,
-placement, electrical and slack checks on the base partitions and on the final
-count bank, which also ran its frozen check against the base database. The top
-was given the placement, structure, electrical and slack checks on its base
-revision only.
+placement, electrical and slack checks on both revisions of both partitions,
+the final ones with their frozen check against the base databases. The top was
+given the placement, structure, electrical and slack checks, and its final
+revision the frozen check too.
 
 The first layout of the final count bank stopped while its frame was read from
 the base database, because the frame removes every base cell and the spares'
@@ -41,9 +41,9 @@ utilization, floorplan   43.0 to 43.4%    43.6 to 44.0%    43.0 to 43.1%      43
 utilization, routed      45.8 to 46.4%    46.7 to 47.1%    44.1 to 44.2%      44.9 to 45.0%
 setup, flow (ps)         +65.9 to +58.8   +39.6 to +23.3   +79.8 to +84.0     +74.2 to +83.9
 hold, flow (ps)          +10.0 to +10.1   +9.7 to +8.7     +9.7 to +8.5       +9.5 to +9.9
-setup, sign-off (ps)     +81.7 to +72.0   +47.5 to +34.5   +86.8 to +92.5     not run
-hold, sign-off (ps)      +9.7 to +9.7     +9.3 to +8.8     +9.5 to +6.8       not run
-sign-off checks run      9 PASS           10 PASS          9 PASS             none
+setup, sign-off (ps)     +81.7 to +72.0   +47.5 to +34.5   +86.8 to +92.5     +75.6 to +85.7
+hold, sign-off (ps)      +9.7 to +9.7     +9.3 to +8.8     +9.5 to +6.8       +9.2 to +9.7
+sign-off checks run      9 PASS           10 PASS          9 PASS             10 PASS
 =======================  ===============  ===============  =================  ====================
 
 =======================  ===================  ===================
@@ -53,8 +53,9 @@ spare groups, cells      29, 551              31, 589
 spare share of cells     1.49%                1.16%
 setup, flow (ps)         +94.8 to +54.0       +40.7 to +39.6
 hold, flow (ps)          +10.0 to +7.7        +8.1 to +8.4
-setup, sign-off (ps)     +105.3 to +54.2             not run
-hold, sign-off (ps)      +10.5 to +7.2              not run
+setup, sign-off (ps)     +105.3 to +54.2      +36.2 to +19.6
+hold, sign-off (ps)      +10.5 to +7.2        +8.4 to +9.0
+sign-off checks run      4 PASS               5 PASS
 =======================  ===================  ===================
 
 The spares also moved pins. Each base level places its pins between its two
@@ -65,18 +66,26 @@ The final revision takes its pins from the new base layouts, so its frozen
 check still passes, but the hand-off LEF of each level differs from release
 1.0. Pins read from a file at the floorplan would keep them in place.
 
-The count bank lost 10 to 13 ps of setup at sign-off. Its update loop is the
-critical path, and eight of its 20 groups stand at the centre of the loop
-registers, where they push loop cells a little apart. The base top lost 51 ps
+The count bank lost 10 to 13 ps of setup at sign-off. The base's worst path
+is now in the free arbiter (``u_free.start[0]`` to ``u_free.credits[5]``,
++72.0 ps), and the final's is the update loop, from ``slot_select`` of bank 2
+to its macro's write (+34.5 ps). Eight of the 20 groups stand at the centre of
+the loop registers, which pushes loop cells a little apart. This was not
+checked cell by cell. The base top lost 51 ps
 at sign-off. Its worst path now runs from the moved pin ``set_valid[0]``
 through eight buffers to its port's credit counter (+54.2 ps), and the next
 are the register block's 32-bit counters in the west strip and the middle
-channel (+62.3 ps), where three grid groups stand. Every level
-still meets setup and hold with margin.
+channel (+62.3 ps), where three grid groups stand. The final top's worst path
+is the pool accounting's headroom update (+19.6 ps), as in the release layout,
+whose own report gave it +40.7 ps against +39.6 ps now. Every level still
+meets setup and hold.
 
 The base count bank's own checks passed with the spares: its 15 chains
 shifted with no wrong bit (2,983 scan flops, the spare flops on none), and its
-clock skew was 30.3 ps at SS with an insertion delay of 226.0 ps.
+clock skew was 30.3 ps at SS with an insertion delay of 226.0 ps. Its placed
+netlist was proved equal to the RTL by the equivalence target of the landing
+checks, its floorplan check passed, and its early sign-off passed on the placed
+DEF.
 
 The utilization check was seen to fail on bad inputs. With --spares it gave
 ``FAIL  spare cells  none`` (exit 1) on the release run's routed count bank,
@@ -87,8 +96,7 @@ spare. The top's floorplan check gave ``FAIL  non-scan flops   1 plain flops
 or latches outside the reset synchronizers and spares (stray_dff_0)`` (exit 1)
 on a copy of the placed top in which one spare flop was renamed.
 
-Not run: the sign-off checks of the final free list and the final top, the
-top's crossing, constraint, clock and equivalence checks, DRC, LVS, antennas,
+Not run: the top's crossing, constraint, clock and equivalence checks, DRC, LVS, antennas,
 IR drop, power, gate-level simulation and the bench on the netlists with
 spares, the scan shift of every level but the base count bank, and the
 top's flat timing and other own checks.
