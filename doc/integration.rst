@@ -443,10 +443,14 @@ Level           Base, routed  Final (estimate,       Final, routed              
 ==============  ============  =====================  ==============================  =====
 
 The top's figure is its own cells and taps over the area that the partitions
-leave. The base revision gave SIGNOFF PASS at every level with the top's t01
-layout (r02, t01). The verdict on the top's hand-off layout is
-SIGNOFF PASS in release run f01, and every level of the final revision gave
-SIGNOFF PASS there too.
+leave. Every level now carries spare cells for metal-only fixes (specification,
+section Spare cells), which the figures above predate. With them the count bank
+is at 46.4% (base) and 47.1% (final) routed, and the free list at 44.2% and
+45.0% (s01). A chip-level fix inside a partition takes that partition's spares,
+found by name as the specification gives. The base revision gave SIGNOFF PASS
+at every level with the top's t01 layout (r02, t01). The verdict on the top's
+hand-off layout is SIGNOFF PASS in release run f01, and every level of the
+final revision gave SIGNOFF PASS there too.
 
 11. Hand-off views
 ==================
