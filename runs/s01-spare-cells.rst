@@ -85,7 +85,11 @@ shifted with no wrong bit (2,983 scan flops, the spare flops on none), and its
 clock skew was 30.3 ps at SS with an insertion delay of 226.0 ps. Its placed
 netlist was proved equal to the RTL by the equivalence target of the landing
 checks, its floorplan check passed, and its early sign-off passed on the placed
-DEF.
+DEF. The scan shift also passed through every chain of the base free
+list (15 chains, 6,343 scan flops) and of the base top through all levels (16
+chains), as it did through the final count bank, free list and top, and the
+four-state check after reset passed on the three base routed
+netlists (31,200 bits in 1,114 cycles, none unknown).
 
 The utilization check was seen to fail on bad inputs. With --spares it gave
 ``FAIL  spare cells  none`` (exit 1) on the release run's routed count bank,
@@ -96,7 +100,7 @@ spare. The top's floorplan check gave ``FAIL  non-scan flops   1 plain flops
 or latches outside the reset synchronizers and spares (stray_dff_0)`` (exit 1)
 on a copy of the placed top in which one spare flop was renamed.
 
-Not run: the top's crossing, constraint, clock and equivalence checks, DRC, LVS, antennas,
-IR drop, power, gate-level simulation and the bench on the netlists with
-spares, the scan shift of every level but the base count bank, and the
-top's flat timing and other own checks.
+Not run: the top's crossing, constraint, clock and equivalence checks, DRC,
+LVS, antennas, IR drop, power, gate-level simulation and the bench on the
+netlists with spares, and the top's flat timing, clock balance, IR sum and
+other own checks.
