@@ -34,4 +34,10 @@ x01-final-four-state                rcfl_top    four-state check   n/a       n/a
 h01-handoff-views                   all levels  hand-off checks    n/a       n/a      n/a      n/a       n/a    n/a         bc5b6a7
 c01-final-flist-clock-tree          rcfl_flist  final report       +77.0     0        +9.4     0         0      4,240       bc5b6a7
 c01-final-flist-clock-tree, final   rcfl_flist  final report       +72.9     0        +11.4    0         0      4,526       bc5b6a7
+s01-spare-cells                     rcfl_cbank  sign-off partial   +72.0     0        +9.7     n/a       n/a    3,004       bc5b6a7
+s01-spare-cells                     rcfl_flist  sign-off partial   +92.5     0        +6.8     n/a       n/a    4,185       bc5b6a7
+s01-spare-cells                     rcfl_top    sign-off partial   +54.2     0        +7.2     n/a       n/a    3,473       bc5b6a7
+s01-spare-cells, final              rcfl_cbank  sign-off partial   +34.5     0        +8.8     n/a       n/a    3,064       bc5b6a7
+s01-spare-cells, final              rcfl_flist  routed (flow)      +83.9     0        +9.9     n/a       n/a    see record  bc5b6a7
+s01-spare-cells, final              rcfl_top    routed (flow)      +39.6     0        +8.4     n/a       n/a    see record  bc5b6a7
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
