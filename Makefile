@@ -27,6 +27,7 @@ help:
 	@echo "make synth place abstract   partition flow through placement"
 	@echo "make xcheck      four-state check of the control outputs on the RTL"
 	@echo "make xcheck-netlist   the same on the routed netlists"
+	@echo "make check-pins  routed pins of both revisions against the pin files"
 
 ci:
 	scripts/ci.sh
@@ -84,6 +85,29 @@ xcheck-netlist:
 	$(call xcheck_run,$(XCHECK_DIR)/netlist,RCFL_XCHECK_NETLIST,$(XCHECK_DIR)/netlist/cells.v $(XCHECK_MACROS) $(XCHECK_NETLISTS))
 
 # ------------------------------------------------------------------------------
+# Pins of release 1.0
+# ------------------------------------------------------------------------------
+
+# The pin files are written once from the routed databases of release 1.0
+# (tag v1.0), built in the folder given as RELEASE_BUILD.
+PIN_SOURCE = release 1.0 (commit c0db96f)
+
+.PHONY: pin-files check-pins
+pin-files:
+	@test -n "$(RELEASE_BUILD)" || { echo "pin-files: RELEASE_BUILD must name the build folder of release 1.0"; exit 1; }
+	$(foreach level,cbank flist top,python3 scripts/pin_file.py write --level rcfl_$(level) --source '$(PIN_SOURCE)' \
+	  --output pins/rcfl_$(level).pins $(RELEASE_BUILD)/flow_$(level)/results/asap7/rcfl_$(level)/base/6_final.def &&) true
+
+# Routed pins of every level in both revisions against the pin files. The
+# layouts are only read, never built from here.
+PIN_LAYOUTS = $(foreach level,cbank flist top,\
+                rcfl_$(level)=pins/rcfl_$(level).pins,$($(level)_RESULTS)/6_final.def \
+                rcfl_$(level)_final=pins/rcfl_$(level).pins,$($(level)_final_RESULTS)/6_final.def)
+
+check-pins:
+	python3 scripts/pin_file.py check $(PIN_LAYOUTS)
+
+# ------------------------------------------------------------------------------
 # Whole sign-off of each level
 # ------------------------------------------------------------------------------
 
@@ -99,7 +123,8 @@ signoff: own-checks
 signoff-runs: $(addprefix signoff-,$(LEVELS)) $(addsuffix _final,$(addprefix signoff-,$(LEVELS)))
 
 own-checks: signoff-runs
-	$(MAKE) --no-print-directory checks-cbank checks-flist checks-top check-floorplan-top hold-buffers-top xcheck-netlist
+	$(MAKE) --no-print-directory checks-cbank checks-flist checks-top check-floorplan-top hold-buffers-top xcheck-netlist \
+	  check-pins
 	$(MAKE) --no-print-directory checks-final
 
 signoff-rcfl_cbank: gds-cbank
