@@ -243,12 +243,13 @@ register port                                                               west
 scan (``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``)                west   34
 ==========================================================================  =====  ====
 
-Pins stand at least 12 routing tracks apart, 0.576 um on M4 and M5, by the
-top's layout settings. The specification gives the average pitch over each
-whole edge as 2.1 um north, 1.9 um south and 2.3 um west (section Pins and
-layers). Because the pins stand in groups, they are closer within a group, and
-the hand-off LEF gives the place of every pin. The pool pins (``deq_pool``,
-``alloc_pool``, ``alloc_rsp_deny``) exist in both revisions.
+Pins stand at least 12 routing tracks apart, 0.576 um on M4 and M5, as placed
+for release 1.0 and kept since in the top's pin file. The specification gives
+the average pitch over each whole edge as 2.1 um north, 1.9 um south and 2.3
+um west (section Pins and layers). Because the pins stand in groups, they are
+closer within a group, and the hand-off LEF gives the place of every pin. The
+pool pins (``deq_pool``, ``alloc_pool``, ``alloc_rsp_deny``) exist in both
+revisions.
 
 6. Supplies and IR drop
 =======================

@@ -373,6 +373,20 @@ rows on M7 to the north strip, with one register in the middle channel.
 The top has 160 pins on the north edge (2.1 um average pitch), 176 on the
 south edge (1.9 um) and 115 on the west edge (2.3 um).
 
+The pins of every level are frozen at release 1.0, because the chip has taken
+them from its hand-off views. Each level has a pin file in pins/, written from
+the routed database of release 1.0 and never edited by hand. It gives every
+pin's name, use, direction, edge, layer and rectangle, the supply pins
+included. The flow places each signal pin at its rectangle, locked, between
+the two global placement passes, where release 1.0 placed its pins, and the
+power grid draws the supply pins. A later netlist, spare cells included,
+therefore cannot move a pin, and the netlist of release 1.0 gives its layout
+again. The flow's own pin placement step finds no pin left to place. The
+final revision takes its pins from the base revision's routed database, as it
+takes the rest of the frame. ``make check-pins`` compares the routed pins
+of both revisions at every level with the pin files and fails on any pin that
+is missing, extra, or differs in direction, layer or rectangle.
+
 7. Timing budgets
 =================
 

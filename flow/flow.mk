@@ -78,9 +78,9 @@ $$($(1)_STAMPS)/floorplan.sha: $$($(1)_RESULTS)/1_synth.odb flow/$(1)_macros.tcl
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/floorplan.sha
 	$$($(1)_ORFS) do-floorplan
 
-# Global placement, with the pins placed by interface between its two passes,
-# and the scan chains stitched after it
-$$($(1)_STAMPS)/global_place.sha: $$($(1)_RESULTS)/2_floorplan.odb flow/$(1)_pins.tcl flow/pin_util.tcl \
+# Global placement, with the pins placed from the pin file between its two
+# passes, and the scan chains stitched after it
+$$($(1)_STAMPS)/global_place.sha: $$($(1)_RESULTS)/2_floorplan.odb pins/$(2).pins flow/pins.tcl \
     flow/after_global_place.tcl flow/scan_stitch.tcl flow/stage_util.tcl $$($(1)_CONFIG) FORCE
 	$$(call content_stamp,$$($(1)_STAGE))
 

@@ -25,9 +25,6 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
-
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
@@ -43,6 +40,11 @@ export POST_PDN_TCL       = $(RCFL_FLOW)/after_floorplan.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export TNS_END_PERCENT        = 100
 
+# Pins are placed from the level's pin file, and locked, just before the
+# stock pin placement, which then finds no pin to place. They are placed at
+# the same point as in release 1.0, so that an unchanged netlist gives the
+# same layout.
+export PRE_IO_PLACEMENT_TCL  = $(RCFL_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCFL_FLOW)/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RCFL_FLOW)/after_detail_place.tcl
 

@@ -16,5 +16,4 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORE_AREA = 1.08 1.08 73.116 125.82
 export DIE_AREA  = 0 0 74.196 126.90
 
-export MACRO_PLACEMENT_TCL  = $(RCFL_FLOW)/cbank_macros.tcl
-export PRE_IO_PLACEMENT_TCL = $(RCFL_FLOW)/cbank_pins.tcl
+export MACRO_PLACEMENT_TCL = $(RCFL_FLOW)/cbank_macros.tcl

@@ -16,5 +16,4 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORE_AREA = 1.08 1.08 319.086 111.51
 export DIE_AREA  = 0 0 320.166 112.59
 
-export MACRO_PLACEMENT_TCL  = $(RCFL_FLOW)/flist_macros.tcl
-export PRE_IO_PLACEMENT_TCL = $(RCFL_FLOW)/flist_pins.tcl
+export MACRO_PLACEMENT_TCL = $(RCFL_FLOW)/flist_macros.tcl

@@ -49,12 +49,6 @@ export TOP_CORE_MARGIN     = 1.08
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
-# Pins stand twelve tracks apart (0.576 um on M4 and M5), so that each
-# interface spreads over its span instead of packing at one end.
-export IO_PLACER_H     = M4
-export IO_PLACER_V     = M5
-export PLACE_PINS_ARGS = -min_distance 12 -min_distance_in_tracks
-
 # Rows stop 1.08 um short of each partition.
 export TOP_PARTITION_HALO = 1.08
 export MACRO_ROWS_HALO_X  = $(TOP_PARTITION_HALO)
@@ -75,7 +69,11 @@ export POST_PDN_TCL         = $(RCFL_FLOW)/top_floorplan.tcl
 export PLACE_DENSITY   = 0.55
 export TNS_END_PERCENT = 100
 
-export PRE_IO_PLACEMENT_TCL  = $(RCFL_FLOW)/top_pins.tcl
+# Pins are placed from the level's pin file, and locked, just before the
+# stock pin placement, which then finds no pin to place. They are placed at
+# the same point as in release 1.0, so that an unchanged netlist gives the
+# same layout.
+export PRE_IO_PLACEMENT_TCL  = $(RCFL_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCFL_FLOW)/top_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RCFL_FLOW)/top_placed.tcl
 

@@ -69,8 +69,9 @@ $(top_STAMPS)/floorplan.sha: $(top_RESULTS)/1_synth.odb flow/top_outline.tcl flo
 $(top_RESULTS)/2_floorplan.odb: $(top_STAMPS)/floorplan.sha
 	$(top_ORFS) do-floorplan
 
-# Global placement, with the pins placed by interface between its two passes
-$(top_STAMPS)/global_place.sha: $(top_RESULTS)/2_floorplan.odb flow/top_pins.tcl flow/pin_util.tcl \
+# Global placement, with the pins placed from the pin file between its two
+# passes, and the scan chains stitched after it
+$(top_STAMPS)/global_place.sha: $(top_RESULTS)/2_floorplan.odb pins/rcfl_top.pins flow/pins.tcl \
     flow/top_global_place.tcl flow/top_scan.tcl flow/stage_util.tcl $(top_CONFIG) FORCE
 	$(call content_stamp,$(top_STAGE))
 

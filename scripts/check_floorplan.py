@@ -597,13 +597,7 @@ def kept_tracks(design):
     return [start + index * step for index in range(0, count, top_m7_tracks.KEPT_EVERY)], step, count
 
 
-def check_top_pins(report, design, config, core, free_list):
-    settings = {"IO_PLACER_V": "M5", "IO_PLACER_H": "M4"}
-    wrong = [f"{name} {config.get(name)} (rules {layer})" for name, layer in settings.items()
-             if config.get(name) != layer]
-    report.item(not wrong, "pin layers", "; ".join(wrong) if wrong else
-                "IO_PLACER_V M5 (north and south) and IO_PLACER_H M4 (west), as the rules")
-
+def check_top_pins(report, design, core, free_list):
     die = design["die"]
     signals = [p for p in design["pins"] if p["use"] not in ("POWER", "GROUND") and p["place"] is not None]
     counts = {edge: 0 for edge in ("north", "south", "east", "west")}
@@ -862,7 +856,7 @@ def check_top(report, args, config):
                                    "which need the partitions placed")
     check_pins(report, design, "rcfl_top")
     if placed:
-        check_top_pins(report, design, config, core, placed[1])
+        check_top_pins(report, design, core, placed[1])
     check_layers(report, design, config, "rcfl_top")
     check_top_layers(report, design, args.def_file, partition_layers)
     check_top_chains(report, design, args.chains)
