@@ -29,6 +29,7 @@ help:
 	@echo "make xcheck-netlist   the same on the routed netlists"
 	@echo "make xcheck-final     four-state check of the final revision's RTL"
 	@echo "make xcheck-netlist-final   the same on the final revision's routed netlists"
+	@echo "make check-pins  routed pins of both revisions against the pin files"
 
 ci:
 	scripts/ci.sh
@@ -85,6 +86,29 @@ xcheck-netlist:
 	python3 -c 'import sys; sys.path.insert(0, "scripts"); import scan_shift; scan_shift.write_cell_library(sys.argv[1])' \
 	  $(XCHECK_DIR)/netlist/cells.v
 	$(call xcheck_run,$(XCHECK_DIR)/netlist,RCFL_XCHECK_NETLIST,$(XCHECK_DIR)/netlist/cells.v $(XCHECK_MACROS) $(XCHECK_NETLISTS))
+
+# ------------------------------------------------------------------------------
+# Pins of release 1.0
+# ------------------------------------------------------------------------------
+
+# The pin files are written once from the routed databases of release 1.0
+# (tag v1.0), built in the folder given as RELEASE_BUILD.
+PIN_SOURCE = release 1.0 (commit c0db96f)
+
+.PHONY: pin-files check-pins
+pin-files:
+	@test -n "$(RELEASE_BUILD)" || { echo "pin-files: RELEASE_BUILD must name the build folder of release 1.0"; exit 1; }
+	$(foreach level,cbank flist top,python3 scripts/pin_file.py write --level rcfl_$(level) --source '$(PIN_SOURCE)' \
+	  --output pins/rcfl_$(level).pins $(RELEASE_BUILD)/flow_$(level)/results/asap7/rcfl_$(level)/base/6_final.def &&) true
+
+# Routed pins of every level in both revisions against the pin files. The
+# layouts are only read, never built from here.
+PIN_LAYOUTS = $(foreach level,cbank flist top,\
+                rcfl_$(level)=pins/rcfl_$(level).pins,$($(level)_RESULTS)/6_final.def \
+                rcfl_$(level)_final=pins/rcfl_$(level).pins,$($(level)_final_RESULTS)/6_final.def)
+
+check-pins:
+	python3 scripts/pin_file.py check $(PIN_LAYOUTS)
 
 # ------------------------------------------------------------------------------
 # Whole sign-off of each level
@@ -164,7 +188,7 @@ signoff-rcfl_top_final: gds-top-final abstract-cbank-final abstract-flist-final 
 # The IR-drop sums read the sign-off reports.
 own-checks: own-checks-base checks-final handoff-checks-final
 
-own-checks-base: checks-cbank checks-flist checks-top check-floorplan-top hold-buffers-top xcheck-netlist \
+own-checks-base: checks-cbank checks-flist checks-top check-floorplan-top hold-buffers-top xcheck-netlist check-pins \
                  handoff-checks
 
 # The hand-off constraints take the port reference from each level's run.

@@ -373,16 +373,6 @@ rows on M7 to the north strip, with one register in the middle channel.
 The top has 160 pins on the north edge (2.1 um average pitch), 176 on the
 south edge (1.9 um) and 115 on the west edge (2.3 um).
 
-6.5 Spare cells
----------------
-
-Every level carries groups of spare cells, so that a late functional fix can
-be made in the metal layers alone. A group contains the cells below, all of
-the kit's standard threshold voltage. The kit has no two-input multiplexer,
-so the AO22x1 serves as one, with one of the group's inverters on the select.
-The XOR gate is there for the parity of a count or ID word.
-
-========  ====================  =====  ================
 Type      Cell                  Count  Inputs tied to
 ========  ====================  =====  ================
 invx1     INVx1_ASAP7_75t_R     2      TIELO
@@ -480,7 +470,31 @@ type whose output is on no net, or an empty string when none is left::
 The ECO must clear the dont_touch marks of the spare and of its tie net
 before it moves the spare's inputs off the tie, because the database refuses
 to change a marked net or cell.
+=======
+The pins of every level are frozen at release 1.0, because the chip has taken
+them from its hand-off views. Each level has a pin file in pins/, written from
+the routed database of release 1.0 and never edited by hand. It gives every
+pin's name, use, direction, edge, layer and rectangle, the supply pins
+included. The flow places each signal pin at its rectangle, locked, between
+the two global placement passes, where release 1.0 placed its pins, and the
+power grid draws the supply pins. A later netlist, spare cells included,
+therefore cannot move a pin, and the netlist of release 1.0 gives its layout
+again. The flow's own pin placement step finds no pin left to place. The
+final revision takes its pins from the base revision's routed database, as it
+takes the rest of the frame. ``make check-pins`` compares the routed pins
+of both revisions at every level with the pin files and fails on any pin that
+is missing, extra, or differs in direction, layer or rectangle.
 
+6.5 Spare cells
+---------------
+
+Every level carries groups of spare cells, so that a late functional fix can
+be made in the metal layers alone. A group contains the cells below, all of
+the kit's standard threshold voltage. The kit has no two-input multiplexer,
+so the AO22x1 serves as one, with one of the group's inverters on the select.
+The XOR gate is there for the parity of a count or ID word.
+
+========  ====================  =====  =========
 7. Timing budgets
 =================
 
