@@ -30,4 +30,10 @@ f01-release-run              rcfl_top    sign-off PASS      +105.3    0        +
 f01-release-run, final       rcfl_cbank  sign-off PASS      +47.5     0        +9.3     0         0      3,030       bc5b6a7
 f01-release-run, final       rcfl_flist  sign-off PASS      +75.6     0        +9.2     0         0      4,421       bc5b6a7
 f01-release-run, final       rcfl_top    sign-off PASS      +36.2     0        +8.4     0         0      4,778       bc5b6a7
+k01-pins-frozen, floorplan   rcfl_cbank  sign-off slack     +35.6     0        +8.8     n/a       n/a    see record  c0db96f
+k01-pins-frozen, floorplan   rcfl_flist  sign-off slack     +82.1     0        +9.5     n/a       n/a    see record  c0db96f
+k01-pins-frozen              rcfl_cbank  sign-off slack     +81.7     0        +9.7     n/a       n/a    see record  c0db96f
+k01 (flow report)            rcfl_cbank  routed             +65.9     0        +10.0    n/a       0      see record  c0db96f
+k01 (flow report)            rcfl_flist  routed             +79.8     0        +9.7     n/a       0      see record  c0db96f
+k01 (flow report)            rcfl_top    routed             +94.8     0        +10.0    n/a       0      see record  c0db96f
 ===========================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
