@@ -40,4 +40,10 @@ s01-spare-cells                     rcfl_top    sign-off partial   +54.2     0  
 s01-spare-cells, final              rcfl_cbank  sign-off partial   +34.5     0        +8.8     n/a       n/a    3,064       bc5b6a7
 s01-spare-cells, final              rcfl_flist  routed (flow)      +83.9     0        +9.9     n/a       n/a    see record  bc5b6a7
 s01-spare-cells, final              rcfl_top    routed (flow)      +39.6     0        +8.4     n/a       n/a    see record  bc5b6a7
+k01-pins-frozen, floorplan          rcfl_cbank  sign-off slack     +35.6     0        +8.8     n/a       n/a    see record  c0db96f
+k01-pins-frozen, floorplan          rcfl_flist  sign-off slack     +82.1     0        +9.5     n/a       n/a    see record  c0db96f
+k01-pins-frozen                     rcfl_cbank  sign-off slack     +81.7     0        +9.7     n/a       n/a    see record  c0db96f
+k01 (flow report)                   rcfl_cbank  routed             +65.9     0        +10.0    n/a       0      see record  c0db96f
+k01 (flow report)                   rcfl_flist  routed             +79.8     0        +9.7     n/a       0      see record  c0db96f
+k01 (flow report)                   rcfl_top    routed             +94.8     0        +10.0    n/a       0      see record  c0db96f
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
