@@ -17,7 +17,7 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 MACROS = ["fakeregfile_128x64", "fakeram_256x128"]
 TOP = "rcfl_top"
 SECTIONS = ["== setup", "== hold", "== violators"]
-FIGURE = re.compile(r"FLAT (setup|hold|tns|ths|port_delays|done) (-?\d+(?:\.\d+)?)")
+FIGURE = re.compile(r"FLAT (setup|hold|tns|ths|port_delays|spare_flops|done) (-?\d+(?:\.\d+)?)")
 REFERENCE = re.compile(r"FLAT reference (\S+) (\S+) (-?\d+\.\d+) (-?\d+\.\d+) (\d+)")
 COUNT = re.compile(r"FLAT (registers|macros) (\d+) timed (\d+) top (\d+)")
 UNTIMED = re.compile(r"FLAT untimed (\d+) ?(\S*)")
@@ -126,11 +126,21 @@ def session(mode, corner, args, modules, copies):
     # Every register and macro must launch on a clock edge: a clock reaches
     # its clock pin and its output carries that clock's data. A clock gate
     # that passes only the falling edge leaves the first without the second.
+    # Spare flops are counted apart, and only where their clock pin is on
+    # their group's low tie net, as the specification's spare cells are.
     lines += [
         "set ::flat_untimed {}",
+        "set ::flat_spares 0",
         "set counts {registers {0 0 0} macros {0 0 0}}",
         "foreach cell [all_registers -cells] {",
         "  set name [get_full_name $cell]",
+        "  if {[regexp {(^|/)spare_([^/]+)_dff_[0-9]+$} $name -> scope group]} {",
+        "    set clock_net [get_nets -quiet -of_objects [get_pins -quiet $name/CLK]]",
+        "    if {[llength $clock_net] && [regexp \"(^|/)spare_${group}_tielo_net\\$\" [get_full_name $clock_net]]} {",
+        "      incr ::flat_spares",
+        "      continue",
+        "    }",
+        "  }",
         f'  set kind [expr {{[get_property $cell ref_name] in {{{" ".join(MACROS)}}} ? "macros" : "registers"}}]',
         "  lassign [dict get $counts $kind] all timed top",
         "  incr all",
@@ -146,6 +156,7 @@ def session(mode, corner, args, modules, copies):
         "}",
         "dict for {kind count} $counts { puts [format \"FLAT %s %d timed %d top %d\" $kind {*}$count] }",
         'puts [format "FLAT untimed %d %s" [llength $::flat_untimed] [lindex [lsort $::flat_untimed] 0]]',
+        'puts "FLAT spare_flops $::flat_spares"',
     ]
 
     # Chain paths alone, as a figure beside the mode's worst path
@@ -210,7 +221,7 @@ def run(job):
                 figures[match.group(1)] = float(match.group(2))
         elif re.match(r"(Error|\[ERROR)", line):
             problems.append(line)
-    missing = [name for name in ("port_delays", "registers", "macros", "untimed", "scan_inputs",
+    missing = [name for name in ("port_delays", "registers", "macros", "untimed", "spare_flops", "scan_inputs",
                                  "setup", "hold", "tns", "ths", "done") if name not in figures]
     if missing:
         problems.append(f"no result ({', '.join(missing)})")
@@ -300,7 +311,8 @@ def main():
                 registers, timed, top = figures["registers"]
                 macros, macros_timed, _ = figures["macros"]
                 print(f"note  {mode:<5} {corner:<5} {timed} of {registers} registers timed ({top} in the top), "
-                      f"{macros_timed} of {macros} macros")
+                      f"{macros_timed} of {macros} macros, {int(figures.get('spare_flops', 0))} spare flops "
+                      f"left out with their clock pins tied low")
             if mode in STATIC_INPUTS:
                 port, clock = STATIC_INPUTS[mode]
                 print(f"note  {mode:<5} {corner:<5} {port} timed as a static input of {clock}, not held by "
