@@ -118,18 +118,20 @@ check-pins:
 # fails at the end if any of them failed. SIGNOFF_FLAGS goes to every run
 # (--record to renew runs/signoff.csv, or --release).
 #
-# Memory and time, measured once on an idle machine (run record f02):
+# Peak memory of a run's whole process tree and its wall time, measured once
+# on the release 1.0 layouts with other work beside them (run record f02,
+# which also gives the figures of the release run itself):
 #
-#   run                      jobs  peak     wall
-#   partition, either        4     see f02  see f02
-#   top, either revision     4     see f02  see f02
-#   layout flow, any level   3     see f02  see f02
+#   run                     jobs  peak      wall
+#   rcfl_cbank              4     8.5 GiB   22 min
+#   rcfl_top                4     11.4 GiB  86 min
 #
 # Rule: the four partition runs take two fixed slots (one for each partition,
 # base then final), and each top run starts once its layout and its
-# partitions' runs exist, so at most two partition runs, two top runs and the
-# layouts in flight stay within the machine's 47 GiB. The own checks of a
-# revision start after that revision's top run.
+# partitions' runs exist. Two partition runs, two top runs and the layouts
+# (under 1 GiB each at three threads) then stay under 45 GiB of the machine's
+# 47 GiB even at their peaks together. The own checks of a revision that time
+# or simulate the whole top start after that revision's top run.
 SIGNOFF_FLAGS     ?=
 SIGNOFF_MAKE_JOBS ?= 6
 SIGNOFF_JOBS_PARTITION = 4
