@@ -219,6 +219,64 @@ sign-off pass.
 |      | bound and no bench run.                  |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
+Seven findings were raised when release 1.0 was read as the chip's
+integration team reads a hand-off. They were closed in release 1.1.
+
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
++======+==========================================+==========+====================================+========================+
+| G1   | make -k -j6 signoff from a clean         | serious  | Partition runs take -j 4 in two    | release run f02; make  |
+|      | checkout ran out of memory on the 47 GiB |          | fixed slots, the top runs -j 4 and | signoff                |
+|      | machine: the kernel killed the final     |          | start when their layout and        |                        |
+|      | free list's sign-off run while four      |          | partitions' runs exist, a failed   |                        |
+|      | partition runs at their default jobs and |          | run lets the rest go on, and each  |                        |
+|      | a layout ran side by side. make -k then  |          | run's peak memory and wall time is |                        |
+|      | skipped every own check, and the final   |          | written beside its log.            |                        |
+|      | top failed levels and record.            |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| G2   | The top's hand-off LEF drew one M7       | serious  | The hand-off LEF is written from   | run record h01; check- |
+|      | obstruction over the whole outline, so a |          | the routed DEF, with M7 obstructed | handoff-lef            |
+|      | chip router kept off all 1,737 kept      |          | only around the block's own M7     |                        |
+|      | tracks.                                  |          | shapes grown by the layer's        |                        |
+|      |                                          |          | spacing. An own check reads the    |                        |
+|      |                                          |          | LEF and the layout.                |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| G3   | The hand-off mode constraints began by   | serious  | make handoff writes each level's   | run record h01; check- |
+|      | sourcing a script of the sign-off        |          | constraints for each corner with   | handoff-sdc            |
+|      | installation to find the port reference, |          | sign-off's reference register      |                        |
+|      | so a chip flow without it stopped on the |          | named, and a plain timing session  |                        |
+|      | first line.                              |          | on the hand-off folder alone is    |                        |
+|      |                                          |          | compared with sign-off.            |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| G4   | The pin placer placed the pins between   | serious  | Each level's pins stand in a pin   | run record k01; check- |
+|      | the two placement passes, so any netlist |          | file written from release 1.0's    | pins                   |
+|      | change could move pins that the chip     |          | routed database, and the layout    |                        |
+|      | took from release 1.0. The spare cells   |          | places every pin from it, locked.  |                        |
+|      | alone moved 776 of 1,133.                |          | An own check compares the routed   |                        |
+|      |                                          |          | pins of both revisions with the    |                        |
+|      |                                          |          | files.                             |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| G5   | Neither revision had spare cells, so a   | minor    | Groups of 19 spare cells stand on  | run record s01;        |
+|      | late fix after release would need a new  |          | a grid and near the logic that a   | utilization check      |
+|      | layout.                                  |          | late fix most likely touches,      |                        |
+|      |                                          |          | under 2% of each level's cells     |                        |
+|      |                                          |          | (specification, section Spare      |                        |
+|      |                                          |          | cells).                            |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| G6   | The final free list's latest clock       | minor    | The free list's tree is rooted on  | run record c01;        |
+|      | arrival at SS was 310.8 ps against the   |          | a BUFx16f at the clock pin. With   | check_clock.py         |
+|      | project's 300 ps rule. The tree builder  |          | the spare cells and pin files the  |                        |
+|      | chose a BUFx8 root 46 um from the clock  |          | final free list reads 289.6 ps and |                        |
+|      | pin and added a rank of single-fanout    |          | the base 255.8 ps.                 |                        |
+|      | repeaters.                               |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| G7   | The four-state check after reset did not | minor    | A patch of the final bench drives  | run record x01;        |
+|      | cover the final revision, whose bench    |          | the pool pins as the interface     | xcheck-final, xcheck-  |
+|      | held the pool pins unknown.              |          | specification allows, and the      | netlist-final          |
+|      |                                          |          | check runs on the final RTL and    |                        |
+|      |                                          |          | routed netlists.                   |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+
 2. Checked and found sound
 ==========================
 
