@@ -13,18 +13,18 @@ rcfl_cbank,bench_one_port_sets_per_cycle,1
 rcfl_cbank,bench_sets_per_cycle,4
 rcfl_cbank,bench_steady_end_ns,6121.1
 rcfl_cbank,bench_steady_start_ns,946.7
-rcfl_cbank,cell_area_um2,2947.97
+rcfl_cbank,cell_area_um2,3015.1
 rcfl_cbank,core_area_um2,8985.77
 rcfl_cbank,die_area_um2,9415.47
 rcfl_cbank,excepted_endpoints,0
 rcfl_cbank,exceptions,2
-rcfl_cbank,hold_slack_ns,0.009713
+rcfl_cbank,hold_slack_ns,0.009752
 rcfl_cbank,period_ns,1.176
-rcfl_cbank,power_mw,41.5937
-rcfl_cbank,setup_slack_ns,0.081661
+rcfl_cbank,power_mw,41.6209
+rcfl_cbank,setup_slack_ns,0.052476
 rcfl_cbank,synth_cells,16628
 rcfl_cbank,timed_endpoints,13376
-rcfl_cbank,wire_length_um,187317
+rcfl_cbank,wire_length_um,187561
 rcfl_cbank_final,bench_alloc_latency_max_cycles,5
 rcfl_cbank_final,bench_alloc_latency_min_cycles,5
 rcfl_cbank_final,bench_allocations_per_cycle,4
@@ -60,18 +60,18 @@ rcfl_cbank_final,bench_turn_period_port4_cycles,18
 rcfl_cbank_final,bench_turn_period_port5_cycles,18
 rcfl_cbank_final,bench_turn_period_port6_cycles,18
 rcfl_cbank_final,bench_turn_period_port7_cycles,18
-rcfl_cbank_final,cell_area_um2,3029.97
+rcfl_cbank_final,cell_area_um2,3044.38
 rcfl_cbank_final,core_area_um2,8985.77
 rcfl_cbank_final,die_area_um2,9415.47
 rcfl_cbank_final,excepted_endpoints,0
 rcfl_cbank_final,exceptions,2
-rcfl_cbank_final,hold_slack_ns,0.009345
+rcfl_cbank_final,hold_slack_ns,0.008037
 rcfl_cbank_final,period_ns,1.176
-rcfl_cbank_final,power_mw,41.9618
-rcfl_cbank_final,setup_slack_ns,0.047465
+rcfl_cbank_final,power_mw,41.9621
+rcfl_cbank_final,setup_slack_ns,0.016943
 rcfl_cbank_final,synth_cells,16697
 rcfl_cbank_final,timed_endpoints,13748
-rcfl_cbank_final,wire_length_um,181173
+rcfl_cbank_final,wire_length_um,179972
 rcfl_flist,bench_alloc_latency_max_cycles,5
 rcfl_flist,bench_alloc_latency_min_cycles,5
 rcfl_flist,bench_allocations_per_cycle,4
@@ -86,18 +86,18 @@ rcfl_flist,bench_one_port_sets_per_cycle,1
 rcfl_flist,bench_sets_per_cycle,4
 rcfl_flist,bench_steady_end_ns,6121.1
 rcfl_flist,bench_steady_start_ns,946.7
-rcfl_flist,cell_area_um2,4132.63
+rcfl_flist,cell_area_um2,4342.17
 rcfl_flist,core_area_um2,35117.4
 rcfl_flist,die_area_um2,36047.5
 rcfl_flist,excepted_endpoints,0
 rcfl_flist,exceptions,2
-rcfl_flist,hold_slack_ns,0.009464
+rcfl_flist,hold_slack_ns,0.007104
 rcfl_flist,period_ns,1.176
-rcfl_flist,power_mw,73.3641
-rcfl_flist,setup_slack_ns,0.086811
+rcfl_flist,power_mw,73.5446
+rcfl_flist,setup_slack_ns,0.078953
 rcfl_flist,synth_cells,18178
 rcfl_flist,timed_endpoints,28188
-rcfl_flist,wire_length_um,213014
+rcfl_flist,wire_length_um,218870
 rcfl_flist_final,bench_alloc_latency_max_cycles,5
 rcfl_flist_final,bench_alloc_latency_min_cycles,5
 rcfl_flist_final,bench_allocations_per_cycle,4
@@ -133,18 +133,18 @@ rcfl_flist_final,bench_turn_period_port4_cycles,18
 rcfl_flist_final,bench_turn_period_port5_cycles,18
 rcfl_flist_final,bench_turn_period_port6_cycles,18
 rcfl_flist_final,bench_turn_period_port7_cycles,18
-rcfl_flist_final,cell_area_um2,4420.58
+rcfl_flist_final,cell_area_um2,4609.42
 rcfl_flist_final,core_area_um2,35117.4
 rcfl_flist_final,die_area_um2,36047.5
 rcfl_flist_final,excepted_endpoints,0
 rcfl_flist_final,exceptions,2
-rcfl_flist_final,hold_slack_ns,0.009152
+rcfl_flist_final,hold_slack_ns,0.001248
 rcfl_flist_final,period_ns,1.176
-rcfl_flist_final,power_mw,73.8027
-rcfl_flist_final,setup_slack_ns,0.075564
+rcfl_flist_final,power_mw,74.0202
+rcfl_flist_final,setup_slack_ns,0.063463
 rcfl_flist_final,synth_cells,19245
 rcfl_flist_final,timed_endpoints,30732
-rcfl_flist_final,wire_length_um,226886
+rcfl_flist_final,wire_length_um,228882
 rcfl_top,bench_alloc_latency_max_cycles,5
 rcfl_top,bench_alloc_latency_min_cycles,5
 rcfl_top,bench_allocations_per_cycle,4
@@ -176,19 +176,19 @@ rcfl_top,bench_turn_period_port4_cycles,18
 rcfl_top,bench_turn_period_port5_cycles,18
 rcfl_top,bench_turn_period_port6_cycles,18
 rcfl_top,bench_turn_period_port7_cycles,18
-rcfl_top,cell_area_um2,3450.12
+rcfl_top,cell_area_um2,3477.65
 rcfl_top,core_area_um2,92027.3
 rcfl_top,die_area_um2,93347.5
 rcfl_top,excepted_endpoints,216
 rcfl_top,exceptions,15
-rcfl_top,hold_slack_ns,0.010481
+rcfl_top,hold_slack_ns,0.007374
 rcfl_top,max_delays_ns,11.176
 rcfl_top,period_ns,1.176
 rcfl_top,power_mw,249.516
-rcfl_top,setup_slack_ns,0.105279
+rcfl_top,setup_slack_ns,0.046244
 rcfl_top,synth_cells,14538
 rcfl_top,timed_endpoints,17608
-rcfl_top,wire_length_um,257589
+rcfl_top,wire_length_um,256249
 rcfl_top_final,bench_alloc_latency_max_cycles,5
 rcfl_top_final,bench_alloc_latency_min_cycles,5
 rcfl_top_final,bench_allocations_per_cycle,4
@@ -224,16 +224,16 @@ rcfl_top_final,bench_turn_period_port4_cycles,18
 rcfl_top_final,bench_turn_period_port5_cycles,18
 rcfl_top_final,bench_turn_period_port6_cycles,18
 rcfl_top_final,bench_turn_period_port7_cycles,18
-rcfl_top_final,cell_area_um2,4777.84
+rcfl_top_final,cell_area_um2,4601.87
 rcfl_top_final,core_area_um2,92027.3
 rcfl_top_final,die_area_um2,93347.5
 rcfl_top_final,excepted_endpoints,252
 rcfl_top_final,exceptions,15
-rcfl_top_final,hold_slack_ns,0.008369
+rcfl_top_final,hold_slack_ns,0.004076
 rcfl_top_final,max_delays_ns,11.176
 rcfl_top_final,period_ns,1.176
 rcfl_top_final,power_mw,254.533
-rcfl_top_final,setup_slack_ns,0.036243
+rcfl_top_final,setup_slack_ns,0.055495
 rcfl_top_final,synth_cells,20058
 rcfl_top_final,timed_endpoints,22244
-rcfl_top_final,wire_length_um,369842
+rcfl_top_final,wire_length_um,328810
