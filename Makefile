@@ -203,7 +203,8 @@ handoff-checks-final: handoff-final
 
 ifdef SIGNOFF_CONTINUE
 scan-shift-top flat-timing-top hold-buffers-top xcheck-netlist ir-drop-top handoff: | signoff-rcfl_top
-scan-shift-top-final flat-timing-top-final ir-drop-top-final handoff-final: | signoff-rcfl_top_final
+scan-shift-top-final flat-timing-top-final xcheck-netlist-final ir-drop-top-final handoff-final: | signoff-rcfl_top_final
+check-pins: | signoff-rcfl_top signoff-rcfl_top_final
 endif
 
 # ------------------------------------------------------------------------------
