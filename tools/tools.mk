@@ -20,6 +20,10 @@ PNR_EXE = /usr/local/bin/laypnr
 # The tree builder spends skew on setup unless it is bounded (ps).
 PNR_CTS_OPTIONS = -max_skew 30
 
+# At 30 ps the final top's tree came out with 53 ps of skew of its own and
+# 50.5 ps over the top's registers at SS. At 15 ps it gave 18 and 24.1 ps.
+PNR_CTS_OPTIONS_top_final = -max_skew 15
+
 # ------------------------------------------------------------------------------
 # Simulation (poppy), four-state, without cell delays
 # ------------------------------------------------------------------------------
