@@ -91,7 +91,7 @@ $(1)_final_ROUTE   = $$($(1)_final_CONFIG) flow/stage_util.tcl
 $(1)_final_STAGE   = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
                      DESIGN_CONFIG=$$(abspath flow/$(2)_final.mk) WORK_HOME=$$(abspath $$($(1)_final_DIR)) \
                      FRAME_BASE=$$(abspath $$($(1)_final_BASE)) \
-                     OPENROAD_EXE=$$(PNR_EXE) DONT_USE_CELLS='$$(FLOW_DONT_USE)' PNR_CTS_OPTIONS='$$(PNR_CTS_OPTIONS)' \
+                     OPENROAD_EXE=$$(PNR_EXE) DONT_USE_CELLS='$$(FLOW_DONT_USE)' PNR_CTS_OPTIONS='$$(or $$(PNR_CTS_OPTIONS_$(1)_final),$$(PNR_CTS_OPTIONS))' \
                      $$($(1)_final_ARGS)
 $(1)_final_ORFS    = $$($(1)_final_STAGE) NUM_CORES=$$(FLOW_THREADS)
 
