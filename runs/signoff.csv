@@ -224,16 +224,16 @@ rcfl_top_final,bench_turn_period_port4_cycles,18
 rcfl_top_final,bench_turn_period_port5_cycles,18
 rcfl_top_final,bench_turn_period_port6_cycles,18
 rcfl_top_final,bench_turn_period_port7_cycles,18
-rcfl_top_final,cell_area_um2,4601.87
+rcfl_top_final,cell_area_um2,4610.98
 rcfl_top_final,core_area_um2,92027.3
 rcfl_top_final,die_area_um2,93347.5
 rcfl_top_final,excepted_endpoints,252
 rcfl_top_final,exceptions,15
-rcfl_top_final,hold_slack_ns,0.004076
+rcfl_top_final,hold_slack_ns,0.006232
 rcfl_top_final,max_delays_ns,11.176
 rcfl_top_final,period_ns,1.176
 rcfl_top_final,power_mw,254.533
-rcfl_top_final,setup_slack_ns,0.055495
+rcfl_top_final,setup_slack_ns,0.033222
 rcfl_top_final,synth_cells,20058
 rcfl_top_final,timed_endpoints,22244
-rcfl_top_final,wire_length_um,328810
+rcfl_top_final,wire_length_um,324124
