@@ -14,12 +14,14 @@ revisions, the base revision and the final revision with pool accounting, have
 the same outline and the same pins.
 
 Each figure below names the run it comes from, as a run record (r01, r02, t01,
-t02, t03, h01) or the sign-off report of that run. The top was signed off in
-run t01 on commit e32c5d1. Its layout was rebuilt afterwards with fewer hold
-buffers and the dispatch turns of review row D4 (run t03, commit d3bde3c), and
-the hand-off views are of that later layout, which release run f01 signed
-off. Figures marked
-(estimate) rest on the SRAMs' typical-only models (section 12).
+t02, t03, h01, k01, s01, c01, f02) or the sign-off report of that run. The
+hand-off views are those of release 1.1, whose layouts release run f02 built
+and signed off on commit 2ce5bc6. Release 1.1 keeps the pins of release 1.0
+and adds spare cells at every level. Tables whose rows name earlier runs
+(r02, t01, t03, f01) give the figures of earlier layouts of the same outlines
+and pins. The sign-off figures of release 1.1's layouts are given in section
+10, and in full in run record f02. Figures marked (estimate) rest on the
+SRAMs' typical-only models (section 12).
 
 2. Clocks
 =========
@@ -456,24 +458,34 @@ logic                            reference                 about 5.6% more cell 
 The utilization of each level, the area of cells, taps and macros over the
 core, is given below.
 
-==============  ============  =====================  ==============================  =====
-Level           Base, routed  Final (estimate,       Final, routed                   Limit
+==============  ============  =====================  =============  =====
+Level           Base, routed  Final (estimate,       Final, routed  Limit
                               specification)
-==============  ============  =====================  ==============================  =====
-``rcfl_cbank``  45.8% (r02)   about 46.4%            46.7% (f01)                     48%
-``rcfl_flist``  44.1% (r02)   about 45.0%            44.9% (f01)                     48%
-``rcfl_top``    20.6% (t01)   about 24%              not judged                      none
-==============  ============  =====================  ==============================  =====
+==============  ============  =====================  =============  =====
+``rcfl_cbank``  46.5% (f02)   about 46.4%            46.8% (f02)    48%
+``rcfl_flist``  44.7% (f02)   about 45.0%            45.4% (f02)    48%
+``rcfl_top``    19.8% (f02)   about 24%              26.1% (f02)    none
+==============  ============  =====================  =============  =====
 
 The top's figure is its own cells and taps over the area that the partitions
-leave. Every level now carries spare cells for metal-only fixes (specification,
-section Spare cells), which the figures above predate. With them the count bank
-is at 46.4% (base) and 47.1% (final) routed, and the free list at 44.2% and
-45.0% (s01). A chip-level fix inside a partition takes that partition's spares,
-found by name as the specification gives. The base revision gave SIGNOFF PASS
-at every level with the top's t01 layout (r02, t01). The verdict on the top's
-hand-off layout is SIGNOFF PASS in release run f01, and every level of the
-final revision gave SIGNOFF PASS there too.
+leave. The figures include the spare cells for metal-only fixes
+(specification, section Spare cells). A chip-level fix inside a partition takes
+that partition's spares, found by name as the specification gives.
+
+Release run f02 gave SIGNOFF PASS with the release bars at every level of both
+revisions. Its main figures are listed below (setup at SS and hold at FF in
+sign-off, flat timing across the levels by the project's own check, in ps).
+
+==================================  ============  ============  ============  ============  ============  ============
+Figure                              cbank         flist         top           cbank,        flist,        top,
+                                                                              final         final         final
+==================================  ============  ============  ============  ============  ============  ============
+setup                               +52.5         +79.0         +50.4         +16.9         +63.5         +33.2
+hold                                +9.8          +7.1          +7.2          +8.0          +1.2          +6.2
+mean clock arrival, SS / FF         194 / 110     220 / 130     380 / 239     186 / 106     258 / 159     437 / 266
+static IR drop, VDD / VSS (%)       0.44 / 0.46   0.47 / 0.44   1.13 / 0.99   0.44 / 0.46   0.49 / 0.50   1.14 / 1.00
+flat timing, setup / hold           n/a           n/a           +38.2 / +7.0  n/a           n/a           +28.5 / +5.6
+==================================  ============  ============  ============  ============  ============  ============
 
 11. Hand-off views
 ==================
@@ -516,8 +528,9 @@ scripts/handoff_sdc.py from the committed mode constraints and from the
 constraints as read by the level's last sign-off run, which ``make handoff``
 therefore needs (``HANDOFF_SIGNOFF``, build/signoff by default). The
 reference register of ``clk`` and the arrival that sign-off measured at it
-are listed below for the functional mode. The shift mode has the same
-registers.
+are listed below for the functional mode, as release run f01 found them on
+the layouts of release 1.0. The files of a hand-off folder name those of the
+layouts that it holds. The shift mode has the same registers.
 
 ==============  ========  ======  ==================================================  ========
 Level           Revision  Corner  Register                                            Arrival

@@ -373,6 +373,30 @@ rows on M7 to the north strip, with one register in the middle channel.
 The top has 160 pins on the north edge (2.1 um average pitch), 176 on the
 south edge (1.9 um) and 115 on the west edge (2.3 um).
 
+The pins of every level are frozen at release 1.0, because the chip has taken
+them from its hand-off views. Each level has a pin file in pins/, written from
+the routed database of release 1.0 and never edited by hand. It gives every
+pin's name, use, direction, edge, layer and rectangle, the supply pins
+included. The flow places each signal pin at its rectangle, locked, between
+the two global placement passes, where release 1.0 placed its pins, and the
+power grid draws the supply pins. A later netlist, spare cells included,
+therefore cannot move a pin, and the netlist of release 1.0 gives its layout
+again. The flow's own pin placement step finds no pin left to place. The
+final revision takes its pins from the base revision's routed database, as it
+takes the rest of the frame. ``make check-pins`` compares the routed pins
+of both revisions at every level with the pin files and fails on any pin that
+is missing, extra, or differs in direction, layer or rectangle.
+
+6.5 Spare cells
+---------------
+
+Every level carries groups of spare cells, so that a late functional fix can
+be made in the metal layers alone. A group contains the cells below, all of
+the kit's standard threshold voltage. The kit has no two-input multiplexer,
+so the AO22x1 serves as one, with one of the group's inverters on the select.
+The XOR gate is there for the parity of a count or ID word.
+
+========  ====================  =====  ================
 Type      Cell                  Count  Inputs tied to
 ========  ====================  =====  ================
 invx1     INVx1_ASAP7_75t_R     2      TIELO
@@ -424,31 +448,31 @@ Level           Grid (pitch in um)          Groups near logic (registers)
                 channels                    revision only)
 ==============  ==========================  ==================================================
 
-The next table gives the count, area and share of each level. The share is
-the spares' area over the level's own standard cells and taps on the routed
-layout, with macros and partitions left out, and must not exceed 2%. The
+The next table gives the count, area and share of each level in release
+run f02. The share is the spares' area over the level's own standard cells
+and taps on the routed layout, with macros and partitions left out, and must not exceed 2%. The
 utilization check measures it.
 
 ==============  ==============  =====  ==========  ===========  ============
 Level           Groups          Cells  Area (um2)  Share, base  Share, final
 ==============  ==============  =====  ==========  ===========  ============
-``rcfl_cbank``  20              380    37.3        1.23%        1.20%
-``rcfl_flist``  35              665    65.3        1.52%        1.43%
-``rcfl_top``    29 (final 31)   551    54.1        1.49%        1.16%
+``rcfl_cbank``  20              380    37.3        1.22%        1.21%
+``rcfl_flist``  35              665    65.3        1.47%        1.38%
+``rcfl_top``    29 (final 31)   551    54.1        1.50%        1.21%
                                 (589)  (57.9)
 ==============  ==============  =====  ==========  ===========  ============
 
 The spares add 0.41 points of utilization in a count-bank partition and 0.19
 in the free-list partition. With them the partitions stand as follows, within
-the limit of 48%.
+the limit of 48%, at the floorplan in run s01 and routed in release run f02.
 
 ==============  ========  =========  ======
 Level           Revision  Floorplan  Routed
 ==============  ========  =========  ======
-``rcfl_cbank``  base      43.4%      46.4%
-``rcfl_cbank``  final     44.0%      47.1%
-``rcfl_flist``  base      43.1%      44.2%
-``rcfl_flist``  final     43.9%      45.0%
+``rcfl_cbank``  base      43.4%      46.5%
+``rcfl_cbank``  final     44.0%      46.8%
+``rcfl_flist``  base      43.1%      44.7%
+``rcfl_flist``  final     43.9%      45.4%
 ==============  ========  =========  ======
 
 A spare is named ``spare_<group>_<type>_<index>`` (for example
@@ -470,31 +494,7 @@ type whose output is on no net, or an empty string when none is left::
 The ECO must clear the dont_touch marks of the spare and of its tie net
 before it moves the spare's inputs off the tie, because the database refuses
 to change a marked net or cell.
-=======
-The pins of every level are frozen at release 1.0, because the chip has taken
-them from its hand-off views. Each level has a pin file in pins/, written from
-the routed database of release 1.0 and never edited by hand. It gives every
-pin's name, use, direction, edge, layer and rectangle, the supply pins
-included. The flow places each signal pin at its rectangle, locked, between
-the two global placement passes, where release 1.0 placed its pins, and the
-power grid draws the supply pins. A later netlist, spare cells included,
-therefore cannot move a pin, and the netlist of release 1.0 gives its layout
-again. The flow's own pin placement step finds no pin left to place. The
-final revision takes its pins from the base revision's routed database, as it
-takes the rest of the frame. ``make check-pins`` compares the routed pins
-of both revisions at every level with the pin files and fails on any pin that
-is missing, extra, or differs in direction, layer or rectangle.
 
-6.5 Spare cells
----------------
-
-Every level carries groups of spare cells, so that a late functional fix can
-be made in the metal layers alone. A group contains the cells below, all of
-the kit's standard threshold voltage. The kit has no two-input multiplexer,
-so the AO22x1 serves as one, with one of the group's inverters on the select.
-The XOR gate is there for the parity of a count or ID word.
-
-========  ====================  =====  =========
 7. Timing budgets
 =================
 
