@@ -46,10 +46,10 @@ k01-pins-frozen                     rcfl_cbank  sign-off slack     +81.7     0  
 k01 (flow report)                   rcfl_cbank  routed             +65.9     0        +10.0    n/a       0      see record  c0db96f
 k01 (flow report)                   rcfl_flist  routed             +79.8     0        +9.7     n/a       0      see record  c0db96f
 k01 (flow report)                   rcfl_top    routed             +94.8     0        +10.0    n/a       0      see record  c0db96f
-f02-release-run                     rcfl_cbank  sign-off PASS      +52.5     0       n/a       0         0      3,015       2ce5bc6
-f02-release-run                     rcfl_flist  sign-off PASS      +79.0     0       n/a       0         0      4,342       2ce5bc6
-f02-release-run                     rcfl_top    sign-off PASS      +50.4     0       n/a       0         0      3,450       2ce5bc6
-f02-release-run, final              rcfl_cbank  sign-off PASS      +16.9     0       n/a       0         0      3,044       2ce5bc6
-f02-release-run, final              rcfl_flist  sign-off PASS      +63.5     0       n/a       0         0      4,609       2ce5bc6
-f02-release-run, final              rcfl_top    sign-off PASS      +33.2     0       n/a       0         0      4,611       2ce5bc6
+f02-release-run                     rcfl_cbank  sign-off PASS      +52.5     0        +9.8     n/a       0      3,015       2ce5bc6
+f02-release-run                     rcfl_flist  sign-off PASS      +79.0     0        +7.1     n/a       0      4,342       2ce5bc6
+f02-release-run                     rcfl_top    sign-off PASS      +50.4     0        +7.2     n/a       0      3,450       2ce5bc6
+f02-release-run, final              rcfl_cbank  sign-off PASS      +16.9     0        +8.0     n/a       0      3,044       2ce5bc6
+f02-release-run, final              rcfl_flist  sign-off PASS      +63.5     0        +1.2     n/a       0      4,609       2ce5bc6
+f02-release-run, final              rcfl_top    sign-off PASS      +33.2     0        +6.2     n/a       0      4,611       2ce5bc6
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
