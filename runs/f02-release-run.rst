@@ -227,5 +227,5 @@ the base top only. The tops' power was not recorded from whole partition runs.
 The final count bank keeps +16.9 ps of setup and the final free list +1.2 ps
 of hold at FF, both positive but the thinnest margins of the release. CI was
 not run beside the release run. It passed (19 checks) in a fresh clone of
-commit dc42120 before the run, in 11.4 minutes while a sign-off run of the
-final top loaded the machine.
+commit dc42120 before the run, and in 9.9 minutes on the idle machine in a
+fresh clone of commit 681b654 after it.
