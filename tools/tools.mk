@@ -102,3 +102,50 @@ $$($(1)_EQUIVALENCE)/pass: $(6)
 .PHONY: equivalence-$(1)
 equivalence-$(1): $$($(1)_EQUIVALENCE)/pass
 endef
+
+# ------------------------------------------------------------------------------
+# Equivalence (eqcheck) of an ECO's layout netlist against the new synthesis
+# ------------------------------------------------------------------------------
+
+# The new registers are spare flops under their own names, so registers are
+# matched by behaviour. Scan is held off, and the chains' outputs are taken off
+# both netlists.
+ECO_EQUIVALENCE_SETTINGS = \
+  mode: settled| \
+  clock: [clk, reg_clk]| \
+  control_rule: off| \
+  constants: {scan_en: 0, scan_mode: 0}| \
+  threads: $(FLOW_THREADS)| \
+  budget_wall_s: 1800| \
+  report_json: report.json| \
+  log_file: eqcheck.log
+
+ECO_EQUIVALENCE_PORTS = perl -0pe '$(foreach port,$(EQUIVALENCE_REMOVED_PORTS),s/\s*,\s*$(port)(?=\s*[,\x29])//; s/^(\s*)output(\s*\[\d+:\d+\])?\s*$(port);/$$1wire$$2 $(port);/m;)'
+
+# $(1) short name, $(2) netlist of the new synthesis, $(3) layout netlist,
+# $(4) RTL sources, which give the partitions' pins. eqcheck runs in the real
+# folder, with its inputs one folder below.
+define eco_equivalence_rules
+$(1)_ECO_EQUIVALENCE = $$(BUILD)/eco_$(1)/equivalence
+
+$$($(1)_ECO_EQUIVALENCE)/pass: $(2) $(3)
+	rm -rf $$($(1)_ECO_EQUIVALENCE) && mkdir -p $$($(1)_ECO_EQUIVALENCE)/in
+	gatesyn ref --top rcfl_top $$(addprefix --lib ,$$(EQUIVALENCE_LIBS)) --blackbox rcfl_cbank --blackbox rcfl_flist \
+	  -o $$($(1)_ECO_EQUIVALENCE)/in/ref.v $(4) > $$($(1)_ECO_EQUIVALENCE)/ref.log 2>&1 \
+	  || { tail $$($(1)_ECO_EQUIVALENCE)/ref.log; exit 1; }
+	$$(ECO_EQUIVALENCE_PORTS) $(2) > $$($(1)_ECO_EQUIVALENCE)/in/golden.v
+	$$(ECO_EQUIVALENCE_PORTS) $(3) > $$($(1)_ECO_EQUIVALENCE)/in/net.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/golden.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: rcfl_top"; \
+	  echo "verilog_design2_top: rcfl_top"; \
+	  echo "liberty_files: [$$(subst $$(space),$$(comma)$$(space),$$(strip $$(EQUIVALENCE_LIBS)))]"; \
+	  echo '$$(ECO_EQUIVALENCE_SETTINGS)' | tr '|' '\n' | sed 's/^ *//'; } > $$($(1)_ECO_EQUIVALENCE)/job.yaml
+	cd $$($(1)_ECO_EQUIVALENCE) && cd -P . && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep -o "Verdict: [A-Z]* (exit [0-9])" $$($(1)_ECO_EQUIVALENCE)/run.log
+	touch $$@
+
+.PHONY: eco-equivalence-$(1)
+eco-equivalence-$(1): $$($(1)_ECO_EQUIVALENCE)/pass
+endef
