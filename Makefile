@@ -12,6 +12,7 @@ include murphi/model.mk
 -include flow/top.mk
 include eco/final.mk
 include flow/final.mk
+include flow/eco.mk
 
 LEVELS = rcfl_top rcfl_cbank rcfl_flist
 
