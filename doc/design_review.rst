@@ -277,6 +277,57 @@ integration team reads a hand-off. They were closed in release 1.1.
 |      |                                          |          | routed netlists.                   |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
+1.3 Turn disable
+----------------
+
+``CONTROL`` bit 2 (turn disable) lets a chip switch off the turns of row D4,
+whose cost is that a turn on a bank held back by a full fence holds every
+other lane. The bit only gates the start of a turn. The cases worked through
+for it are listed below, with the outcome that the interface specification
+gives (sections Wait at dispatch, Requests that meet and Resets and
+initialization).
+
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
++======+==========================================+==========+====================================+========================+
+| T1   | The bit is written to 1 while a turn     | minor    | The bit gates only the start of a  | ``turn_disable``       |
+|      | holds every other lane. Had it also      |          | turn. A running turn ends, as      | (planned)              |
+|      | ended the running turn, the turn's       |          | before, when its dequeue is sent,  |                        |
+|      | dequeue would go back behind the sets    |          | and no turn begins after it.       |                        |
+|      | and lower ports that it had waited for.  |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| T2   | The bit is written to 1 in the cycle in  | minor    | None: the turn was chosen with the | ``turn_disable``       |
+|      | which a turn begins. Dispatch reads the  |          | bit at 0 and runs to its end. The  | (planned)              |
+|      | register a cycle after the core takes    |          | specification states it at the     |                        |
+|      | the write, so a turn that begins in that |          | pins: no turn begins once          |                        |
+|      | cycle or the next still begins.          |          | ``reg_ack`` has risen.             |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| T3   | The bit is 1 while dequeues of a bank    | serious  | None: this is the bit's purpose,   | ``turn_disable``       |
+|      | are held back by a full fence and sets   |          | and it is 0 after reset. The       | (planned)              |
+|      | and lower ports keep taking its credits. |          | specification states that the 350- |                        |
+|      | A dequeue's wait then has no bound, as   |          | cycle bound holds only with the    |                        |
+|      | before row D4.                           |          | bit at 0, and from the write that  |                        |
+|      |                                          |          | clears it.                         |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| T4   | The bit is written back to 0 after       | minor    | None: ages go on counting while    | ``turn_disable``       |
+|      | dequeues have waited past 16 cycles. The |          | the bit is 1, so turns begin at    | (planned)              |
+|      | turn pointer has moved on meanwhile, so  |          | once and then rotate. The          |                        |
+|      | the first turn may not go to the port    |          | specification leaves the first     |                        |
+|      | after the last one.                      |          | port open.                         |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| T5   | A core reset with the bit at 1. Kept     | minor    | The bit is reset to 0 by the core  | ``turn_disable``       |
+|      | over the reset, it would leave the turns |          | reset, with the other registers.   | (planned)              |
+|      | off with no bound after initialization.  |          | The register-port reset alone      |                        |
+|      |                                          |          | keeps it, as it keeps all of       |                        |
+|      |                                          |          | ``CONTROL``.                       |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| T6   | A gate that also touched the end of a    | serious  | The bit is one term on the start   | every bench run of the |
+|      | turn, the lane chosen or the ages would  |          | of a turn and nothing else, so     | top (planned);         |
+|      | change dispatch with the bit at 0, and   |          | with it at 0 the block is that of  | equivalence with the   |
+|      | with it every run signed off in release  |          | release 1.1, cycle for cycle.      | bit held at 0          |
+|      | 1.1.                                     |          |                                    | (planned)              |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+
 2. Checked and found sound
 ==========================
 

@@ -407,7 +407,7 @@ and its groups are summarized below.
 ==============  =====================================================  ======
 Address         Registers                                              Access
 ==============  =====================================================  ======
-0x000           ``CONTROL``, parity inversion for test                 rw
+0x000           ``CONTROL``, parity inversion for test, turn disable   rw
 0x001           ``STATUS``, initialization done                        ro
 0x004 to 0x00A  event counters (dequeues, merges, sets, allocations,   rw0
                 frees, dispatch stalls, fence-full cycles)

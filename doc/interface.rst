@@ -107,6 +107,22 @@ every other lane, the ports' ``deq_ready`` can fall together and rise one
 port at a time. Turns change only when a request is sent, never the result
 of any update.
 
+``CONTROL`` bit 2 (turn disable, section 10) switches the turns off. While it
+is 1 no turn begins, and a dequeue then waits for as long as the sets and
+lower-port dequeues of its bank keep coming, with no bound. The bound of 350
+cycles above holds only while the bit is 0, its reset value. A turn that is
+running when the bit is written to 1 goes on until its dequeue is sent, and
+holds the other lanes until then as any turn does. Section 7 gives the
+outcome of a write that meets a turn.
+
+A dequeue goes on ageing while the bit is 1. Once the bit is written back to
+0, each dequeue that has waited 16 cycles by then takes part in the turns at
+once, and the first turn can begin in the second core cycle after the core
+takes the write. Which waiting port takes that first turn is not specified,
+and the turns then go round in order. Under the conditions above
+``deq_ready[p]`` rises within 350 ``clk`` cycles of ``reg_ack`` rising for
+the write that clears the bit, unless 32 reads of port p are outstanding.
+
 4. Set ports
 ============
 
@@ -280,8 +296,29 @@ section 11, and the final revision's pool counts in section 14.5.
 | An ``ERR_FLAGS`` clear during  | The flag stays set.                                        |
 | an error of the same kind      |                                                            |
 +--------------------------------+------------------------------------------------------------+
-| A ``CONTROL`` write during     | Slots and spill words written from the next core cycle on  |
-| traffic                        | follow the new setting.                                    |
+| A write of ``CONTROL`` bits 0  | Slots and spill words written from the next core cycle on  |
+| or 1 during traffic            | follow the new setting.                                    |
++--------------------------------+------------------------------------------------------------+
+| A write of ``CONTROL`` bit 2   | The turn runs until its dequeue is sent, and the other     |
+| (turn disable) to 1 during a   | lanes stay held until then. No turn begins after it while  |
+| turn                           | the bit is 1.                                              |
++--------------------------------+------------------------------------------------------------+
+| A write of ``CONTROL`` bit 2   | The core takes the write in one core cycle between the     |
+| to 1 in the cycle in which a   | request reaching it and ``reg_ack`` rising, and dispatch   |
+| turn begins                    | reads the new value from the next core cycle. A turn that  |
+|                                | begins in the cycle that takes the write, or in the cycle  |
+|                                | after it, was chosen with the bit at 0 and runs until its  |
+|                                | dequeue is sent. No turn begins later while the bit is 1.  |
+|                                | At the pins, a turn that began before ``reg_req`` rose     |
+|                                | runs to its end, a turn can still begin before             |
+|                                | ``reg_ack`` rises and then runs to its end, and none       |
+|                                | begins once ``reg_ack`` has risen.                         |
++--------------------------------+------------------------------------------------------------+
+| A write of ``CONTROL`` bit 2   | Turns begin again as section 3.3 gives. The first begins   |
+| to 0 while dequeues have       | in the second core cycle after the cycle that takes the    |
+| waited 16 cycles or more       | write, unless those dequeues are all sent before. A turn   |
+|                                | still running from before the bit was set ends first, and  |
+|                                | the next begins a cycle later.                             |
 +--------------------------------+------------------------------------------------------------+
 | Parity errors in two banks or  | Both are counted. ``ERR_WHERE`` records the lowest bank or |
 | two lanes in one cycle         | lane number.                                               |
@@ -381,7 +418,7 @@ resets to 0x7FFF.
 | Address        | Name                 | Access | Content                                              |
 +================+======================+========+======================================================+
 | 0x000          | ``CONTROL``          | rw     | bit 0 inverts count parity, bit 1 inverts stack      |
-|                |                      |        | parity, other bits read 0                            |
+|                |                      |        | parity, bit 2 turn disable, other bits read 0        |
 +----------------+----------------------+--------+------------------------------------------------------+
 | 0x001          | ``STATUS``           | ro     | bit 0 initialization done                            |
 +----------------+----------------------+--------+------------------------------------------------------+
@@ -439,6 +476,21 @@ write to an ro register is ignored. Any write to an rw0 counter clears it. A
 write to an rw1c register clears the bits written as 1. Counters are 32 bits
 wide and wrap. Unmapped addresses read 0 and ignore writes.
 
+The fields of ``CONTROL`` are listed below. Each is reset to 0 by the core
+reset and kept by the register-port reset (section 11).
+
+=====  ====================  ======  =====  ======================================
+Bit    Field                 Access  Reset  Function
+=====  ====================  ======  =====  ======================================
+0      count parity invert   rw      0      inverts the parity of count slots
+                                            written while set (section 8)
+1      stack parity invert   rw      0      inverts the parity of spill words
+                                            written while set (section 8)
+2      turn disable          rw      0      no turn begins at dispatch while set
+                                            (section 3.3)
+31:3   none                  ro      0      read 0, writes ignored
+=====  ====================  ======  =====  ======================================
+
 Because accesses wait for initialization to end, ``STATUS`` bit 0 reads 1 in
 any completed access.
 
@@ -471,7 +523,8 @@ counted in ``ERR_COMPLETION``. ``deq_ready``, ``set_ready`` and
 ``alloc_ready`` rise together, in one cycle, no later than 300 ``clk`` cycles
 after ``rst_n`` rises. From then on all 16,384 IDs are free, no read is
 outstanding, and all counts and registers are zero, except the final
-revision's pool limits (section 14.7).
+revision's pool limits (section 14.7). ``CONTROL`` bit 2 is then 0, so turns
+at dispatch are on, and a turn running at the reset is ended by it.
 
 Completions of reads transferred before a core reset must be driven before the
 ready outputs rise again. A later one would be taken as the completion of a
@@ -487,7 +540,9 @@ reset and a read returns the values after it.
 
 ``reg_rst_n`` resets the register front end only. ``reg_ack`` is low from the
 third rising ``reg_clk`` edge after ``reg_rst_n`` falls. The core keeps
-running, with its traffic, counters, flags and ``CONTROL`` unchanged.
+running, with its traffic, counters, flags and ``CONTROL`` unchanged. Turns at
+dispatch therefore stay on or off as ``CONTROL`` bit 2 sets them, and a turn
+running at the reset goes on.
 
 An access in progress is abandoned. A write in progress takes effect once,
 with the address and data that the requester held, or not at all. It cannot
