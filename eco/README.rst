@@ -56,7 +56,16 @@ The RTL patch is regenerated from an editable copy::
 
 New files under ``rtl/`` are included, because ``eco-rtl-patch`` marks them
 for addition before taking the difference. ``build/eco-edit`` must be removed
-before ``make eco-edit`` makes a new one. The bench patch is taken the same way
+before ``make eco-edit`` makes a new one.
+
+A change to the base RTL can alter lines that the RTL patch holds as context,
+and ``make eco-edit`` then stops at that patch, with the base already
+committed in the copy. The patch is then applied there with ``git apply
+--reject``, each rejected hunk is made by hand in ``build/eco-edit/rtl/`` and
+its ``.rej`` file removed, and ``make eco-rtl-patch`` writes the patch again.
+The final tree that ``make final-tree`` makes from it must differ from the
+one before by the base change alone, which ``diff -r`` of the two ``rtl/``
+copies shows. The bench patch is taken the same way
 from ``tb/`` without the four-state bench (``git diff -- tb
 ':!tb/rcfl_xcheck.sv'`` in the editable copy), and ``make eco-xcheck-patch``
 writes the four-state bench's difference to ``30-pool-xcheck.patch``.

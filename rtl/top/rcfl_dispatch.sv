@@ -9,6 +9,7 @@ module rcfl_dispatch
   input  logic                                      rst,
   input  logic                                      scan_en,
   input  logic                                      load_credits,
+  input  logic                                      turn_disable,
 
   // Sets from the middle channel
   input  logic [SET_PORTS-1:0]                      set_push,
@@ -219,7 +220,7 @@ module rcfl_dispatch
   // A turn ends when its dequeue is sent, and the next starts a cycle later,
   // so that a turn always holds an entry that was not popped.
   assign deq_send        = send[SET_PORTS +: DEQ_PORTS];
-  assign turn_valid_next = turn_valid ? ~deq_send[turn_lane] : |candidate;
+  assign turn_valid_next = turn_valid ? ~deq_send[turn_lane] : |candidate & ~turn_disable;
   assign turn_lane_next  = turn_valid ? turn_lane : pick;
 
   always_comb begin

@@ -35,7 +35,8 @@ module rcfl_reg_core (
   // Status and control
   input  logic        init_done,
   output logic        bank_par_invert,
-  output logic        stack_par_invert
+  output logic        stack_par_invert,
+  output logic        turn_disable
 );
 
   // Register map
@@ -67,7 +68,7 @@ module rcfl_reg_core (
   logic [25:0] write_data_unused;
   logic [31:0] read_value;
 
-  logic [1:0]  control;
+  logic [2:0]  control;
   logic [5:0]  flags;
   logic [5:0]  flag_events;
   logic [3:0]  where_bank;
@@ -166,7 +167,7 @@ module rcfl_reg_core (
       where_lane <= '0;
     end else begin
       if (writing && access_address == ADDR_CONTROL) begin
-        control <= access_data[1:0];
+        control <= access_data[2:0];
       end
       if (writing && access_address == ADDR_ERR_FLAGS) begin
         flags <= (flags & ~access_data[5:0]) | flag_events;
@@ -184,6 +185,7 @@ module rcfl_reg_core (
 
   assign bank_par_invert  = control[0];
   assign stack_par_invert = control[1];
+  assign turn_disable     = control[2];
 
   // ---------------------------------------------------------------------------
   // Read
@@ -191,7 +193,7 @@ module rcfl_reg_core (
 
   always_comb begin
     case (access_address)
-      ADDR_CONTROL:          read_value = {30'd0, control};
+      ADDR_CONTROL:          read_value = {29'd0, control};
       ADDR_STATUS:           read_value = {31'd0, init_done};
       ADDR_DEQ_ACCEPTED:     read_value = deq_accepted;
       ADDR_DEQ_MERGED:       read_value = deq_merged;

@@ -139,6 +139,7 @@ module rcfl_top
   logic [1:0]                             parity_lane;
   logic                                   bank_par_invert;
   logic                                   stack_par_invert;
+  logic                                   turn_disable;
 
   // Inputs unused in this revision
   logic                                   pool_unused;
@@ -222,6 +223,7 @@ module rcfl_top
     .rst             (rst_north),
     .scan_en         (scan_en),
     .load_credits    (~open_north),
+    .turn_disable    (turn_disable),
     .set_push        (set_mid_valid),
     .set_push_id     (set_mid_id),
     .set_push_count  (set_mid_count),
@@ -431,7 +433,8 @@ module rcfl_top
     .parity_lane        (parity_lane),
     .init_done          (init_done),
     .bank_par_invert    (bank_par_invert),
-    .stack_par_invert   (stack_par_invert)
+    .stack_par_invert   (stack_par_invert),
+    .turn_disable       (turn_disable)
   );
 
 endmodule
