@@ -76,7 +76,7 @@ xcheck:
 
 # The same bench on the routed top and partition netlists, with the kit's
 # cell models. The netlists are only checked for, never built from here.
-XCHECK_NETLISTS = $(top_RESULTS)/6_final.v $(cbank_RESULTS)/6_final.v $(flist_RESULTS)/6_final.v
+XCHECK_NETLISTS = $(top_RELEASE)/6_final.v $(cbank_RESULTS)/6_final.v $(flist_RESULTS)/6_final.v
 XCHECK_MACROS   = models/fakeregfile_128x64.v models/fakeram_256x128.v
 
 .PHONY: xcheck-netlist
@@ -104,9 +104,11 @@ pin-files:
 
 # Routed pins of every level in both revisions against the pin files. The
 # layouts are only read, never built from here.
-PIN_LAYOUTS = $(foreach level,cbank flist top,\
+PIN_LAYOUTS = $(foreach level,cbank flist,\
                 rcfl_$(level)=pins/rcfl_$(level).pins,$($(level)_RESULTS)/6_final.def \
-                rcfl_$(level)_final=pins/rcfl_$(level).pins,$($(level)_final_RESULTS)/6_final.def)
+                rcfl_$(level)_final=pins/rcfl_$(level).pins,$($(level)_final_RESULTS)/6_final.def) \
+              rcfl_top=pins/rcfl_top.pins,$(top_RELEASE)/6_final.def \
+              rcfl_top_final=pins/rcfl_top.pins,$(top_final_RELEASE)/6_final.def
 
 check-pins:
 	python3 scripts/pin_file.py check $(PIN_LAYOUTS)
@@ -171,7 +173,7 @@ signoff-rcfl_flist: gds-flist
 	$(call signoff_run,rcfl_flist,$(SIGNOFF_JOBS_PARTITION),flist)
 
 # The top's run reads its partitions' runs (levels).
-signoff-rcfl_top: gds-top abstract-cbank abstract-flist signoff-rcfl_cbank signoff-rcfl_flist
+signoff-rcfl_top: eco-top abstract-cbank abstract-flist signoff-rcfl_cbank signoff-rcfl_flist
 	$(call signoff_run,rcfl_top,$(SIGNOFF_JOBS_TOP),)
 
 # The final revision, laid out in the base revision's frame
@@ -182,7 +184,7 @@ signoff-rcfl_cbank_final: gds-cbank-final final-tree
 signoff-rcfl_flist_final: gds-flist-final final-tree
 	$(call signoff_run,rcfl_flist_final,$(SIGNOFF_JOBS_PARTITION),flist)
 
-signoff-rcfl_top_final: gds-top-final abstract-cbank-final abstract-flist-final final-tree \
+signoff-rcfl_top_final: eco-top_final abstract-cbank-final abstract-flist-final final-tree \
     signoff-rcfl_cbank_final signoff-rcfl_flist_final
 	$(call signoff_run,rcfl_top_final,$(SIGNOFF_JOBS_TOP),)
 
@@ -204,7 +206,8 @@ handoff-checks-final: handoff-final
 
 ifdef SIGNOFF_CONTINUE
 scan-shift-top flat-timing-top hold-buffers-top xcheck-netlist ir-drop-top handoff: | signoff-rcfl_top
-scan-shift-top-final flat-timing-top-final xcheck-netlist-final ir-drop-top-final handoff-final: | signoff-rcfl_top_final
+scan-shift-top-final flat-timing-top-final xcheck-netlist-final ir-drop-top-final handoff-final \
+  hold-buffers-top-final: | signoff-rcfl_top_final
 check-pins: | signoff-rcfl_top signoff-rcfl_top_final
 endif
 
@@ -244,23 +247,23 @@ define handoff_level
 endef
 
 .PHONY: handoff handoff-views
-handoff: gds-cbank abstract-cbank gds-flist abstract-flist gds-top abstract-top
+handoff: gds-cbank abstract-cbank gds-flist abstract-flist eco-top abstract-eco-top
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
 	$(call handoff_level,$(cbank_RESULTS),rcfl_cbank,base,rcfl_cbank)
 	$(call handoff_level,$(flist_RESULTS),rcfl_flist,base,rcfl_flist)
-	$(call handoff_level,$(top_RESULTS),rcfl_top,base,rcfl_top,$(top_PARTITION_LEFS))
+	$(call handoff_level,$(top_RELEASE),rcfl_top,base,rcfl_top,$(top_PARTITION_LEFS))
 
 # The final revision's views, beside the base revision's
 .PHONY: handoff-final handoff-final-views
-handoff-final: gds-cbank-final abstract-cbank-final gds-flist-final abstract-flist-final gds-top-final abstract-top-final
+handoff-final: gds-cbank-final abstract-cbank-final gds-flist-final abstract-flist-final eco-top_final abstract-eco-top_final
 	$(MAKE) --no-print-directory handoff-final-views
 
 handoff-final-views:
 	$(call handoff_level,$(cbank_final_RESULTS),rcfl_cbank,final,rcfl_cbank_final)
 	$(call handoff_level,$(flist_final_RESULTS),rcfl_flist,final,rcfl_flist_final)
-	$(call handoff_level,$(top_final_RESULTS),rcfl_top,final,rcfl_top_final,$(addsuffix .lef,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS)))
+	$(call handoff_level,$(top_final_RELEASE),rcfl_top,final,rcfl_top_final,$(addsuffix .lef,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS)))
 
 # ------------------------------------------------------------------------------
 # Checks of the hand-off views
@@ -284,10 +287,10 @@ endef
 
 .PHONY: check-handoff-lef check-handoff-lef-final
 check-handoff-lef:
-	$(call check_handoff_lef,base,$(cbank_RESULTS) $(flist_RESULTS) $(top_RESULTS),$(top_PARTITION_LEFS))
+	$(call check_handoff_lef,base,$(cbank_RESULTS) $(flist_RESULTS) $(top_RELEASE),$(top_PARTITION_LEFS))
 
 check-handoff-lef-final:
-	$(call check_handoff_lef,final,$(cbank_final_RESULTS) $(flist_final_RESULTS) $(top_final_RESULTS),\
+	$(call check_handoff_lef,final,$(cbank_final_RESULTS) $(flist_final_RESULTS) $(top_final_RELEASE),\
 	  $(addsuffix .lef,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS)))
 
 # Each level is timed from its hand-off folder alone in a plain timer session,

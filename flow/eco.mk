@@ -24,13 +24,16 @@ eco_$(1)_STAGE   = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
                    OPENROAD_EXE=$$(PNR_EXE) DONT_USE_CELLS='$$(FLOW_DONT_USE)' $(6)
 eco_$(1)_ORFS    = $$(eco_$(1)_STAGE) NUM_CORES=$$(FLOW_THREADS)
 
-# Patch and routing of the touched nets on the start's routed database. The
-# start's constraints and scan chains carry over unchanged.
+# Patch and routing of the touched nets on the start's routed database, then
+# the flow's final report and GDS merge. The start's constraints and scan
+# chains carry over unchanged.
 $$(eco_$(1)_STAMPS)/eco.sha: $(ECO_START_CHECK) $$(eco_$(1)_START)/6_final.odb $$(eco_$(1)_START)/6_final.sdc \
-    flow/eco_stage.tcl flow/eco_patch.tcl flow/spare_find.tcl $(4) tools/route_hooks.tcl $(3) FORCE
+    flow/eco_stage.tcl flow/eco_patch.tcl flow/spare_find.tcl $(4) tools/route_hooks.tcl $(3) \
+    flow/top_final_report.tcl $(7) FORCE
 	$$(call content_stamp,$$(eco_$(1)_STAGE))
 
-$$(eco_$(1)_RESULTS)/6_1_fill.odb: $$(eco_$(1)_STAMPS)/eco.sha
+$$(eco_$(1)_RESULTS)/6_final.gds: $$(eco_$(1)_STAMPS)/eco.sha
+	@rm -rf $$(eco_$(1)_RESULTS) $$(eco_$(1)_REPORTS) $$(eco_$(1)_LOGS)
 	@mkdir -p $$(eco_$(1)_RESULTS) $$(eco_$(1)_REPORTS) $$(eco_$(1)_LOGS)
 	cp $$(eco_$(1)_START)/6_final.sdc $$(eco_$(1)_RESULTS)/6_1_fill.sdc
 	cp $$(eco_$(1)_START)/6_final.sdc $$(eco_$(1)_RESULTS)/6_final.sdc
@@ -39,17 +42,11 @@ $$(eco_$(1)_RESULTS)/6_1_fill.odb: $$(eco_$(1)_STAMPS)/eco.sha
 	  ECO_START=$$(abspath $$(eco_$(1)_START)/6_final.odb) ECO_PATCH=$$(abspath $(4)) > /dev/null \
 	  || { tail -20 $$(eco_$(1)_LOGS)/eco.log; exit 1; }
 	@grep -h "FLW-1109\|FLW-1121" $$(eco_$(1)_LOGS)/eco.log
-
-# Final database, DEF, netlist, parasitics and reports, as after the flow's fill
-$$(eco_$(1)_RESULTS)/6_final.def: $$(eco_$(1)_RESULTS)/6_1_fill.odb flow/top_final_report.tcl $(7)
 	$$(eco_$(1)_ORFS) do-6_report
 	@cat $$(eco_$(1)_REPORTS)/6_final.slack.txt
-
-$$(eco_$(1)_RESULTS)/6_final.v $$(eco_$(1)_RESULTS)/6_final.spef: $$(eco_$(1)_RESULTS)/6_final.def ;
-
-# GDS with the partitions' layouts merged in
-$$(eco_$(1)_RESULTS)/6_final.gds: $$(eco_$(1)_RESULTS)/6_final.def
 	$$(eco_$(1)_ORFS) do-gds
+
+$$(eco_$(1)_RESULTS)/6_final.def $$(eco_$(1)_RESULTS)/6_final.v $$(eco_$(1)_RESULTS)/6_final.spef: $$(eco_$(1)_RESULTS)/6_final.gds ;
 
 # Metal and via layers that the change touched, against the start
 $$(eco_$(1)_REPORTS)/eco_wiring.txt: $$(eco_$(1)_RESULTS)/6_final.def scripts/eco_wiring.py
@@ -73,3 +70,21 @@ eco: eco-top eco-top_final
 # The layout netlist of each changed top against the changed RTL's synthesis
 $(eval $(call eco_equivalence_rules,top,$(eco_top_NETLIST),$(eco_top_RESULTS)/6_final.v,$(top_RTL)))
 $(eval $(call eco_equivalence_rules,top_final,$(eco_top_final_NETLIST),$(eco_top_final_RESULTS)/6_final.v,$(final_top_RTL)))
+
+# Timing views of each changed top for the chip, one corner a session
+define eco_abstract_rules
+$$(eco_$(1)_STAMPS)/abstract.sha: $$(eco_$(1)_RESULTS)/6_final.def flow/write_abstract.tcl FORCE
+	$$(call content_stamp,$$(eco_$(1)_STAGE))
+
+$$(eco_$(1)_RESULTS)/rcfl_top.lef: $$(eco_$(1)_STAMPS)/abstract.sha
+	$$(foreach corner,slow fast typical,$$(eco_$(1)_ORFS) run CORNERS=$$(corner) ABSTRACT_STAGE=6_final \
+	  RUN_SCRIPT=$$(abspath flow/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$(corner) > /dev/null &&) true
+
+$$(foreach corner,slow fast typical,$$(eco_$(1)_RESULTS)/rcfl_top_$$(corner).lib): $$(eco_$(1)_RESULTS)/rcfl_top.lef ;
+
+.PHONY: abstract-eco-$(1)
+abstract-eco-$(1): $$(eco_$(1)_RESULTS)/rcfl_top.lef
+endef
+
+$(eval $(call eco_abstract_rules,top))
+$(eval $(call eco_abstract_rules,top_final))

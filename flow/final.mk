@@ -65,6 +65,9 @@ top_final_CBANK_VIEWS = $(cbank_final_RESULTS)/rcfl_cbank
 top_final_FLIST_VIEWS = $(flist_final_RESULTS)/rcfl_flist
 
 top_final_DIR     = $(BUILD)/flow_top_final
+top_final_RELEASE         = $(BUILD)/eco_top_final/results/asap7/rcfl_top/base
+top_final_RELEASE_REPORTS = $(BUILD)/eco_top_final/reports/asap7/rcfl_top/base
+top_final_RELEASE_LOGS    = $(BUILD)/start/flow_top_final/logs/asap7/rcfl_top/base
 top_final_NETLIST ?= $(BUILD)/flow_final_top/synth/rcfl_top.v
 top_final_BASE    = $(top_RESULTS)/6_final.odb
 top_final_CONFIG  = flow/rcfl_top_final.mk flow/final_layout.mk $(top_CONFIG)
@@ -233,7 +236,7 @@ check-layout-flist-final: $(flist_final_RESULTS)/6_final.def
 	python3 scripts/check_cells.py --spares $<
 	python3 scripts/check_clock.py $(flist_final_REPORTS)/6_final.clock.tsv
 
-check-layout-top-final: $(top_final_RESULTS)/6_final.def
+check-layout-top-final: $(top_final_RELEASE)/6_final.def
 	python3 scripts/top_channels.py $< --lef $(top_final_CBANK_VIEWS).lef --lef $(top_final_FLIST_VIEWS).lef
 	python3 scripts/check_cells.py $< $(foreach view,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS),\
 	  --partition-lef $(view).lef --partition-def $(dir $(view))6_final.def)
@@ -251,9 +254,9 @@ scan-shift-flist-final: $(flist_final_RESULTS)/6_final.def
 	  --chains $(flist_final_REPORTS)/scan_chains.tsv --model models/fakeram_256x128.v \
 	  --work $(flist_final_DIR)/scan_shift --simulator '$(SIMULATE)'
 
-scan-shift-top-final: $(top_final_RESULTS)/6_final.def
-	python3 scripts/top_scan_shift.py --netlist $(top_final_RESULTS)/6_final.v \
-	  --chains $(top_final_REPORTS)/scan_chains.tsv \
+scan-shift-top-final: $(top_final_RELEASE)/6_final.def
+	python3 scripts/top_scan_shift.py --netlist $(top_final_RELEASE)/6_final.v \
+	  --chains $(top_final_RELEASE_REPORTS)/scan_chains.tsv \
 	  --partition rcfl_cbank=$(cbank_final_RESULTS)/6_final.v,$(cbank_final_REPORTS)/scan_chains.tsv \
 	  --partition rcfl_flist=$(flist_final_RESULTS)/6_final.v,$(flist_final_REPORTS)/scan_chains.tsv \
 	  --model models/fakeregfile_128x64.v --model models/fakeram_256x128.v \
@@ -261,8 +264,8 @@ scan-shift-top-final: $(top_final_RESULTS)/6_final.def
 
 # Clock balance of the final partitions against the final top
 .PHONY: check-clock-top-final
-check-clock-top-final: $(top_final_RESULTS)/6_final.def
-	python3 scripts/top_clock.py $(top_final_REPORTS)/6_final.clock.tsv \
+check-clock-top-final: $(top_final_RELEASE)/6_final.def
+	python3 scripts/top_clock.py $(top_final_RELEASE_REPORTS)/6_final.clock.tsv \
 	  $(foreach corner,slow fast,--view rcfl_cbank:$(corner)=$(top_final_CBANK_VIEWS)_$(corner).lib \
 	                             --view rcfl_flist:$(corner)=$(top_final_FLIST_VIEWS)_$(corner).lib)
 
@@ -271,14 +274,14 @@ top_final_COPIES = $(foreach bank,0 1 2 3,--partition 'g_cbank\[$(bank)\].u_cban
                    --partition u_flist=$(flist_final_RESULTS)/6_final.v,$(flist_final_RESULTS)/6_final.spef
 
 .PHONY: flat-timing-top-final
-flat-timing-top-final: $(top_final_RESULTS)/6_final.def
-	python3 scripts/top_flat_timing.py --netlist $(top_final_RESULTS)/6_final.v --spef $(top_final_RESULTS)/6_final.spef \
+flat-timing-top-final: $(top_final_RELEASE)/6_final.def
+	python3 scripts/top_flat_timing.py --netlist $(top_final_RELEASE)/6_final.v --spef $(top_final_RELEASE)/6_final.spef \
 	  $(top_final_COPIES) --sdc func=constraints/rcfl_top.func.sdc --sdc shift=constraints/rcfl_top.shift.sdc \
 	  --work $(top_final_DIR)/flat_timing --jobs $(FLOW_THREADS)
 
 # Four-state check after reset on the final netlists, which are only checked
 # for, never built from here
-XCHECK_FINAL_NETLISTS = $(top_final_RESULTS)/6_final.v $(cbank_final_RESULTS)/6_final.v $(flist_final_RESULTS)/6_final.v
+XCHECK_FINAL_NETLISTS = $(top_final_RELEASE)/6_final.v $(cbank_final_RESULTS)/6_final.v $(flist_final_RESULTS)/6_final.v
 
 .PHONY: xcheck-netlist-final
 xcheck-netlist-final: final-tree
@@ -296,7 +299,24 @@ ir-drop-top-final:
 	python3 scripts/top_ir_drop.py --top $(BUILD)/signoff/rcfl_top_final \
 	  --partition rcfl_cbank=$(BUILD)/signoff/rcfl_cbank_final --partition rcfl_flist=$(BUILD)/signoff/rcfl_flist_final
 
+# Floorplan and scan targets of the released final top
+top_final_PARTITION_LEFS = $(addsuffix .lef,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS))
+
+.PHONY: check-floorplan-top-final
+check-floorplan-top-final: $(top_final_RELEASE)/6_final.def
+	python3 scripts/check_floorplan.py --chains rcfl_top $< $(addprefix --partition-lef ,$(top_final_PARTITION_LEFS))
+
+# Hold buffers of the released final top by path class, as for the base top
+.PHONY: hold-buffers-top-final
+hold-buffers-top-final: $(top_final_RELEASE)/6_final.def
+	python3 scripts/hold_buffers.py --netlist $(top_final_RELEASE)/6_final.v $(addprefix --liberty ,$(top_CELL_LIBS)) \
+	  --partition rcfl_cbank=$(cbank_final_RESULTS)/6_final.v --partition rcfl_flist=$(flist_final_RESULTS)/6_final.v \
+	  --log '$(top_final_RELEASE_LOGS)/*.log' --spef $(top_final_RELEASE)/6_final.spef \
+	  $(foreach corner,slow fast,--view rcfl_cbank:$(corner)=$(top_final_CBANK_VIEWS)_$(corner).lib \
+	                             --view rcfl_flist:$(corner)=$(top_final_FLIST_VIEWS)_$(corner).lib) \
+	  --sdc func=constraints/rcfl_top.func.sdc --work $(top_final_DIR)/hold_buffers --jobs $(FLOW_THREADS)
+
 .PHONY: checks-final
 checks-final: scan-shift-cbank-final scan-shift-flist-final scan-shift-top-final check-layout-cbank-final \
               check-layout-flist-final check-layout-top-final check-clock-top-final flat-timing-top-final ir-drop-top-final \
-              xcheck-netlist-final
+              xcheck-netlist-final check-floorplan-top-final hold-buffers-top-final

@@ -6,6 +6,12 @@ top_DIR     = $(BUILD)/flow_top
 top_RESULTS = $(top_DIR)/results/asap7/rcfl_top/base
 top_REPORTS = $(top_DIR)/reports/asap7/rcfl_top/base
 top_STAMPS  = $(top_DIR)/stamps
+
+# The released top is release 1.1's routed top changed on its spare cells
+# (flow/eco.mk). Its own checks read it, with the start's flow logs.
+top_RELEASE         = $(BUILD)/eco_top/results/asap7/rcfl_top/base
+top_RELEASE_REPORTS = $(BUILD)/eco_top/reports/asap7/rcfl_top/base
+top_RELEASE_LOGS    = $(BUILD)/start/flow_top/logs/asap7/rcfl_top/base
 top_CONFIG  = flow/rcfl_top.mk flow/top_util.tcl
 
 # The partitions enter synthesis as black boxes declared by their own top
@@ -173,22 +179,22 @@ top_PARTITION_LEFS = $(addsuffix .lef,$(top_CBANK_VIEWS) $(top_FLIST_VIEWS))
 top_PARTITION_DEFS = $(addsuffix 6_final.def,$(dir $(top_CBANK_VIEWS) $(top_FLIST_VIEWS)))
 top_CELL_CHECK     = $(addprefix --partition-lef ,$(top_PARTITION_LEFS)) $(addprefix --partition-def ,$(top_PARTITION_DEFS))
 
-# Floorplan and scan targets of the placed top, its utilization and SLVT share
+# Floorplan and scan targets of the released top, its utilization and SLVT share
 .PHONY: check-floorplan-top
-check-floorplan-top: $(top_RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py --chains rcfl_top $(top_RESULTS)/3_place.def \
+check-floorplan-top: $(top_RELEASE)/6_final.def
+	python3 scripts/check_floorplan.py --chains rcfl_top $(top_RELEASE)/6_final.def \
 	  $(addprefix --partition-lef ,$(top_PARTITION_LEFS))
-	python3 scripts/check_cells.py $(top_RESULTS)/3_place.def $(top_CELL_CHECK)
+	python3 scripts/check_cells.py $(top_RELEASE)/6_final.def $(top_CELL_CHECK)
 
 # ------------------------------------------------------------------------------
-# Own checks of the routed top
+# Own checks of the released top
 # ------------------------------------------------------------------------------
 
 # Shift through every chain, partitions included, on the routed netlists
 .PHONY: scan-shift-top
-scan-shift-top: $(top_RESULTS)/6_final.def
-	python3 scripts/top_scan_shift.py --netlist $(top_RESULTS)/6_final.v \
-	  --chains $(top_REPORTS)/scan_chains.tsv \
+scan-shift-top: $(top_RELEASE)/6_final.def
+	python3 scripts/top_scan_shift.py --netlist $(top_RELEASE)/6_final.v \
+	  --chains $(top_RELEASE_REPORTS)/scan_chains.tsv \
 	  --partition rcfl_cbank=$(cbank_RESULTS)/6_final.v,$(cbank_DIR)/reports/asap7/rcfl_cbank/base/scan_chains.tsv \
 	  --partition rcfl_flist=$(flist_RESULTS)/6_final.v,$(flist_DIR)/reports/asap7/rcfl_flist/base/scan_chains.tsv \
 	  --model models/fakeregfile_128x64.v --model models/fakeram_256x128.v \
@@ -196,15 +202,15 @@ scan-shift-top: $(top_RESULTS)/6_final.def
 
 # Skew of the top's registers, and each partition's registers against them
 .PHONY: check-clock-top
-check-clock-top: $(top_RESULTS)/6_final.def
-	python3 scripts/top_clock.py $(top_REPORTS)/6_final.clock.tsv \
+check-clock-top: $(top_RELEASE)/6_final.def
+	python3 scripts/top_clock.py $(top_RELEASE_REPORTS)/6_final.clock.tsv \
 	  $(foreach corner,slow fast,--view rcfl_cbank:$(corner)=$(top_CBANK_VIEWS)_$(corner).lib \
 	                             --view rcfl_flist:$(corner)=$(top_FLIST_VIEWS)_$(corner).lib)
 
 # Channels between partitions, the M7 tracks kept for the chip, and the top's
 # own cells
 .PHONY: check-layout-top
-check-layout-top: $(top_RESULTS)/6_final.def
+check-layout-top: $(top_RELEASE)/6_final.def
 	python3 scripts/top_channels.py $< --lef $(top_CBANK_VIEWS).lef --lef $(top_FLIST_VIEWS).lef
 	python3 scripts/check_cells.py $< $(top_CELL_CHECK)
 	python3 scripts/top_m7_tracks.py $< --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -214,8 +220,8 @@ top_COPIES = $(foreach bank,0 1 2 3,--partition 'g_cbank\[$(bank)\].u_cbank=$(cb
              --partition u_flist=$(flist_RESULTS)/6_final.v,$(flist_RESULTS)/6_final.spef
 
 .PHONY: flat-timing-top
-flat-timing-top: $(top_RESULTS)/6_final.def
-	python3 scripts/top_flat_timing.py --netlist $(top_RESULTS)/6_final.v --spef $(top_RESULTS)/6_final.spef \
+flat-timing-top: $(top_RELEASE)/6_final.def
+	python3 scripts/top_flat_timing.py --netlist $(top_RELEASE)/6_final.v --spef $(top_RELEASE)/6_final.spef \
 	  $(top_COPIES) --sdc func=constraints/rcfl_top.func.sdc --sdc shift=constraints/rcfl_top.shift.sdc \
 	  --work $(top_DIR)/flat_timing --jobs $(FLOW_THREADS)
 
@@ -226,10 +232,10 @@ flat-timing-top: $(top_RESULTS)/6_final.def
 top_CELL_LIBS = $(foreach family,AO INVBUF OA SEQ SIMPLE,'$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_*VT_TT_*.lib*')
 
 .PHONY: hold-buffers-top
-hold-buffers-top: $(top_RESULTS)/6_final.def
-	python3 scripts/hold_buffers.py --netlist $(top_RESULTS)/6_final.v $(addprefix --liberty ,$(top_CELL_LIBS)) \
+hold-buffers-top: $(top_RELEASE)/6_final.def
+	python3 scripts/hold_buffers.py --netlist $(top_RELEASE)/6_final.v $(addprefix --liberty ,$(top_CELL_LIBS)) \
 	  --partition rcfl_cbank=$(cbank_RESULTS)/6_final.v --partition rcfl_flist=$(flist_RESULTS)/6_final.v \
-	  --log '$(top_DIR)/logs/asap7/rcfl_top/base/*.log' --spef $(top_RESULTS)/6_final.spef \
+	  --log '$(top_RELEASE_LOGS)/*.log' --spef $(top_RELEASE)/6_final.spef \
 	  $(foreach corner,slow fast,--view rcfl_cbank:$(corner)=$(top_CBANK_VIEWS)_$(corner).lib \
 	                             --view rcfl_flist:$(corner)=$(top_FLIST_VIEWS)_$(corner).lib) \
 	  --sdc func=constraints/rcfl_top.func.sdc --work $(top_DIR)/hold_buffers --jobs $(FLOW_THREADS)

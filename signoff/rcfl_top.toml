@@ -5,10 +5,20 @@
 include = "signoff/rcfl_top.limits.toml"
 design  = "designs/rcfl_top.json"
 
+# The released layout is release 1.1's routed top with CONTROL bit 2 made on
+# its spare cells. The synthesized netlist is that of the changed RTL.
 [files]
-synth = "build/flow_top/results/asap7/rcfl_top/base/1_2_yosys.v"
-def   = "build/flow_top/results/asap7/rcfl_top/base/6_final.def"
-gds   = "build/flow_top/results/asap7/rcfl_top/base/6_final.gds"
+synth = "build/flow_top/synth/rcfl_top.v"
+def   = "build/eco_top/results/asap7/rcfl_top/base/6_final.def"
+gds   = "build/eco_top/results/asap7/rcfl_top/base/6_final.gds"
+
+# A metal-only change: the same cells in the same places, and the top's M7 and
+# its vias to M6, which hold the chip's buses, untouched
+[frozen]
+start  = "build/start/flow_top/results/asap7/rcfl_top/base/6_final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M7", "V6"]
+reason = "CONTROL bit 2 is made on spare cells of release 1.1's routed top, and the chip keeps every base mask, M7 and V6"
 
 # ------------------------------------------------------------------------------
 # Modes

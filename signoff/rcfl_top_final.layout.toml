@@ -3,20 +3,22 @@
 # ==============================================================================
 
 [files]
-synth = "build/flow_top_final/results/asap7/rcfl_top/base/1_2_yosys.v"
-def   = "build/flow_top_final/results/asap7/rcfl_top/base/6_final.def"
-gds   = "build/flow_top_final/results/asap7/rcfl_top/base/6_final.gds"
+synth = "build/flow_final_top/synth/rcfl_top.v"
+def   = "build/eco_top_final/results/asap7/rcfl_top/base/6_final.def"
+gds   = "build/eco_top_final/results/asap7/rcfl_top/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
-# Outline and pins of the base revision
+# Release 1.1's routed final top, changed on its spare cells alone
 # ------------------------------------------------------------------------------
 
-# The base revision's routed database, as its DEF, which sign-off's OpenROAD
-# sessions read in place of the layout tool's own database.
+# CONTROL bit 2 is made on the spare cells of the final top that release 1.1
+# signed off. That layout kept the base revision's outline and pins, and make
+# check-pins still compares the final pins with the base revision's.
 [frozen]
-start  = "build/flow_top/results/asap7/rcfl_top/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the final revision is laid out in the base revision's frame, with the same outline and pins"
+start  = "build/start/flow_top_final/results/asap7/rcfl_top/base/6_final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M7", "V6"]
+reason = "CONTROL bit 2 is made on spare cells of release 1.1's routed final top, and the chip keeps every base mask, M7 and V6"
 
 # ------------------------------------------------------------------------------
 # Partitions, as the routed views of their final revision
