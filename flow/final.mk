@@ -68,6 +68,7 @@ top_final_DIR     = $(BUILD)/flow_top_final
 top_final_RELEASE         = $(BUILD)/eco_top_final/results/asap7/rcfl_top/base
 top_final_RELEASE_REPORTS = $(BUILD)/eco_top_final/reports/asap7/rcfl_top/base
 top_final_RELEASE_LOGS    = $(BUILD)/start/flow_top_final/logs/asap7/rcfl_top/base
+top_final_RELEASE_PLACED  = $(BUILD)/start/flow_top_final/results/asap7/rcfl_top/base/3_place.def
 top_final_NETLIST ?= $(BUILD)/flow_final_top/synth/rcfl_top.v
 top_final_BASE    = $(top_RESULTS)/6_final.odb
 top_final_CONFIG  = flow/rcfl_top_final.mk flow/final_layout.mk $(top_CONFIG)
@@ -299,12 +300,14 @@ ir-drop-top-final:
 	python3 scripts/top_ir_drop.py --top $(BUILD)/signoff/rcfl_top_final \
 	  --partition rcfl_cbank=$(BUILD)/signoff/rcfl_cbank_final --partition rcfl_flist=$(BUILD)/signoff/rcfl_flist_final
 
-# Floorplan and scan targets of the released final top
+# Floorplan and scan targets of the released final top, on the start's placed
+# DEF as for the base top
 top_final_PARTITION_LEFS = $(addsuffix .lef,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS))
 
 .PHONY: check-floorplan-top-final
 check-floorplan-top-final: $(top_final_RELEASE)/6_final.def
-	python3 scripts/check_floorplan.py --chains rcfl_top $< $(addprefix --partition-lef ,$(top_final_PARTITION_LEFS))
+	python3 scripts/check_floorplan.py --chains rcfl_top $(top_final_RELEASE_PLACED) \
+	  $(addprefix --partition-lef ,$(top_final_PARTITION_LEFS))
 
 # Hold buffers of the released final top by path class, as for the base top
 .PHONY: hold-buffers-top-final

@@ -12,6 +12,7 @@ top_STAMPS  = $(top_DIR)/stamps
 top_RELEASE         = $(BUILD)/eco_top/results/asap7/rcfl_top/base
 top_RELEASE_REPORTS = $(BUILD)/eco_top/reports/asap7/rcfl_top/base
 top_RELEASE_LOGS    = $(BUILD)/start/flow_top/logs/asap7/rcfl_top/base
+top_RELEASE_PLACED  = $(BUILD)/start/flow_top/results/asap7/rcfl_top/base/3_place.def
 top_CONFIG  = flow/rcfl_top.mk flow/top_util.tcl
 
 # The partitions enter synthesis as black boxes declared by their own top
@@ -179,12 +180,14 @@ top_PARTITION_LEFS = $(addsuffix .lef,$(top_CBANK_VIEWS) $(top_FLIST_VIEWS))
 top_PARTITION_DEFS = $(addsuffix 6_final.def,$(dir $(top_CBANK_VIEWS) $(top_FLIST_VIEWS)))
 top_CELL_CHECK     = $(addprefix --partition-lef ,$(top_PARTITION_LEFS)) $(addprefix --partition-def ,$(top_PARTITION_DEFS))
 
-# Floorplan and scan targets of the released top, its utilization and SLVT share
+# Floorplan and scan targets of the released top, its utilization and SLVT
+# share. The change moved no cell, so the start's placed DEF, which still
+# holds the floorplan's M7 blockages, is the released top's placement.
 .PHONY: check-floorplan-top
 check-floorplan-top: $(top_RELEASE)/6_final.def
-	python3 scripts/check_floorplan.py --chains rcfl_top $(top_RELEASE)/6_final.def \
+	python3 scripts/check_floorplan.py --chains rcfl_top $(top_RELEASE_PLACED) \
 	  $(addprefix --partition-lef ,$(top_PARTITION_LEFS))
-	python3 scripts/check_cells.py $(top_RELEASE)/6_final.def $(top_CELL_CHECK)
+	python3 scripts/check_cells.py $(top_RELEASE_PLACED) $(top_CELL_CHECK)
 
 # ------------------------------------------------------------------------------
 # Own checks of the released top
