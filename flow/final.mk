@@ -120,24 +120,25 @@ $$($(1)_final_RESULTS)/1_synth.odb: $$($(1)_final_STAMPS)/synth_odb.sha
 	  echo "constraints name objects that do not exist"; rm -f $$@; exit 1; fi
 
 # Floorplan from the frame, scan flops, taps from the list, supply connections
-$$($(1)_final_STAMPS)/floorplan.sha: $$($(1)_final_RESULTS)/1_synth.odb $$($(1)_final_DIR)/frame.def \
-    $$($(1)_final_DIR)/frame_taps.tsv $$($(1)_final_DIR)/frame.tsv $$($(1)_final_HOOKS_floorplan) $$($(1)_final_CONFIG) FORCE
+$$($(1)_final_STAMPS)/floorplan.sha: $$($(1)_final_RESULTS)/1_synth.odb $$($(1)_final_RESULTS)/1_synth.sdc \
+    $$($(1)_final_VIEWS) $$($(1)_final_DIR)/frame.def $$($(1)_final_DIR)/frame_taps.tsv $$($(1)_final_DIR)/frame.tsv \
+    $$($(1)_final_HOOKS_floorplan) $$($(1)_final_CONFIG) FORCE
 	$$(call content_stamp,$$($(1)_final_STAGE))
 
 $$($(1)_final_RESULTS)/2_floorplan.odb: $$($(1)_final_STAMPS)/floorplan.sha
 	$$($(1)_final_ORFS) do-floorplan
 
 # Global placement and the scan chains
-$$($(1)_final_STAMPS)/global_place.sha: $$($(1)_final_RESULTS)/2_floorplan.odb $$($(1)_final_HOOKS_global_place) \
-    $$($(1)_final_CONFIG) FORCE
+$$($(1)_final_STAMPS)/global_place.sha: $$($(1)_final_RESULTS)/2_floorplan.odb $$($(1)_final_RESULTS)/2_floorplan.sdc \
+    $$($(1)_final_VIEWS) $$($(1)_final_HOOKS_global_place) $$($(1)_final_CONFIG) FORCE
 	$$(call content_stamp,$$($(1)_final_STAGE))
 
 $$($(1)_final_RESULTS)/3_3_place_gp.odb: $$($(1)_final_STAMPS)/global_place.sha
 	$$($(1)_final_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair and detailed placement
-$$($(1)_final_STAMPS)/place.sha: $$($(1)_final_RESULTS)/3_3_place_gp.odb $$($(1)_final_HOOKS_place) \
-    $$($(1)_final_CONFIG) FORCE
+$$($(1)_final_STAMPS)/place.sha: $$($(1)_final_RESULTS)/3_3_place_gp.odb $$($(1)_final_RESULTS)/2_floorplan.sdc \
+    $$($(1)_final_VIEWS) $$($(1)_final_HOOKS_place) $$($(1)_final_CONFIG) FORCE
 	$$(call content_stamp,$$($(1)_final_STAGE))
 
 $$($(1)_final_RESULTS)/3_place.odb: $$($(1)_final_STAMPS)/place.sha
@@ -146,7 +147,8 @@ $$($(1)_final_RESULTS)/3_place.odb: $$($(1)_final_STAMPS)/place.sha
 $$($(1)_final_RESULTS)/3_place.def: $$($(1)_final_RESULTS)/3_place.odb ;
 
 # Clock tree, then timing repair against it
-$$($(1)_final_STAMPS)/cts.sha: $$($(1)_final_RESULTS)/3_place.odb $$($(1)_final_HOOKS_cts) \
+$$($(1)_final_STAMPS)/cts.sha: $$($(1)_final_RESULTS)/3_place.odb $$($(1)_final_RESULTS)/3_place.sdc \
+    $$($(1)_final_VIEWS) $$($(1)_final_HOOKS_cts) \
     constraints/$(2).flow.sdc constraints/$(2).func.sdc $$($(1)_final_ROUTE) FORCE
 	$$(call content_stamp,$$($(1)_final_STAGE))
 
@@ -155,8 +157,8 @@ $$($(1)_final_RESULTS)/4_cts.odb: $$($(1)_final_STAMPS)/cts.sha
 	@cat $$($(1)_final_REPORTS)/4_cts.slack.txt
 
 # Global route, with repair on its parasitics
-$$($(1)_final_STAMPS)/global_route.sha: $$($(1)_final_RESULTS)/4_cts.odb $$($(1)_final_HOOKS_global_route) \
-    $$($(1)_final_ROUTE) FORCE
+$$($(1)_final_STAMPS)/global_route.sha: $$($(1)_final_RESULTS)/4_cts.odb $$($(1)_final_RESULTS)/4_cts.sdc \
+    $$($(1)_final_VIEWS) $$($(1)_final_HOOKS_global_route) $$($(1)_final_ROUTE) FORCE
 	$$(call content_stamp,$$($(1)_final_STAGE))
 
 $$($(1)_final_RESULTS)/5_1_grt.odb: $$($(1)_final_STAMPS)/global_route.sha
@@ -164,22 +166,33 @@ $$($(1)_final_RESULTS)/5_1_grt.odb: $$($(1)_final_STAMPS)/global_route.sha
 	@cat $$($(1)_final_REPORTS)/5_1_grt.slack.txt
 
 # Detailed route and filler cells
-$$($(1)_final_STAMPS)/route.sha: $$($(1)_final_RESULTS)/5_1_grt.odb $$($(1)_final_ROUTE) FORCE
+$$($(1)_final_STAMPS)/route.sha: $$($(1)_final_RESULTS)/5_1_grt.odb $$($(1)_final_RESULTS)/5_1_grt.sdc \
+    $$($(1)_final_VIEWS) $$($(1)_final_ROUTE) FORCE
 	$$(call content_stamp,$$($(1)_final_STAGE))
 
 $$($(1)_final_RESULTS)/5_route.odb: $$($(1)_final_STAMPS)/route.sha
 	$$($(1)_final_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist, parasitics and reports
-$$($(1)_final_STAMPS)/final.sha: $$($(1)_final_RESULTS)/5_route.odb $$($(1)_final_HOOKS_final) \
-    $$($(1)_final_ROUTE) FORCE
+$$($(1)_final_STAMPS)/final.sha: $$($(1)_final_RESULTS)/5_route.odb $$($(1)_final_RESULTS)/5_route.sdc \
+    $$($(1)_final_VIEWS) $$($(1)_final_HOOKS_final) $$($(1)_final_ROUTE) FORCE
 	$$(call content_stamp,$$($(1)_final_STAGE))
 
 $$($(1)_final_RESULTS)/6_final.def: $$($(1)_final_STAMPS)/final.sha
 	$$($(1)_final_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	@cat $$($(1)_final_REPORTS)/6_final.slack.txt
 
+# Constraints and parasitics written with the database of their stage. Each
+# stage reads its predecessor's constraints, which its stamp must cover,
+# because a change of constraints alone leaves the database as it was.
+$$($(1)_final_RESULTS)/1_synth.sdc: $$($(1)_final_RESULTS)/1_synth.odb ;
+$$($(1)_final_RESULTS)/2_floorplan.sdc: $$($(1)_final_RESULTS)/2_floorplan.odb ;
+$$($(1)_final_RESULTS)/3_place.sdc: $$($(1)_final_RESULTS)/3_place.odb ;
+$$($(1)_final_RESULTS)/4_cts.sdc: $$($(1)_final_RESULTS)/4_cts.odb ;
+$$($(1)_final_RESULTS)/5_1_grt.sdc: $$($(1)_final_RESULTS)/5_1_grt.odb ;
+$$($(1)_final_RESULTS)/5_route.sdc: $$($(1)_final_RESULTS)/5_route.odb ;
 $$($(1)_final_RESULTS)/6_final.odb $$($(1)_final_RESULTS)/6_final.v: $$($(1)_final_RESULTS)/6_final.def ;
+$$($(1)_final_RESULTS)/6_final.sdc $$($(1)_final_RESULTS)/6_final.spef: $$($(1)_final_RESULTS)/6_final.def ;
 
 # GDS, with the final partitions' layouts merged in at the top
 $$($(1)_final_STAMPS)/gds.sha: $$($(1)_final_RESULTS)/6_final.def $$($(1)_final_LAYOUTS) FORCE
@@ -189,7 +202,9 @@ $$($(1)_final_RESULTS)/6_final.gds: $$($(1)_final_STAMPS)/gds.sha
 	$$($(1)_final_ORFS) do-gds
 
 # Timing views, one corner a session, and LEF
-$$($(1)_final_STAMPS)/abstract.sha: $$($(1)_final_RESULTS)/6_final.def flow/write_abstract.tcl $$($(1)_final_CONFIG) FORCE
+$$($(1)_final_STAMPS)/abstract.sha: $$($(1)_final_RESULTS)/6_final.def $$($(1)_final_RESULTS)/6_final.odb \
+    $$($(1)_final_RESULTS)/6_final.sdc $$($(1)_final_RESULTS)/6_final.spef $$($(1)_final_VIEWS) \
+    flow/write_abstract.tcl $$($(1)_final_CONFIG) FORCE
 	$$(call content_stamp,$$($(1)_final_STAGE))
 
 $$($(1)_final_RESULTS)/$(2).lef: $$($(1)_final_STAMPS)/abstract.sha

@@ -70,7 +70,7 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/synth_odb.sha
 	  echo "constraints name objects that do not exist"; rm -f $$@; exit 1; fi
 
 # Floorplan: outline, scan flops, macros, taps and power grid
-$$($(1)_STAMPS)/floorplan.sha: $$($(1)_RESULTS)/1_synth.odb flow/$(1)_macros.tcl flow/macro_util.tcl \
+$$($(1)_STAMPS)/floorplan.sha: $$($(1)_RESULTS)/1_synth.odb $$($(1)_RESULTS)/1_synth.sdc flow/$(1)_macros.tcl flow/macro_util.tcl \
     flow/before_floorplan.tcl flow/scan_swap.tcl flow/partition_pdn.tcl flow/check_supply.tcl flow/after_floorplan.tcl \
     flow/spare_cells.tcl flow/spare_util.tcl flow/stage_util.tcl $$($(1)_CONFIG) FORCE
 	$$(call content_stamp,$$($(1)_STAGE))
@@ -80,7 +80,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/floorplan.sha
 
 # Global placement, with the pins placed from the pin file between its two
 # passes, and the scan chains stitched after it
-$$($(1)_STAMPS)/global_place.sha: $$($(1)_RESULTS)/2_floorplan.odb pins/$(2).pins flow/pins.tcl \
+$$($(1)_STAMPS)/global_place.sha: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_RESULTS)/2_floorplan.sdc pins/$(2).pins flow/pins.tcl \
     flow/after_global_place.tcl flow/scan_stitch.tcl flow/spare_place.tcl flow/spare_util.tcl flow/stage_util.tcl \
     $$($(1)_CONFIG) FORCE
 	$$(call content_stamp,$$($(1)_STAGE))
@@ -89,7 +89,7 @@ $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_STAMPS)/global_place.sha
 	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair and detailed placement
-$$($(1)_STAMPS)/place.sha: $$($(1)_RESULTS)/3_3_place_gp.odb flow/after_detail_place.tcl \
+$$($(1)_STAMPS)/place.sha: $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_RESULTS)/2_floorplan.sdc flow/after_detail_place.tcl \
     flow/stage_util.tcl $$($(1)_CONFIG) FORCE
 	$$(call content_stamp,$$($(1)_STAGE))
 
@@ -97,7 +97,7 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place.sha
 	$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree, then timing repair against it
-$$($(1)_STAMPS)/cts.sha: $$($(1)_RESULTS)/3_place.odb flow/before_cts.tcl flow/after_cts.tcl \
+$$($(1)_STAMPS)/cts.sha: $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc flow/before_cts.tcl flow/after_cts.tcl \
     constraints/$(2).flow.sdc constraints/$(2).func.sdc $$($(1)_ROUTE) FORCE
 	$$(call content_stamp,$$($(1)_STAGE))
 
@@ -106,7 +106,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts.sha
 	@cat $$($(1)_DIR)/reports/asap7/$(2)/base/4_cts.slack.txt
 
 # Global route, with repair on its parasitics
-$$($(1)_STAMPS)/global_route.sha: $$($(1)_RESULTS)/4_cts.odb flow/after_global_route.tcl $$($(1)_ROUTE) FORCE
+$$($(1)_STAMPS)/global_route.sha: $$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc flow/after_global_route.tcl $$($(1)_ROUTE) FORCE
 	$$(call content_stamp,$$($(1)_STAGE))
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_STAMPS)/global_route.sha
@@ -114,14 +114,14 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_STAMPS)/global_route.sha
 	@cat $$($(1)_DIR)/reports/asap7/$(2)/base/5_1_grt.slack.txt
 
 # Detailed route and filler cells
-$$($(1)_STAMPS)/route.sha: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_ROUTE) FORCE
+$$($(1)_STAMPS)/route.sha: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_ROUTE) FORCE
 	$$(call content_stamp,$$($(1)_STAGE))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/route.sha
 	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist, parasitics and reports
-$$($(1)_STAMPS)/final.sha: $$($(1)_RESULTS)/5_route.odb flow/after_final_report.tcl $$($(1)_ROUTE) FORCE
+$$($(1)_STAMPS)/final.sha: $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_route.sdc flow/after_final_report.tcl $$($(1)_ROUTE) FORCE
 	$$(call content_stamp,$$($(1)_STAGE))
 
 $$($(1)_RESULTS)/6_final.def: $$($(1)_STAMPS)/final.sha
@@ -131,9 +131,21 @@ $$($(1)_RESULTS)/6_final.def: $$($(1)_STAMPS)/final.sha
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
 	$$($(1)_ORFS) do-gds
 
+# Constraints and parasitics written with the database of their stage. Each
+# stage reads its predecessor's constraints, which its stamp must cover,
+# because a change of constraints alone leaves the database as it was.
+$$($(1)_RESULTS)/1_synth.sdc: $$($(1)_RESULTS)/1_synth.odb ;
+$$($(1)_RESULTS)/2_floorplan.sdc: $$($(1)_RESULTS)/2_floorplan.odb ;
+$$($(1)_RESULTS)/3_place.sdc: $$($(1)_RESULTS)/3_place.odb ;
+$$($(1)_RESULTS)/4_cts.sdc: $$($(1)_RESULTS)/4_cts.odb ;
+$$($(1)_RESULTS)/5_1_grt.sdc: $$($(1)_RESULTS)/5_1_grt.odb ;
+$$($(1)_RESULTS)/5_route.sdc: $$($(1)_RESULTS)/5_route.odb ;
+$$($(1)_RESULTS)/6_final.sdc $$($(1)_RESULTS)/6_final.spef: $$($(1)_RESULTS)/6_final.def ;
+
 # Timing views (one corner a session, typical for power at the top) and LEF
 # of the routed partition
-$$($(1)_STAMPS)/abstract.sha: $$($(1)_RESULTS)/6_final.def flow/write_abstract.tcl $$($(1)_CONFIG) FORCE
+$$($(1)_STAMPS)/abstract.sha: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.sdc \
+    $$($(1)_RESULTS)/6_final.spef flow/write_abstract.tcl $$($(1)_CONFIG) FORCE
 	$$(call content_stamp,$$($(1)_STAGE))
 
 $$($(1)_RESULTS)/$(2).lef: $$($(1)_STAMPS)/abstract.sha

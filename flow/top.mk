@@ -61,9 +61,9 @@ $(top_RESULTS)/1_synth.odb: $(top_STAMPS)/synth_odb.sha
 	  echo "constraints name objects that do not exist"; rm -f $@; exit 1; fi
 
 # Floorplan: outline, scan flops, M7 tracks for the chip, partitions, taps and power grid
-$(top_STAMPS)/floorplan.sha: $(top_RESULTS)/1_synth.odb flow/top_outline.tcl flow/before_floorplan.tcl \
-    flow/scan_swap.tcl flow/top_partitions.tcl flow/top_channels.tcl flow/top_taps.tcl flow/top_pdn.tcl \
-    flow/top_floorplan.tcl flow/after_floorplan.tcl flow/check_supply.tcl flow/stage_util.tcl \
+$(top_STAMPS)/floorplan.sha: $(top_RESULTS)/1_synth.odb $(top_RESULTS)/1_synth.sdc $(top_VIEWS) \
+    flow/top_outline.tcl flow/before_floorplan.tcl flow/scan_swap.tcl flow/top_partitions.tcl flow/top_channels.tcl \
+    flow/top_taps.tcl flow/top_pdn.tcl flow/top_floorplan.tcl flow/after_floorplan.tcl flow/check_supply.tcl flow/stage_util.tcl \
     flow/spare_cells.tcl flow/spare_util.tcl $(top_CONFIG) FORCE
 	$(call content_stamp,$(top_STAGE))
 
@@ -72,7 +72,8 @@ $(top_RESULTS)/2_floorplan.odb: $(top_STAMPS)/floorplan.sha
 
 # Global placement, with the pins placed from the pin file between its two
 # passes, and the scan chains stitched after it
-$(top_STAMPS)/global_place.sha: $(top_RESULTS)/2_floorplan.odb pins/rcfl_top.pins flow/pins.tcl \
+$(top_STAMPS)/global_place.sha: $(top_RESULTS)/2_floorplan.odb $(top_RESULTS)/2_floorplan.sdc $(top_VIEWS) \
+    pins/rcfl_top.pins flow/pins.tcl \
     flow/top_global_place.tcl flow/top_scan.tcl flow/spare_place.tcl flow/spare_util.tcl flow/stage_util.tcl \
     $(top_CONFIG) FORCE
 	$(call content_stamp,$(top_STAGE))
@@ -81,8 +82,8 @@ $(top_RESULTS)/3_3_place_gp.odb: $(top_STAMPS)/global_place.sha
 	$(top_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair, detailed placement, then setup repair and legalization again
-$(top_STAMPS)/place.sha: $(top_RESULTS)/3_3_place_gp.odb flow/top_placed.tcl flow/check_supply.tcl \
-    flow/stage_util.tcl $(top_CONFIG) FORCE
+$(top_STAMPS)/place.sha: $(top_RESULTS)/3_3_place_gp.odb $(top_RESULTS)/2_floorplan.sdc $(top_VIEWS) \
+    flow/top_placed.tcl flow/check_supply.tcl flow/stage_util.tcl $(top_CONFIG) FORCE
 	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/3_place.odb: $(top_STAMPS)/place.sha
@@ -91,8 +92,9 @@ $(top_RESULTS)/3_place.odb: $(top_STAMPS)/place.sha
 $(top_RESULTS)/3_place.def: $(top_RESULTS)/3_place.odb ;
 
 # Partition clock drivers and the tree, then timing repair against it
-$(top_STAMPS)/cts.sha: $(top_RESULTS)/3_place.odb flow/top_before_cts.tcl flow/top_after_cts.tcl \
-    flow/top_util.tcl constraints/rcfl_top.flow.sdc constraints/rcfl_top.func.sdc $(top_ROUTE) FORCE
+$(top_STAMPS)/cts.sha: $(top_RESULTS)/3_place.odb $(top_RESULTS)/3_place.sdc $(top_VIEWS) \
+    flow/top_before_cts.tcl flow/top_after_cts.tcl flow/top_util.tcl \
+    constraints/rcfl_top.flow.sdc constraints/rcfl_top.func.sdc $(top_ROUTE) FORCE
 	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/4_cts.odb: $(top_STAMPS)/cts.sha
@@ -100,7 +102,8 @@ $(top_RESULTS)/4_cts.odb: $(top_STAMPS)/cts.sha
 	@cat $(top_REPORTS)/4_cts.slack.txt
 
 # Global route, with repair on its parasitics
-$(top_STAMPS)/global_route.sha: $(top_RESULTS)/4_cts.odb $(top_RESULTS)/4_cts.sdc flow/top_global_route.tcl $(top_ROUTE) FORCE
+$(top_STAMPS)/global_route.sha: $(top_RESULTS)/4_cts.odb $(top_RESULTS)/4_cts.sdc $(top_VIEWS) \
+    flow/top_global_route.tcl $(top_ROUTE) FORCE
 	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/5_1_grt.odb: $(top_STAMPS)/global_route.sha
@@ -108,25 +111,32 @@ $(top_RESULTS)/5_1_grt.odb: $(top_STAMPS)/global_route.sha
 	@cat $(top_REPORTS)/5_1_grt.slack.txt
 
 # Detailed route and filler cells
-$(top_STAMPS)/route.sha: $(top_RESULTS)/5_1_grt.odb $(top_RESULTS)/5_1_grt.sdc $(top_ROUTE) FORCE
+$(top_STAMPS)/route.sha: $(top_RESULTS)/5_1_grt.odb $(top_RESULTS)/5_1_grt.sdc $(top_VIEWS) $(top_ROUTE) FORCE
 	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/5_route.odb: $(top_STAMPS)/route.sha
 	$(top_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist, parasitics and reports
-$(top_STAMPS)/final.sha: $(top_RESULTS)/5_route.odb $(top_RESULTS)/5_route.sdc flow/top_final_report.tcl $(top_ROUTE) FORCE
+$(top_STAMPS)/final.sha: $(top_RESULTS)/5_route.odb $(top_RESULTS)/5_route.sdc $(top_VIEWS) \
+    flow/top_final_report.tcl $(top_ROUTE) FORCE
 	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/6_final.def: $(top_STAMPS)/final.sha
 	$(top_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	@cat $(top_REPORTS)/6_final.slack.txt
 
-# Files written with the database of their stage
+# Files written with the database of their stage. Each stage reads its
+# predecessor's constraints, which its stamp must cover, because a change of
+# constraints alone leaves the database as it was. Every stage also reads the
+# partitions' timing views.
+$(top_RESULTS)/1_synth.sdc: $(top_RESULTS)/1_synth.odb ;
+$(top_RESULTS)/2_floorplan.sdc: $(top_RESULTS)/2_floorplan.odb ;
+$(top_RESULTS)/3_place.sdc: $(top_RESULTS)/3_place.odb ;
 $(top_RESULTS)/4_cts.sdc: $(top_RESULTS)/4_cts.odb ;
 $(top_RESULTS)/5_1_grt.sdc: $(top_RESULTS)/5_1_grt.odb ;
 $(top_RESULTS)/5_route.sdc: $(top_RESULTS)/5_route.odb ;
-$(top_RESULTS)/6_final.v $(top_RESULTS)/6_final.spef: $(top_RESULTS)/6_final.def ;
+$(top_RESULTS)/6_final.v $(top_RESULTS)/6_final.spef $(top_RESULTS)/6_final.sdc: $(top_RESULTS)/6_final.def ;
 
 # GDS with the partitions' layouts merged in
 $(top_STAMPS)/gds.sha: $(top_RESULTS)/6_final.def $(top_LAYOUTS) FORCE
@@ -136,7 +146,8 @@ $(top_RESULTS)/6_final.gds: $(top_STAMPS)/gds.sha
 	$(top_ORFS) do-gds
 
 # Timing views, one corner a session, and LEF of the routed top for the chip
-$(top_STAMPS)/abstract.sha: $(top_RESULTS)/6_final.def flow/write_abstract.tcl $(top_CONFIG) FORCE
+$(top_STAMPS)/abstract.sha: $(top_RESULTS)/6_final.def $(top_RESULTS)/6_final.odb $(top_RESULTS)/6_final.sdc \
+    $(top_RESULTS)/6_final.spef $(top_VIEWS) flow/write_abstract.tcl $(top_CONFIG) FORCE
 	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/rcfl_top.lef: $(top_STAMPS)/abstract.sha
