@@ -12,6 +12,7 @@ include murphi/model.mk
 -include flow/top.mk
 include eco/final.mk
 include flow/final.mk
+include eco/start.mk
 
 LEVELS = rcfl_top rcfl_cbank rcfl_flist
 
@@ -30,6 +31,7 @@ help:
 	@echo "make xcheck-final     four-state check of the final revision's RTL"
 	@echo "make xcheck-netlist-final   the same on the final revision's routed netlists"
 	@echo "make check-pins  routed pins of both revisions against the pin files"
+	@echo "make start       release 1.1's routed layouts, rebuilt into build/start and checked"
 
 ci:
 	scripts/ci.sh

@@ -21,7 +21,7 @@ rtl_common = rtl/common/rcfl_pkg.sv $(filter-out rtl/common/rcfl_pkg.sv,$(wildca
 # reruns for new content and never for a new date or thread count.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@{ $(if $(filter-out FORCE,$^),sha256sum $(filter-out FORCE,$^);) echo '$(1)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
