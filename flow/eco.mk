@@ -3,9 +3,9 @@
 # ==============================================================================
 
 # Release 1.1's routed tops, rebuilt from their commit and checked against
-# the recorded checksums by make start
-ECO_START_DIR   = $(BUILD)/start
-ECO_START_CHECK = $(ECO_START_DIR)/checked
+# the kept checksums by make start (eco/start.mk)
+ECO_START_DIR   = $(START)
+ECO_START_CHECK = $(START_CHECKED)
 
 # $(1) short name, $(2) start's layout folder, $(3) design config, $(4) patch,
 # $(5) netlist synthesized from the changed RTL, $(6) partition arguments,
