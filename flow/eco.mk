@@ -24,6 +24,8 @@ eco_$(1)_STAGE   = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
                    OPENROAD_EXE=$$(PNR_EXE) DONT_USE_CELLS='$$(FLOW_DONT_USE)' $(6)
 eco_$(1)_ORFS    = $$(eco_$(1)_STAGE) NUM_CORES=$$(FLOW_THREADS)
 
+$$(eco_$(1)_START)/6_final.odb $$(eco_$(1)_START)/6_final.sdc $$(eco_$(1)_START)/6_final.def: $$(START_STAMPS)/start_built ;
+
 # Patch and routing of the touched nets on the start's routed database, then
 # the flow's final report and GDS merge. The start's constraints and scan
 # chains carry over unchanged.
