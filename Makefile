@@ -287,13 +287,27 @@ define check_handoff_lef
 	  $(addprefix --library ,$(HANDOFF_LEFS) $(3)) --tracks $(KEPT_TRACKS)
 endef
 
+# The changed tops keep their M7, pins and outline, so each top's hand-off LEF
+# must equal the one that the same script writes from release 1.1's routed
+# top. $(1) revision, $(2) start's layout folder, $(3) partition LEFs
+define check_handoff_lef_start
+	@mkdir -p $(HANDOFF)/start/$(1)
+	openroad -python -no_splash -exit scripts/handoff_lef.py --def $(START)/$(2)/results/asap7/rcfl_top/base/6_final.def \
+	  $(addprefix --lef ,$(HANDOFF_LEFS) $(3)) --out $(HANDOFF)/start/$(1)/rcfl_top.lef > $(HANDOFF)/start/$(1)/lef.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/start/$(1)/lef.log; exit 1; }
+	diff -q $(HANDOFF)/start/$(1)/rcfl_top.lef $(HANDOFF)/$(1)/rcfl_top/rcfl_top.lef
+	@echo "pass  hand-off LEF of the $(1) top equals release 1.1's"
+endef
+
 .PHONY: check-handoff-lef check-handoff-lef-final
 check-handoff-lef:
 	$(call check_handoff_lef,base,$(cbank_RESULTS) $(flist_RESULTS) $(top_RELEASE),$(top_PARTITION_LEFS))
+	$(call check_handoff_lef_start,base,flow_top,$(top_PARTITION_LEFS))
 
 check-handoff-lef-final:
 	$(call check_handoff_lef,final,$(cbank_final_RESULTS) $(flist_final_RESULTS) $(top_final_RELEASE),\
 	  $(addsuffix .lef,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS)))
+	$(call check_handoff_lef_start,final,flow_top_final,$(addsuffix .lef,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS)))
 
 # Each level is timed from its hand-off folder alone in a plain timer session,
 # and the worst slack of every port group in the functional mode at SS and FF
