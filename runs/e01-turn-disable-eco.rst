@@ -122,6 +122,14 @@ its 25 touched nets and 13 neighbours. M1 and V1 change wherever a pin of a
 spare is reached, so the change costs the masks M1 to M6 and V1 to V5. M7, V6
 and everything above, and every base layer, stay.
 
+The hand-off LEF of each top is written from the routed DEF and obstructs M7
+only around the top's own metal (run record h01), so it must not change. ``make
+check-handoff-lef`` now also writes the LEF from the start's DEF with the same
+script and compares the two files. On the base top the LEF from the changed
+layout equalled the one from the start, which equalled release run f02's
+hand-off LEF byte for byte. A copy with one M7 pin rectangle moved by 36 nm
+(line 20) made the comparison fail (``Files ... differ``, exit 1).
+
 4. Clock
 ========
 
