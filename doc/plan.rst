@@ -495,6 +495,12 @@ The ECO must clear the dont_touch marks of the spare and of its tie net
 before it moves the spare's inputs off the tie, because the database refuses
 to change a marked net or cell.
 
+Release 1.2 used spares of both tops for ``CONTROL`` bit 2: eight in the base
+top and nine in the final top, listed by type and group in run record e01.
+From then on those spares count as logic, and the spares left are 485 of 493
+in the base top and 518 of 527 in the final top, tie cells aside. The
+partitions keep all of theirs.
+
 7. Timing budgets
 =================
 
@@ -723,6 +729,17 @@ the 15 chains of each partition and the top-level ``clk`` flops, and chain 15
 holds the ``reg_clk`` flops. No chain ends at the first stage of a reset
 synchronizer. In shift mode both clocks run at 10 ns and the clock gates are
 enabled by ``scan_en``.
+
+Since release 1.2 the flop of ``CONTROL`` bit 2 (turn disable) in both tops is
+a spare plain flop, made in metal (section 6.5), and it is in no chain. Scan
+therefore neither loads nor observes it. Stuck-at faults of that flop, of its
+update cells (the hold multiplexer, the reset gate and the inverter of write
+data bit 2) and of its BUFx4 to dispatch are not covered by the chains, and
+neither is the read-back cell's input from the flop. The turn gate at
+dispatch and the read-back cell's other inputs lie between scan flops and
+stay covered, with the bit at the value that the flop powers up to. The
+register port can write the bit and read it back, which a test program can
+use in place of scan.
 
 The top's clock tree runs a spine along the west strip and the middle channel
 to the five partition clock pins and to the strips. It balances each
