@@ -734,12 +734,12 @@ Since release 1.2 the flop of ``CONTROL`` bit 2 (turn disable) in both tops is
 a spare plain flop, made in metal (section 6.5), and it is in no chain. Scan
 therefore neither loads nor observes it. Stuck-at faults of that flop, of its
 update cells (the hold multiplexer, the reset gate and the inverter of write
-data bit 2) and of its BUFx4 to dispatch are not covered by the chains, and
-neither is the read-back cell's input from the flop. The turn gate at
-dispatch and the read-back cell's other inputs lie between scan flops and
-stay covered, with the bit at the value that the flop powers up to. The
-register port can write the bit and read it back, which a test program can
-use in place of scan.
+data bit 2) and of its BUFx4 to dispatch are not covered by the chains. The
+turn gate at dispatch and the read-back cell lie between scan flops, but scan
+controls neither of their inputs from the bit, so those inputs are untested
+and the other inputs are tested only with the bit at whatever value the flop
+holds. The register port can write the bit and read it back, which a test
+program can use in place of scan.
 
 The top's clock tree runs a spine along the west strip and the middle channel
 to the five partition clock pins and to the strips. It balances each
