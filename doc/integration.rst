@@ -487,6 +487,35 @@ static IR drop, VDD / VSS (%)       0.44 / 0.46   0.47 / 0.44   1.13 / 0.99   0.
 flat timing, setup / hold           n/a           n/a           +38.2 / +7.0  n/a           n/a           +28.5 / +5.6
 ==================================  ============  ============  ============  ============  ============  ============
 
+10.1 Release 1.2: a change in metal
+-----------------------------------
+
+Release 1.2 adds ``CONTROL`` bit 2 (turn disable, section 9) to both
+revisions as a metal-only change of release 1.1's routed tops, made on their
+spare cells (run record e01). The partitions are release 1.1's layouts
+unchanged. What the chip takes again and what stays are listed below.
+
+===============================  ================================================================
+View of ``rcfl_top``             Release 1.2 against release 1.1
+===============================  ================================================================
+GDS                              new: M1 to M6 and V1 to V5 changed, every base layer, M7, V6 and
+                                 above unchanged
+Liberty (slow, typical, fast)    new, written from the changed layout
+netlist                          new: spares connected as logic, no cell added or removed
+SPEF                             new
+pins, pin order, outline         unchanged (sign-off's frozen table, ``make check-pins``)
+LEF                              unchanged, equal to release 1.1's file (``make check-handoff-lef``)
+constraints                      unchanged in content; the port reference is that of the release
+                                 run
+partitions' views                unchanged
+===============================  ================================================================
+
+The masks that change are M1 to M6 and V1 to V5 of the top in both
+revisions. The change rerouted 22 nets of the base top and 38 of the final
+top, the nets whose pins changed and a few neighbours, and no wire on M7 or
+via on V6 moved, since the chip's buses run there. The base layers hold the
+same cells in the same places, spares included.
+
 11. Hand-off views
 ==================
 
