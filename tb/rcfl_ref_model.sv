@@ -19,7 +19,7 @@ class rcfl_ref_model;
   // Register image
   // ---------------------------------------------------------------------------
 
-  bit [1:0]    control;
+  bit [2:0]    control;
   bit [31:0]   deq_accepted;
   bit [31:0]   deq_merged;
   bit [31:0]   sets;

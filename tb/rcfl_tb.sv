@@ -572,7 +572,7 @@ module rcfl_tb;
       ready_low[p]++;
       if (ready_low[p] > ready_low_most[p])
         ready_low_most[p] = ready_low[p];
-      if (ready_low[p] == READY_LOW_MAX + 1)
+      if (ready_low[p] == READY_LOW_MAX + 1 && !model.control[2])
         fail($sformatf("dequeue port %0d: deq_ready low for more than %0d cycles in a row with %0d reads outstanding",
                        p, READY_LOW_MAX, model.outstanding[p]));
     end
@@ -839,8 +839,8 @@ module rcfl_tb;
                      name, address, value, value, expected, expected));
   endtask
 
-  task automatic write_control(input bit [1:0] value);
-    reg_write(CONTROL, {30'd0, value});
+  task automatic write_control(input bit [2:0] value);
+    reg_write(CONTROL, {29'd0, value});
     model.control = value;
   endtask
 
@@ -864,7 +864,7 @@ module rcfl_tb;
 
     address  = '{STATUS, CONTROL, DEQ_ACCEPTED, SETS, ALLOCS, FREES, ERR_UNDERFLOW,
                  ERR_SET_BUSY, ERR_BAD_COUNT, ERR_PARITY_BANK, ERR_COMPLETION, DEQ_MERGED};
-    expected = '{32'h1, {30'd0, model.control}, model.deq_accepted, model.sets, model.allocs,
+    expected = '{32'h1, {29'd0, model.control}, model.deq_accepted, model.sets, model.allocs,
                  model.frees, model.err_underflow, model.err_set_busy, model.err_bad_count,
                  model.err_parity_bank, model.err_completion, model.deq_merged};
     name     = '{"STATUS", "CONTROL", "DEQ_ACCEPTED", "SETS", "ALLOCS", "FREES", "ERR_UNDERFLOW",
@@ -2045,9 +2045,9 @@ module rcfl_tb;
     expect_reg(POOL_LIMIT + 3, 32'h0, "POOL_LIMIT");
     expect_reg(STATUS, 32'h1, "STATUS");
     reg_write(CONTROL, 32'hffff_ffff);
-    model.control = 2'b11;
-    expect_reg(CONTROL, 32'h3, "CONTROL");
-    for (int v = 2; v >= 0; v--) begin
+    model.control = 3'b111;
+    expect_reg(CONTROL, 32'h7, "CONTROL");
+    for (int v = 6; v >= 0; v--) begin
       write_control(v);
       expect_reg(CONTROL, v, "CONTROL");
     end
