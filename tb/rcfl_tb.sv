@@ -2340,10 +2340,9 @@ module rcfl_tb;
   // dispatch stage lets it. Each cell's copies go to one port, so that no
   // dequeues merge, and completions come within 4 cycles, so that no port
   // nears 32 reads outstanding and the fence never fills.
-  task automatic test_dispatch_wait();
+  task automatic one_bank_traffic(output int most);
     int          bank;
     int          cells;
-    int          most;
     int unsigned from;
 
     set_latency(4, 4);
@@ -2377,10 +2376,17 @@ module rcfl_tb;
 
     most = 0;
     for (int p = 0; p < DEQ_PORTS; p++) begin
-      $display("FIGURE deq_ready_low_port%0d_cycles %0d", p, ready_low_most[p]);
       if (ready_low_most[p] > most)
         most = ready_low_most[p];
     end
+  endtask
+
+  task automatic test_dispatch_wait();
+    int most;
+
+    one_bank_traffic(most);
+    for (int p = 0; p < DEQ_PORTS; p++)
+      $display("FIGURE deq_ready_low_port%0d_cycles %0d", p, ready_low_most[p]);
     $display("FIGURE deq_ready_low_cycles %0d", most);
     if (most < 16)
       fail($sformatf("testbench: deq_ready stayed low for only %0d cycles, so dispatch was never pressed", most));
