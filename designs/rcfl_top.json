@@ -79,11 +79,11 @@
       "+test=slow_fast",
       "+test=long_latency +then=dispatch_wait",
       "+test=core_reset",
-      "+test=resets",
+      "+test=resets +then=errors",
       "+test=registers",
       "+test=one_port",
-      "+test=errors",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=turn_disable"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2469,6 +2469,247 @@ module rcfl_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Dispatch turns switched off
+  // ---------------------------------------------------------------------------
+
+  localparam bit [2:0] TURNS_OFF = 3'b100;
+  localparam int       HELD_SEEN = 24;
+  localparam int       NO_TURN   = 400;
+  localparam int       WAITER    = 7;
+  localparam int       AHEAD     = 1;
+  localparam int       OTHER     = 4;
+
+  // Copies that the feeder keeps offering on each dequeue port
+  int feed [DEQ_PORTS][$];
+  bit feeding = 1'b0;
+
+  task automatic feeder();
+    while (feeding) begin
+      for (int p = 0; p < DEQ_PORTS; p++) begin
+        if (feed[p].size() > 0 && requests.deq_fifo[p].size() < 2)
+          requests.queue_deq(p, feed[p].pop_front());
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic void feed_cells(int port, int cells [$], int copies);
+    foreach (cells[i]) begin
+      repeat (copies)
+        feed[port].push_back(cells[i]);
+    end
+  endfunction
+
+  // reg_rst_n alone, with no access in progress
+  task automatic reg_port_reset();
+    @(negedge reg_clk);
+    #(2.1);
+    reg_rst_n = 1'b0;
+    reg_release();
+    reg_fresh = 1'b1;
+  endtask
+
+  // The bit is read back beside the parity bits. With it set, the traffic of
+  // the dispatch_wait run keeps some deq_ready low past the bound that turns
+  // give. A core reset clears it.
+  task automatic test_turn_disable();
+    bit [2:0] settings [4];
+    int       most;
+
+    settings = '{3'b100, 3'b111, 3'b011, TURNS_OFF};
+    expect_reg(CONTROL, 32'h0, "CONTROL after power-on");
+    foreach (settings[i]) begin
+      write_control(settings[i]);
+      expect_reg(CONTROL, {29'd0, settings[i]}, "CONTROL");
+    end
+
+    one_bank_traffic(most);
+    $display("FIGURE turns_off_deq_ready_low_cycles %0d", most);
+    if (most <= READY_LOW_MAX)
+      fail($sformatf("turns off: deq_ready low for at most %0d cycles in a row, within the bound that turns give", most));
+    stall_kind = SOME;
+    fence_kind = ZERO;
+    check_registers();
+
+    turn_across_write();
+    stall_kind = SOME;
+    fence_kind = SOME;
+    check_registers();
+    account_ids();
+
+    write_control(3'b111);
+    restart();
+    expect_reg(CONTROL, 32'h0, "CONTROL after the core reset");
+  endtask
+
+  // A slow read on port 0 holds every release while frees of bank B fill its
+  // partition's fence lane and then the bank's free FIFO, so that B pops no
+  // update. Port 7 then waits on B and takes a turn, which holds port 4's
+  // dequeues of a bank in another partition. The bit is set during that turn,
+  // which must go on until the slow read completes and its dequeue is sent.
+  // After it, port 1 takes every credit of B, and port 7 gets no turn for 400
+  // cycles while port 4 runs. Cleared again, the bit gives port 7 its turns.
+  task automatic turn_across_write();
+    int          bank;
+    int          other_bank;
+    int          slow;
+    int          spend [$];
+    int          target [$];
+    int          ahead [$];
+    int          other [$];
+    int unsigned other_mark;
+    int unsigned waiter_mark;
+    int unsigned ahead_mark;
+    int unsigned still;
+    int unsigned start;
+    int unsigned span;
+    int unsigned shortest;
+
+    // cells
+    set_latency(6, 6);
+    count_held();
+    bank       = fullest_bank(16'h0);
+    other_bank = fullest_bank(16'hf << (4 * (bank / 4)));
+    for (int i = 0; i < 64; i++)
+      spend.push_back(take_cell(bank));
+    target.push_back(take_cell(bank));
+    for (int i = 0; i < 8; i++) begin
+      ahead.push_back(take_cell(bank));
+      other.push_back(take_cell(other_bank));
+    end
+    slow = take_cell(other_bank);
+
+    // the first copies leave each spend cell at count 1 and the slow one at 2
+    requests.queue_set(0, slow, 3);
+    foreach (spend[i])
+      requests.queue_set(i % SET_PORTS, spend[i], 2);
+    requests.queue_set(1, target[0], 127);
+    foreach (ahead[i]) begin
+      requests.queue_set(2, ahead[i], 127);
+      requests.queue_set(3, other[i], 127);
+    end
+    wait_directed("sets of the turn across a write");
+    requests.queue_deq(1, slow);
+    foreach (spend[i])
+      requests.queue_deq(1 + i % 6, spend[i]);
+    wait_directed("first copies of the spend cells");
+    wait_cycles(16);
+
+    // bank B stops
+    cmp_hold[0] = 1'b1;
+    requests.queue_deq(0, slow);
+    wait_directed("slow read");
+    foreach (spend[i])
+      requests.queue_deq(1 + i % 6, spend[i]);
+    wait_directed("frees of bank B");
+    wait_cycles(40);
+
+    // a turn of port 7 holds port 4
+    write_control(3'b000);
+    feed_cells(OTHER, other, 127);
+    feed_cells(WAITER, target, 127);
+    feeding = 1'b1;
+    fork
+      feeder();
+    join_none
+    start      = cycle;
+    still      = 0;
+    other_mark = model.issued[OTHER];
+    while (still < HELD_SEEN) begin
+      @(posedge clk);
+      if (model.issued[OTHER] != other_mark) begin
+        other_mark = model.issued[OTHER];
+        still      = 0;
+      end else begin
+        still++;
+      end
+      if (cycle > start + 400) begin
+        fail($sformatf("turns on: port %0d never held while port %0d waits on a bank that pops nothing", OTHER, WAITER));
+        break;
+      end
+    end
+
+    // the bit set during the turn, which goes on while B pops nothing
+    write_control(TURNS_OFF);
+    feed_cells(AHEAD, ahead, 127);
+    wait_cycles(60);
+    if (model.issued[OTHER] != other_mark)
+      fail($sformatf("turns off: port %0d ran again before the dequeue of the turn running at the write was sent", OTHER));
+
+    // the turn ends with its dequeue, and no other starts
+    waiter_mark = model.issued[WAITER];
+    cmp_hold[0] = 1'b0;
+    start       = cycle;
+    while (model.issued[OTHER] == other_mark) begin
+      @(posedge clk);
+      if (cycle > start + 400) begin
+        fail("turns off: the turn never ended after bank B popped again");
+        break;
+      end
+    end
+    wait_cycles(40);
+    if (model.issued[WAITER] == waiter_mark)
+      fail($sformatf("turns off: port %0d took no dequeue after its turn ended", WAITER));
+    waiter_mark = model.issued[WAITER];
+    other_mark  = model.issued[OTHER];
+    ahead_mark  = model.issued[AHEAD];
+    start       = cycle;
+    fork
+      wait_cycles(NO_TURN);
+      begin
+        reg_port_reset();
+        expect_reg(CONTROL, {29'd0, TURNS_OFF}, "CONTROL after the register port reset");
+      end
+    join
+    $display("dequeues in %0d cycles with turns off: port %0d %0d, port %0d %0d, port %0d %0d", cycle - start,
+             WAITER, model.issued[WAITER] - waiter_mark, AHEAD, model.issued[AHEAD] - ahead_mark,
+             OTHER, model.issued[OTHER] - other_mark);
+    if (model.issued[WAITER] != waiter_mark)
+      fail($sformatf("turns off: port %0d took %0d dequeues in %0d cycles behind port %0d's dequeues of its bank",
+                     WAITER, model.issued[WAITER] - waiter_mark, cycle - start, AHEAD));
+    if (model.issued[OTHER] - other_mark < NO_TURN / 2)
+      fail($sformatf("turns off: port %0d took only %0d dequeues in %0d cycles", OTHER, model.issued[OTHER] - other_mark,
+                     cycle - start));
+    if (model.issued[AHEAD] - ahead_mark < NO_TURN / 2)
+      fail($sformatf("testbench: port %0d took only %0d dequeues of bank B in %0d cycles", AHEAD,
+                     model.issued[AHEAD] - ahead_mark, cycle - start));
+
+    // turns again
+    shortest            = (TURN_WAIT + 1) * (TURN_MEASURED - 1) - (READY_RISE - 1);
+    rise_last[WAITER]   = 1'b1;
+    rises[WAITER].delete();
+    watch_rise          = 1'b1;
+    write_control(3'b000);
+    start = cycle;
+    while (rises[WAITER].size() < TURN_SKIP + TURN_MEASURED && cycle < start + 600)
+      @(posedge clk);
+    watch_rise = 1'b0;
+    if (rises[WAITER].size() < TURN_SKIP + TURN_MEASURED) begin
+      fail($sformatf("turns on again: deq_ready[%0d] rose only %0d times in 600 cycles", WAITER, rises[WAITER].size()));
+    end else begin
+      if (rises[WAITER][0] > reg_ack_cycle + READY_LOW_MAX)
+        fail($sformatf("turns on again: deq_ready[%0d] rose %0d cycles after reg_ack of the write", WAITER,
+                       rises[WAITER][0] - reg_ack_cycle));
+      span = rises[WAITER][TURN_SKIP + TURN_MEASURED - 1] - rises[WAITER][TURN_SKIP];
+      $display("FIGURE turns_on_again_period_cycles %0.1f", real'(span) / real'(TURN_MEASURED - 1));
+      if (span < shortest)
+        fail($sformatf("turns on again: deq_ready[%0d] rose %0d times in %0d cycles, at least %0d expected",
+                       WAITER, TURN_MEASURED, span, shortest));
+    end
+
+    // the rest of every cell
+    feeding = 1'b0;
+    @(posedge clk);
+    for (int p = 0; p < DEQ_PORTS; p++) begin
+      while (feed[p].size() > 0)
+        requests.queue_deq(p, feed[p].pop_front());
+    end
+    requests.queue_deq(1, slow);
+    wait_directed("the rest of the cells of the turn across a write");
+    drain("turn across a write");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Random traffic
   // ---------------------------------------------------------------------------
 
@@ -2543,6 +2784,7 @@ module rcfl_tb;
       "errors":        return 14000;
       "random":        return 16000;
       "dispatch_wait": return 12000;
+      "turn_disable":  return 20000;
       default: begin
         fail($sformatf("unknown test %s", name));
         $finish;
@@ -2566,6 +2808,7 @@ module rcfl_tb;
       "errors":        test_errors();
       "random":        test_random();
       "dispatch_wait": test_dispatch_wait();
+      "turn_disable":  test_turn_disable();
       default:         ;
     endcase
   endtask
