@@ -291,32 +291,32 @@ initialization).
 | ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
 +======+==========================================+==========+====================================+========================+
 | T1   | The bit is written to 1 while a turn     | minor    | The bit gates only the start of a  | ``turn_disable``       |
-|      | holds every other lane. Had it also      |          | turn. A running turn ends, as      | (planned)              |
+|      | holds every other lane. Had it also      |          | turn. A running turn ends, as      |                        |
 |      | ended the running turn, the turn's       |          | before, when its dequeue is sent,  |                        |
 |      | dequeue would go back behind the sets    |          | and no turn begins after it.       |                        |
 |      | and lower ports that it had waited for.  |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | T2   | The bit is written to 1 in the cycle in  | minor    | None: the turn was chosen with the | ``turn_disable``       |
-|      | which a turn begins. Dispatch reads the  |          | bit at 0 and runs to its end. The  | (planned)              |
+|      | which a turn begins. Dispatch reads the  |          | bit at 0 and runs to its end. The  | at the pins            |
 |      | register a cycle after the core takes    |          | specification states it at the     |                        |
 |      | the write, so a turn that begins in that |          | pins: no turn begins once          |                        |
 |      | cycle or the next still begins.          |          | ``reg_ack`` has risen.             |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | T3   | The bit is 1 while dequeues of a bank    | serious  | None: this is the bit's purpose,   | ``turn_disable``       |
-|      | are held back by a full fence and sets   |          | and it is 0 after reset. The       | (planned)              |
+|      | are held back by a full fence and sets   |          | and it is 0 after reset. The       |                        |
 |      | and lower ports keep taking its credits. |          | specification states that the 350- |                        |
 |      | A dequeue's wait then has no bound, as   |          | cycle bound holds only with the    |                        |
 |      | before row D4.                           |          | bit at 0, and from the write that  |                        |
 |      |                                          |          | clears it.                         |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | T4   | The bit is written back to 0 after       | minor    | None: ages go on counting while    | ``turn_disable``       |
-|      | dequeues have waited past 16 cycles. The |          | the bit is 1, so turns begin at    | (planned)              |
+|      | dequeues have waited past 16 cycles. The |          | the bit is 1, so turns begin at    |                        |
 |      | turn pointer has moved on meanwhile, so  |          | once and then rotate. The          |                        |
 |      | the first turn may not go to the port    |          | specification leaves the first     |                        |
 |      | after the last one.                      |          | port open.                         |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | T5   | A core reset with the bit at 1. Kept     | minor    | The bit is reset to 0 by the core  | ``turn_disable``       |
-|      | over the reset, it would leave the turns |          | reset, with the other registers.   | (planned)              |
+|      | over the reset, it would leave the turns |          | reset, with the other registers.   |                        |
 |      | off with no bound after initialization.  |          | The register-port reset alone      |                        |
 |      |                                          |          | keeps it, as it keeps all of       |                        |
 |      |                                          |          | ``CONTROL``.                       |                        |

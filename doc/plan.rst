@@ -1276,4 +1276,16 @@ twice. Its runs are listed below.
 | ``registers``    | Each register through the register port, and accesses during     |
 |                  | counter updates.                                                 |
 +------------------+------------------------------------------------------------------+
+| ``turn_disable`` | ``CONTROL`` bit 2 read back beside bits 0 and 1. With the bit at |
+|                  | 1, the one-bank traffic of ``dispatch_wait`` keeps a             |
+|                  | ``deq_ready`` low past 350 cycles. A turn on a bank held back by |
+|                  | a full fence holds another port through a write of the bit to 1  |
+|                  | and ends when its dequeue is sent. No turn follows in the next   |
+|                  | 400 cycles, and the register-port reset in them keeps the bit.   |
+|                  | Written back to 0, the bit gives turns again. The core reset     |
+|                  | clears it.                                                       |
++------------------+------------------------------------------------------------------+
+
+Sign-off takes at most twelve bench runs, so ``resets`` and ``errors`` share
+one run, with a core reset between them.
 

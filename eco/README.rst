@@ -80,8 +80,9 @@ freed ID is charged to. It judges each response against the bounds of the
 interface specification (section Grant and denial), which are exact while no
 release of the pool is pending, and compares the counts exactly after quiet
 periods. Sign-off takes at most twelve bench runs, so ``same_cycle`` and
-``back_to_back`` share one run (``+then=``), with a core reset between them.
-The runs add the following to the base revision's.
+``back_to_back`` share one run (``+then=``), with a core reset between them,
+as ``resets`` and ``errors`` do in both revisions. The runs add the following
+to the base revision's.
 
 =================================  ============================================
 Run                                Cases added
@@ -117,8 +118,8 @@ Run                                Cases added
 ``random``                         random pools and limit writes in traffic
 =================================  ============================================
 
-The other runs (``slow_fast``, ``long_latency``) carry pools and check the
-counts and limits with every register check.
+The other runs (``slow_fast``, ``long_latency``, ``turn_disable``) carry
+pools and check the counts and limits with every register check.
 
 4. Four-state check of the final revision
 =========================================
