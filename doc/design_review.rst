@@ -321,11 +321,11 @@ initialization).
 |      |                                          |          | keeps it, as it keeps all of       |                        |
 |      |                                          |          | ``CONTROL``.                       |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
-| T6   | A gate that also touched the end of a    | serious  | The bit is one term on the start   | every bench run of the |
-|      | turn, the lane chosen or the ages would  |          | of a turn and nothing else, so     | top (planned);         |
-|      | change dispatch with the bit at 0, and   |          | with it at 0 the block is that of  | equivalence with the   |
-|      | with it every run signed off in release  |          | release 1.1, cycle for cycle.      | bit held at 0          |
-|      | 1.1.                                     |          |                                    | (planned)              |
+| T6   | A gate that also touched the end of a    | serious  | The bit is one term on the start   | run record d01: bench  |
+|      | turn, the lane chosen or the ages would  |          | of a turn and nothing else, so     | logs unchanged, proofs |
+|      | change dispatch with the bit at 0, and   |          | with it at 0 the block is that of  | of dispatch and the    |
+|      | with it every run signed off in release  |          | release 1.1, cycle for cycle.      | register block with    |
+|      | 1.1.                                     |          |                                    | the bit held at 0      |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
 2. Checked and found sound
