@@ -23,8 +23,9 @@ gives::
    cycle 3130: register CONTROL (0x000) reads 7 (0x00000007), model 3 (0x00000003)
 
 The final top's run fails the same way at cycle 8461. That run also sets the
-bit, so it is not a run with the bit at 0, and it stays a listed miss until
-the bench models the third bit.
+bit, so it is not a run with the bit at 0. The bench's model of ``CONTROL``
+was then given the third bit (commit ac4bba8), and ``registers`` passes on
+both tops, expecting 7 after the write of all ones.
 
 ============  ====================  ====================  ======================
 Top           Before                After                 Logs of passing runs
