@@ -195,7 +195,7 @@ signoff-rcfl_top_final: eco-top_final abstract-cbank-final abstract-flist-final 
 # The IR-drop sums read the sign-off reports.
 own-checks: own-checks-base checks-final handoff-checks-final
 
-own-checks-base: checks-cbank checks-flist checks-top check-floorplan-top hold-buffers-top xcheck-netlist check-pins \
+own-checks-base: checks-cbank checks-flist checks-top check-floorplan-top-release hold-buffers-top xcheck-netlist check-pins \
                  handoff-checks
 
 # The hand-off constraints take the port reference from each level's run.

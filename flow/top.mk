@@ -191,11 +191,18 @@ top_PARTITION_LEFS = $(addsuffix .lef,$(top_CBANK_VIEWS) $(top_FLIST_VIEWS))
 top_PARTITION_DEFS = $(addsuffix 6_final.def,$(dir $(top_CBANK_VIEWS) $(top_FLIST_VIEWS)))
 top_CELL_CHECK     = $(addprefix --partition-lef ,$(top_PARTITION_LEFS)) $(addprefix --partition-def ,$(top_PARTITION_DEFS))
 
-# Floorplan and scan targets of the released top, its utilization and SLVT
-# share. The change moved no cell, so the start's placed DEF, which still
-# holds the floorplan's M7 blockages, is the released top's placement.
+# Floorplan and scan targets of the placed top, its utilization and SLVT share
 .PHONY: check-floorplan-top
-check-floorplan-top: $(top_RELEASE)/6_final.def
+check-floorplan-top: $(top_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --chains rcfl_top $(top_RESULTS)/3_place.def \
+	  $(addprefix --partition-lef ,$(top_PARTITION_LEFS))
+	python3 scripts/check_cells.py $(top_RESULTS)/3_place.def $(top_CELL_CHECK)
+
+# The same on the released top. The change moved no cell, so the start's
+# placed DEF, which still holds the floorplan's M7 blockages, is the released
+# top's placement.
+.PHONY: check-floorplan-top-release
+check-floorplan-top-release: $(top_RELEASE)/6_final.def
 	python3 scripts/check_floorplan.py --chains rcfl_top $(top_RELEASE_PLACED) \
 	  $(addprefix --partition-lef ,$(top_PARTITION_LEFS))
 	python3 scripts/check_cells.py $(top_RELEASE_PLACED) $(top_CELL_CHECK)
