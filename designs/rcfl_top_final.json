@@ -79,11 +79,11 @@
       "+test=slow_fast",
       "+test=long_latency +then=dispatch_wait",
       "+test=core_reset",
-      "+test=resets",
+      "+test=resets +then=pool_counts",
       "+test=registers",
-      "+test=one_port",
-      "+test=errors",
-      "+test=pools",
+      "+test=one_port +then=pool_stall_denial",
+      "+test=errors +then=pool_underflow",
+      "+test=pools +then=pool_release",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

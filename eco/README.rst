@@ -70,9 +70,12 @@ reference model follows the pool counts, the limits and the pool that each
 freed ID is charged to. It judges each response against the bounds of the
 interface specification (section Grant and denial), which are exact while no
 release of the pool is pending, and compares the counts exactly after quiet
-periods. Sign-off takes at most twelve bench runs, so ``same_cycle`` and
-``back_to_back`` share one run (``+then=``), with a core reset between them.
-The runs add the following to the base revision's.
+periods. Its lower release bound counts only IDs returned before the
+request's transfer cycle. Sign-off takes at most twelve bench runs, so
+``same_cycle`` and ``back_to_back`` share one run (``+then=``), with a core
+reset between them, and each of the runs of review rows P1 to P4 follows
+another run in the same way, as the table says. The runs add the following
+to the base revision's.
 
 =================================  ============================================
 Run                                Cases added
@@ -106,6 +109,20 @@ Run                                Cases added
                                    reset, and limits written above, at and
                                    below the count in traffic
 ``random``                         random pools and limit writes in traffic
+``pool_underflow``                 after ``errors``, a release charged to a
+                                   pool at count 0 with limit 3, then four
+                                   requests of it in one cycle, and the same
+                                   at the reset limit
+``pool_release``                   after ``pools``, the only ID of a pool at
+                                   limit 1 freed and taken again at once, with
+                                   a request of the pool in every cycle
+``pool_stall_denial``              after ``one_port``, with every ID live, a
+                                   grant, a denial and two grants on one port,
+                                   answered in request order once the stacks
+                                   refill together
+``pool_counts``                    after ``resets``, every ID live in one pool
+                                   and five granted requests waiting on each
+                                   port, so that the count reads 16,404
 =================================  ============================================
 
 The other runs (``slow_fast``, ``long_latency``) carry pools and check the
