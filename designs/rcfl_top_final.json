@@ -80,11 +80,11 @@
       "+test=long_latency +then=dispatch_wait",
       "+test=core_reset",
       "+test=resets +then=errors",
-      "+test=registers",
-      "+test=one_port",
-      "+test=pools",
+      "+test=registers +then=pool_underflow",
+      "+test=one_port +then=pool_stall_denial",
+      "+test=pools +then=pool_release",
       "+test=random +seed=1",
-      "+test=turn_disable"
+      "+test=turn_disable +then=pool_counts"
     ],
     "timescale": "1ns/1ps"
   },
