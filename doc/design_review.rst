@@ -11,8 +11,7 @@ come from that review. Rows S1 to S3 come from a second review of the plan,
 made by reading it against the requirements. Rows D1 to D5 were found later,
 D1 by the bench and D2 to D5 by the Murphi models. D4 was first taken as
 minor and fixed after the RTL freeze, once no finite bound followed from
-legal traffic. Bench runs are named as in the
-testbench, and a cover marked (planned) has not been run yet.
+legal traffic. Bench runs are named as in the testbench.
 
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
@@ -98,13 +97,13 @@ testbench, and a cover marked (planned) has not been run yet.
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | S2   | ``reg_rst_n`` falls just before the      | serious  | ``rcfl_reset_sync`` passes the     | ``resets``, with       |
 |      | ``reg_clk`` edge that captures a write.  |          | synchronizer output through two    | ``reg_rst_n`` asserted |
-|      | The synchronizer output clears at once   |          | more flops and uses only the last, | during writes, and     |
-|      | and reaches the front-end flops at       |          | so that assertion is synchronous   | timing of the reset    |
-|      | different times. The address flops take  |          | and timed in both domains. The     | nets at sign-off       |
-|      | 0 while the request flop takes 1. The    |          | scan bypass follows these flops.   | (planned)              |
-|      | running core then writes the data to     |          |                                    |                        |
-|      | address 0. Asynchronous assertion is not |          |                                    |                        |
-|      | timed, and zero-delay simulation clears  |          |                                    |                        |
+|      | The synchronizer output clears at once   |          | more flops and uses only the last, | during writes, and the |
+|      | and reaches the front-end flops at       |          | so that assertion is synchronous   | reset paths of release |
+|      | different times. The address flops take  |          | and timed in both domains. The     | 1.1's tops timed from  |
+|      | 0 while the request flop takes 1. The    |          | scan bypass follows these flops.   | sign-off's layout,     |
+|      | running core then writes the data to     |          |                                    | parasitics and         |
+|      | address 0. Asynchronous assertion is not |          |                                    | constraints (run       |
+|      | timed, and zero-delay simulation clears  |          |                                    | record v01)            |
 |      | all flops together, and neither shows    |          |                                    |                        |
 |      | the fault. ``rst_n`` has the same        |          |                                    |                        |
 |      | weakness at the core's output flops.     |          |                                    |                        |
@@ -166,33 +165,33 @@ listed below, and the cases that held up are in section 2.
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
 +======+==========================================+==========+====================================+========================+
-| P1   | Pool q at limit 3, count 0. A release    | minor    | The headroom becomes L_q - max(C_q | pool underflow run     |
-|      | charged to q finds the count at zero (a  |          | + g - r, 0), so an underflow       | (planned)              |
-|      | sender error). If the headroom is only   |          | leaves it at the limit. The update |                        |
-|      | added to, it becomes 4 and four requests |          | path gains a select, 761 ps with   |                        |
+| P1   | Pool q at limit 3, count 0. A release    | minor    | The headroom becomes L_q - max(C_q | ``pool_underflow``,    |
+|      | charged to q finds the count at zero (a  |          | + g - r, 0), so an underflow       | run after ``errors``   |
+|      | sender error). If the headroom is only   |          | leaves it at the limit. The update | on the final RTL (run  |
+|      | added to, it becomes 4 and four requests |          | path gains a select, 761 ps with   | record v01)            |
 |      | of q in one cycle are granted past the   |          | OCV against 1,176 ps.              |                        |
 |      | limit, and at the reset limit it wraps   |          |                                    |                        |
 |      | to -32,768 and q is denied for good.     |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
-| P2   | Limit 1, count 1, the pool's only ID     | minor    | The lower bound counts IDs         | pool release run       |
-|      | released and returned to a port one      |          | returned in cycle t-1 or earlier,  | (planned)              |
-|      | cycle after its release pin. A request   |          | which holds however early a stack  |                        |
-|      | of the pool transferred in that cycle    |          | takes a released ID.               |                        |
+| P2   | Limit 1, count 1, the pool's only ID     | minor    | The lower bound counts IDs         | ``pool_release``, run  |
+|      | released and returned to a port one      |          | returned in cycle t-1 or earlier,  | after ``pools`` on the |
+|      | cycle after its release pin. A request   |          | which holds however early a stack  | final RTL (run record  |
+|      | of the pool transferred in that cycle    |          | takes a released ID.               | v01)                   |
 |      | must be granted by the lower bound, but  |          |                                    |                        |
 |      | the count drops a cycle later, so it is  |          |                                    |                        |
 |      | denied.                                  |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
-| P3   | Port 0: A granted and waiting for an     | minor    | A response finishes the oldest     | denial behind a        |
-|      | empty stack, B denied, C and D granted,  |          | granted entry still waiting for    | stalled request        |
-|      | then A, C and D answered in three        |          | its ID.                            | (planned)              |
-|      | cycles. "Finishes the oldest granted     |          |                                    |                        |
-|      | entry" takes C twice, and D is never     |          |                                    |                        |
+| P3   | Port 0: A granted and waiting for an     | minor    | A response finishes the oldest     | ``pool_stall_denial``, |
+|      | empty stack, B denied, C and D granted,  |          | granted entry still waiting for    | run after              |
+|      | then A, C and D answered in three        |          | its ID.                            | ``one_port`` on the    |
+|      | cycles. "Finishes the oldest granted     |          |                                    | final RTL (run record  |
+|      | entry" takes C twice, and D is never     |          |                                    | v01)                   |
 |      | answered.                                |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
-| P4   | All 16,384 IDs live in pool 0 and each   | minor    | The bound is 16,384 plus the       | pool counts run        |
-|      | port with five pool-0 requests granted   |          | granted requests not yet answered  | (planned)              |
-|      | and waiting: the count reads 16,404,     |          | (at most 20), still within 15      |                        |
-|      | above the stated bound of 16,384.        |          | bits.                              |                        |
+| P4   | All 16,384 IDs live in pool 0 and each   | minor    | The bound is 16,384 plus the       | ``pool_counts``, run   |
+|      | port with five pool-0 requests granted   |          | granted requests not yet answered  | after ``resets`` on    |
+|      | and waiting: the count reads 16,404,     |          | (at most 20), still within 15      | the final RTL (run     |
+|      | above the stated bound of 16,384.        |          | bits.                              | record v01)            |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
 1.2 Closure of the base revision

@@ -52,4 +52,7 @@ f02-release-run                     rcfl_top    sign-off PASS      +50.4     0  
 f02-release-run, final              rcfl_cbank  sign-off PASS      +16.9     0        +8.0     n/a       0      3,044       2ce5bc6
 f02-release-run, final              rcfl_flist  sign-off PASS      +63.5     0        +1.2     n/a       0      4,609       2ce5bc6
 f02-release-run, final              rcfl_top    sign-off PASS      +33.2     0        +6.2     n/a       0      4,611       2ce5bc6
+v01-review-rows-pool-reset, final   rcfl_top    bench and mutants  n/a       n/a      n/a      n/a       n/a    n/a         2ce5bc6
+v01-review-rows-pool-reset          rcfl_top    reset path timing  +159.7    0        +16.0    n/a       n/a    n/a         2ce5bc6
+v01-review-rows-pool-reset, final   rcfl_top    reset path timing  +197.6    0        +15.4    n/a       n/a    n/a         2ce5bc6
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
