@@ -166,10 +166,10 @@ listed below, and the cases that held up are in section 2.
 | ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
 +======+==========================================+==========+====================================+========================+
 | P1   | Pool q at limit 3, count 0. A release    | minor    | The headroom becomes L_q - max(C_q | ``pool_underflow``,    |
-|      | charged to q finds the count at zero (a  |          | + g - r, 0), so an underflow       | run after ``errors``   |
-|      | sender error). If the headroom is only   |          | leaves it at the limit. The update | on the final RTL (run  |
-|      | added to, it becomes 4 and four requests |          | path gains a select, 761 ps with   | record v01)            |
-|      | of q in one cycle are granted past the   |          | OCV against 1,176 ps.              |                        |
+|      | charged to q finds the count at zero (a  |          | + g - r, 0), so an underflow       | run after              |
+|      | sender error). If the headroom is only   |          | leaves it at the limit. The update | ``registers`` on the   |
+|      | added to, it becomes 4 and four requests |          | path gains a select, 761 ps with   | final RTL (run record  |
+|      | of q in one cycle are granted past the   |          | OCV against 1,176 ps.              | v01)                   |
 |      | limit, and at the reset limit it wraps   |          |                                    |                        |
 |      | to -32,768 and q is denied for good.     |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
@@ -189,8 +189,8 @@ listed below, and the cases that held up are in section 2.
 |      | answered.                                |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | P4   | All 16,384 IDs live in pool 0 and each   | minor    | The bound is 16,384 plus the       | ``pool_counts``, run   |
-|      | port with five pool-0 requests granted   |          | granted requests not yet answered  | after ``resets`` on    |
-|      | and waiting: the count reads 16,404,     |          | (at most 20), still within 15      | the final RTL (run     |
+|      | port with five pool-0 requests granted   |          | granted requests not yet answered  | after ``turn_disable`` |
+|      | and waiting: the count reads 16,404,     |          | (at most 20), still within 15      | on the final RTL (run  |
 |      | above the stated bound of 16,384.        |          | bits.                              | record v01)            |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
