@@ -176,19 +176,21 @@ rcfl_top,bench_turn_period_port4_cycles,18
 rcfl_top,bench_turn_period_port5_cycles,18
 rcfl_top,bench_turn_period_port6_cycles,18
 rcfl_top,bench_turn_period_port7_cycles,18
-rcfl_top,cell_area_um2,3477.65
+rcfl_top,bench_turns_off_deq_ready_low_cycles,1788
+rcfl_top,bench_turns_on_again_period_cycles,18
+rcfl_top,cell_area_um2,3449.91
 rcfl_top,core_area_um2,92027.3
 rcfl_top,die_area_um2,93347.5
 rcfl_top,excepted_endpoints,216
 rcfl_top,exceptions,15
-rcfl_top,hold_slack_ns,0.007374
+rcfl_top,hold_slack_ns,0.0072
 rcfl_top,max_delays_ns,11.176
 rcfl_top,period_ns,1.176
 rcfl_top,power_mw,249.516
-rcfl_top,setup_slack_ns,0.046244
-rcfl_top,synth_cells,14538
-rcfl_top,timed_endpoints,17608
-rcfl_top,wire_length_um,256249
+rcfl_top,setup_slack_ns,0.049788
+rcfl_top,synth_cells,14553
+rcfl_top,timed_endpoints,17610
+rcfl_top,wire_length_um,254851
 rcfl_top_final,bench_alloc_latency_max_cycles,5
 rcfl_top_final,bench_alloc_latency_min_cycles,5
 rcfl_top_final,bench_allocations_per_cycle,4
@@ -224,16 +226,18 @@ rcfl_top_final,bench_turn_period_port4_cycles,18
 rcfl_top_final,bench_turn_period_port5_cycles,18
 rcfl_top_final,bench_turn_period_port6_cycles,18
 rcfl_top_final,bench_turn_period_port7_cycles,18
+rcfl_top_final,bench_turns_off_deq_ready_low_cycles,1788
+rcfl_top_final,bench_turns_on_again_period_cycles,18
 rcfl_top_final,cell_area_um2,4610.98
 rcfl_top_final,core_area_um2,92027.3
 rcfl_top_final,die_area_um2,93347.5
 rcfl_top_final,excepted_endpoints,252
 rcfl_top_final,exceptions,15
-rcfl_top_final,hold_slack_ns,0.006232
+rcfl_top_final,hold_slack_ns,0.006267
 rcfl_top_final,max_delays_ns,11.176
 rcfl_top_final,period_ns,1.176
 rcfl_top_final,power_mw,254.533
-rcfl_top_final,setup_slack_ns,0.033222
-rcfl_top_final,synth_cells,20058
-rcfl_top_final,timed_endpoints,22244
-rcfl_top_final,wire_length_um,324124
+rcfl_top_final,setup_slack_ns,0.033287
+rcfl_top_final,synth_cells,19962
+rcfl_top_final,timed_endpoints,22246
+rcfl_top_final,wire_length_um,324915
