@@ -56,4 +56,6 @@ d01-turn-disable-rtl                rcfl_top    bench, proofs      n/a       n/a
 v01-review-rows-pool-reset, final   rcfl_top    bench and mutants  n/a       n/a      n/a      n/a       n/a    n/a         2ce5bc6
 v01-review-rows-pool-reset          rcfl_top    reset path timing  +159.7    0        +16.0    n/a       n/a    n/a         2ce5bc6
 v01-review-rows-pool-reset, final   rcfl_top    reset path timing  +197.6    0        +15.4    n/a       n/a    n/a         2ce5bc6
+e01-turn-disable-eco                rcfl_top    sign-off partial   +49.8     0        +7.2     n/a       0      3,450       1e2d0a6
+e01-turn-disable-eco, final         rcfl_top    sign-off partial   +33.3     0        +6.3     n/a       0      4,611       1e2d0a6
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
