@@ -58,4 +58,5 @@ v01-review-rows-pool-reset          rcfl_top    reset path timing  +159.7    0  
 v01-review-rows-pool-reset, final   rcfl_top    reset path timing  +197.6    0        +15.4    n/a       n/a    n/a         2ce5bc6
 e01-turn-disable-eco                rcfl_top    sign-off partial   +49.8     0        +7.2     n/a       0      3,450       1e2d0a6
 e01-turn-disable-eco, final         rcfl_top    sign-off partial   +33.3     0        +6.3     n/a       0      4,611       1e2d0a6
+s02-release-1.1-rebuilt             all levels  layouts rebuilt    n/a       n/a      n/a      n/a       n/a    n/a         2ce5bc6
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
