@@ -472,19 +472,20 @@ leave. The figures include the spare cells for metal-only fixes
 (specification, section Spare cells). A chip-level fix inside a partition takes
 that partition's spares, found by name as the specification gives.
 
-Release run f02 gave SIGNOFF PASS with the release bars at every level of both
-revisions. Its main figures are listed below (setup at SS and hold at FF in
-sign-off, flat timing across the levels by the project's own check, in ps).
+Release run f03 (release 1.2) gave SIGNOFF PASS with the release bars at
+every level of both revisions. Its main figures are listed below (setup at SS
+and hold at FF in sign-off, flat timing across the levels by the project's
+own check, in ps).
 
 ==================================  ============  ============  ============  ============  ============  ============
 Figure                              cbank         flist         top           cbank,        flist,        top,
                                                                               final         final         final
 ==================================  ============  ============  ============  ============  ============  ============
-setup                               +52.5         +79.0         +50.4         +16.9         +63.5         +33.2
-hold                                +9.8          +7.1          +7.2          +8.0          +1.2          +6.2
+setup                               +52.5         +79.0         +49.8         +16.9         +63.5         +33.3
+hold                                +9.8          +7.1          +7.2          +8.0          +1.2          +6.3
 mean clock arrival, SS / FF         194 / 110     220 / 130     380 / 239     186 / 106     258 / 159     437 / 266
 static IR drop, VDD / VSS (%)       0.44 / 0.46   0.47 / 0.44   1.13 / 0.99   0.44 / 0.46   0.49 / 0.50   1.14 / 1.00
-flat timing, setup / hold           n/a           n/a           +38.2 / +7.0  n/a           n/a           +28.5 / +5.6
+flat timing, setup / hold           n/a           n/a           +37.6 / +7.0  n/a           n/a           +17.9 / +5.4
 ==================================  ============  ============  ============  ============  ============  ============
 
 10.1 Release 1.2: a change in metal

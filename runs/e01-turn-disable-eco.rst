@@ -175,6 +175,10 @@ register read multiplexer. Sign-off's extraction gives that path more room,
 and its worst path lies elsewhere. No violation was left for the spares to
 close.
 
+Release run f03 rebuilt the start and made the change again from a clean
+checkout, and gave the same spares, nets and timing: +49.8 / +7.2 ps (base)
+and +33.3 / +6.3 ps (final) in sign-off, with SIGNOFF PASS at both tops.
+
 6. Not covered
 ==============
 
@@ -182,4 +186,5 @@ The spare flop holding the bit is outside every scan chain, so scan tests
 neither the flop nor the logic that only it observes (the AO22 and NAND2 of
 its update). The bench covers their function (run ``turn_disable``), and the
 register read-back reaches the flop from the register port. The routing,
-DRC, LVS and power checks of the changed tops were left to the release run.
+DRC, LVS and power checks of the changed tops were left to the release run,
+where they passed.

@@ -59,4 +59,10 @@ v01-review-rows-pool-reset, final   rcfl_top    reset path timing  +197.6    0  
 e01-turn-disable-eco                rcfl_top    sign-off partial   +49.8     0        +7.2     n/a       0      3,450       1e2d0a6
 e01-turn-disable-eco, final         rcfl_top    sign-off partial   +33.3     0        +6.3     n/a       0      4,611       1e2d0a6
 s02-release-1.1-rebuilt             all levels  layouts rebuilt    n/a       n/a      n/a      n/a       n/a    n/a         2ce5bc6
+f03-release-run                     rcfl_cbank  sign-off PASS      +52.5     0        +9.8     n/a       0      3,015       0d8035e
+f03-release-run                     rcfl_flist  sign-off PASS      +79.0     0        +7.1     n/a       0      4,342       0d8035e
+f03-release-run                     rcfl_top    sign-off PASS      +49.8     0        +7.2     n/a       0      3,450       0d8035e
+f03-release-run, final              rcfl_cbank  sign-off PASS      +16.9     0        +8.0     n/a       0      3,044       0d8035e
+f03-release-run, final              rcfl_flist  sign-off PASS      +63.5     0        +1.2     n/a       0      4,609       0d8035e
+f03-release-run, final              rcfl_top    sign-off PASS      +33.3     0        +6.3     n/a       0      4,611       0d8035e
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
