@@ -344,3 +344,44 @@ check-handoff-sdc-final:
 images: picture-cbank picture-flist picture-top
 	$(foreach level,cbank flist top,convert $(BUILD)/flow_$(level)/picture.png -resize 480x -colors 64 \
 	  PNG8:doc/images/rcfl_$(level).png &&) true
+
+# ------------------------------------------------------------------------------
+# Power by group
+# ------------------------------------------------------------------------------
+
+POWER_DIR   = $(BUILD)/power
+POWER_CASES = tests/cases/power_breakdown
+POWER_PARTS = rcfl_cbank rcfl_flist
+
+# $(1) run folder, $(2) configuration, $(3) table name, $(4) folder of the
+# partition runs, $(5) suffix of their names
+define power_breakdown
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_breakdown.py --run $(1) --config $(2) \
+	  $(if $(4),$(foreach part,$(POWER_PARTS),--partition $(part)=$(4)/$(part)$(5))) \
+	  --out $(POWER_DIR)/$(3).txt --json $(POWER_DIR)/$(3).json > /dev/null
+endef
+
+# The tables of the last sign-off runs of every level, in build/power/
+.PHONY: power-breakdown
+power-breakdown:
+	$(call power_breakdown,$(BUILD)/signoff/rcfl_cbank,signoff/rcfl_cbank.toml,rcfl_cbank)
+	$(call power_breakdown,$(BUILD)/signoff/rcfl_flist,signoff/rcfl_flist.toml,rcfl_flist)
+	$(call power_breakdown,$(BUILD)/signoff/rcfl_cbank_final,signoff/rcfl_cbank_final.toml,rcfl_cbank_final)
+	$(call power_breakdown,$(BUILD)/signoff/rcfl_flist_final,signoff/rcfl_flist_final.toml,rcfl_flist_final)
+	$(call power_breakdown,$(BUILD)/signoff/rcfl_top,signoff/rcfl_top.toml,rcfl_top,$(BUILD)/signoff)
+	$(call power_breakdown,$(BUILD)/signoff/rcfl_top_final,signoff/rcfl_top_final.toml,rcfl_top_final,$(BUILD)/signoff,_final)
+
+# The breakdown passes on a hand-made run whose groups add up, and must fail
+# on one whose power_mw differs by 5% and on one with a cut line.
+.PHONY: check-power-breakdown
+check-power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_breakdown.py --run $(POWER_CASES)/match --config $(POWER_CASES)/config.toml > /dev/null
+	@for case in mismatch truncated; do \
+	  if python3 scripts/power_breakdown.py --run $(POWER_CASES)/$$case --config $(POWER_CASES)/config.toml \
+	       > $(POWER_DIR)/case_$$case.txt 2>&1; then \
+	    echo "FAIL  the power breakdown passed the $$case case"; exit 1; fi; \
+	  grep -q "^FAILED: " $(POWER_DIR)/case_$$case.txt || { cat $(POWER_DIR)/case_$$case.txt; exit 1; }; \
+	  echo "pass  the $$case case fails: $$(grep -m1 -E '^FAIL ' $(POWER_DIR)/case_$$case.txt || grep -m1 '^FAILED' $(POWER_DIR)/case_$$case.txt)"; \
+	done

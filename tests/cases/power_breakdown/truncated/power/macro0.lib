@@ -1,0 +1,1 @@
+../../match/power/macro0.lib

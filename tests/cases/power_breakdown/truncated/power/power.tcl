@@ -1,0 +1,1 @@
+../../match/power/power.tcl
