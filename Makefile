@@ -346,10 +346,11 @@ images: picture-cbank picture-flist picture-top
 	  PNG8:doc/images/rcfl_$(level).png &&) true
 
 # ------------------------------------------------------------------------------
-# Power by group
+# Power by group, and power without traffic
 # ------------------------------------------------------------------------------
 
 POWER_DIR   = $(BUILD)/power
+IDLE_DIR    = $(BUILD)/idle
 POWER_CASES = tests/cases/power_breakdown
 POWER_PARTS = rcfl_cbank rcfl_flist
 
@@ -371,6 +372,48 @@ power-breakdown:
 	$(call power_breakdown,$(BUILD)/signoff/rcfl_flist_final,signoff/rcfl_flist_final.toml,rcfl_flist_final)
 	$(call power_breakdown,$(BUILD)/signoff/rcfl_top,signoff/rcfl_top.toml,rcfl_top,$(BUILD)/signoff)
 	$(call power_breakdown,$(BUILD)/signoff/rcfl_top_final,signoff/rcfl_top_final.toml,rcfl_top_final,$(BUILD)/signoff,_final)
+
+# Power in the registers run between the ports' opening and its first
+# request, on the layouts in build/. The partitions' runs come first, since
+# each top counts its partitions with the power of these runs. Every run
+# takes the memory of a sign-off run, so they run one at a time.
+IDLE_TEST = registers
+
+# $(1) revision, $(2) bench sources
+define idle_window
+	@mkdir -p $(IDLE_DIR)
+	$(call SIMULATE_BENCH,rcfl_tb,,$(2) scripts/idle_window.sv) +test=$(IDLE_TEST) +period_ns=1.176 \
+	  > $(IDLE_DIR)/window_$(1).log 2>&1 || { tail -20 $(IDLE_DIR)/window_$(1).log; exit 1; }
+	@grep "^IDLE_WINDOW" $(IDLE_DIR)/window_$(1).log
+endef
+
+# $(1) configuration, $(2) revision, $(3) jobs, $(4) partition reports
+define idle_run
+	python3 scripts/idle_power_config.py --config signoff/$(1).toml --out $(IDLE_DIR)/config/$(1).toml \
+	  --test $(IDLE_TEST) --window $(IDLE_DIR)/window_$(2).log $(4)
+	signoff run $(IDLE_DIR)/config/$(1).toml --only power -j $(3) --out $(IDLE_DIR)/$(1)
+endef
+
+define idle_sources
+$(shell python3 -c 'import json, sys; bench = json.load(open(sys.argv[1])); print(" ".join(bench["files"] + bench["bench"]["files"]))' $(1))
+endef
+
+.PHONY: power-idle
+power-idle: final-tree
+	$(call idle_window,base,$(XCHECK_MODELS) $(call idle_sources,designs/rcfl_top.json))
+	$(call idle_window,final,$(XCHECK_FINAL_MODELS) $(call idle_sources,designs/rcfl_top_final.json))
+	$(call idle_run,rcfl_cbank,base,3)
+	$(call idle_run,rcfl_flist,base,3)
+	$(call idle_run,rcfl_cbank_final,final,3)
+	$(call idle_run,rcfl_flist_final,final,3)
+	$(call idle_run,rcfl_top,base,4,$(foreach part,$(POWER_PARTS),--report $(part)=$(IDLE_DIR)/$(part)/report.json))
+	$(call idle_run,rcfl_top_final,final,4,$(foreach part,$(POWER_PARTS),--report $(part)=$(IDLE_DIR)/$(part)_final/report.json))
+	$(call power_breakdown,$(IDLE_DIR)/rcfl_cbank,$(IDLE_DIR)/config/rcfl_cbank.toml,idle_rcfl_cbank)
+	$(call power_breakdown,$(IDLE_DIR)/rcfl_flist,$(IDLE_DIR)/config/rcfl_flist.toml,idle_rcfl_flist)
+	$(call power_breakdown,$(IDLE_DIR)/rcfl_cbank_final,$(IDLE_DIR)/config/rcfl_cbank_final.toml,idle_rcfl_cbank_final)
+	$(call power_breakdown,$(IDLE_DIR)/rcfl_flist_final,$(IDLE_DIR)/config/rcfl_flist_final.toml,idle_rcfl_flist_final)
+	$(call power_breakdown,$(IDLE_DIR)/rcfl_top,$(IDLE_DIR)/config/rcfl_top.toml,idle_rcfl_top,$(IDLE_DIR))
+	$(call power_breakdown,$(IDLE_DIR)/rcfl_top_final,$(IDLE_DIR)/config/rcfl_top_final.toml,idle_rcfl_top_final,$(IDLE_DIR),_final)
 
 # The breakdown passes on a hand-made run whose groups add up, and must fail
 # on one whose power_mw differs by 5% and on one with a cut line.
