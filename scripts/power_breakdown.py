@@ -403,16 +403,18 @@ def breakdown(args):
     report = read_json(report_path)
     power_mw = figure(report, "power_mw", report_path)
     macro_power_mw = figure(report, "macro_power_mw", report_path)
-    period_ns = figure(report, "period_ns", report_path)
     power = read_instances(os.path.join(run, "power", "instances.tsv"))
     activity = read_activity(os.path.join(run, "activity", "activity.tcl"))
     config = read_config(args.config)
     if not config["design"]:
         raise Failure(f"{args.config}: no design")
     design = read_json(config["design"])
-    clocks = [clock["port"] for clock in design.get("clocks", [])]
-    if not clocks:
-        raise Failure(f"{config['design']}: no clock")
+    # The bench runs each clock at the design's period, which sign-off's
+    # power check holds to the constraints.
+    periods = {clock["port"]: clock.get("period_ns") for clock in design.get("clocks", [])}
+    if not periods or not all(isinstance(value, (int, float)) and value > 0 for value in periods.values()):
+        raise Failure(f"{config['design']}: no clock with a period")
+    clocks = list(periods)
 
     cells = {}
     for path in liberty_files(run):
@@ -526,7 +528,6 @@ def breakdown(args):
             raise Failure(f"no activity on {instance} ({', '.join(pins)})")
         return max(rates)
 
-    periods = {port: report["figures"].get(f"period_{port}_ns", period_ns) for port in clocks}
     registers = collections.defaultdict(lambda: {"count": 0, "gated": 0, "power": 0.0, "holding": 0,
                                                  "holding_power": 0.0, "toggle": 0.0, "clock": 0.0, "unclocked": 0})
     for instance, group in groups.items():
@@ -620,7 +621,7 @@ def breakdown(args):
         "logic": dict(logic), "repair": dict(repair), "leakage": dict(leakage),
         "data_loads": len(data_loads), "sinks": len(sinks),
         "unclocked": sum(entry["unclocked"] for entry in registers.values()),
-        "period_ns": period_ns,
+        "periods_ns": periods,
     }
 
 # ------------------------------------------------------------------------------
