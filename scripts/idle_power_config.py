@@ -55,20 +55,17 @@ def with_power_keys(text, path, keys=""):
     return "".join(kept), removed > 0
 
 
-def with_macro_reports(text, reports):
-    """Each [[macro]] of a hardened partition points at the given run's report."""
-    out = []
-    table = None
-    for line in text.splitlines(keepends=True):
-        header = re.match(r"\s*\[\[?\s*([\w.]+)\s*\]\]?", line)
-        if header:
-            table = header.group(1)
-        out.append(line)
-        name = re.match(r'\s*name\s*=\s*"([^"]+)"', line)
-        if table == "macro" and name and name.group(1) in reports:
-            out.append(f'report = "{reports[name.group(1)]}"\n')
-            reports[name.group(1)] = None
-    return "".join(out)
+def partition_power(path):
+    """power_mw of a partition's run whose power check passed."""
+    try:
+        report = json.loads(read_text(path))
+        status = report["checks"]["power"]["status"]
+        power = report["figures"]["power_mw"]
+    except (json.JSONDecodeError, KeyError, TypeError) as error:
+        raise Failure(f"{path}: no power check or power_mw ({error})")
+    if status != "pass" or not isinstance(power, (int, float)):
+        raise Failure(f"{path}: its power check did not pass")
+    return power
 
 
 def run_name(design_path, test):
@@ -95,7 +92,7 @@ def main():
     parser.add_argument("--margin-ns", type=float, default=100.0,
                         help="time kept clear after the opening and before the first request")
     parser.add_argument("--report", action="append", default=[], metavar="MACRO=REPORT",
-                        help="report.json whose power a hardened partition takes")
+                        help="report.json of a partition's run, whose power_mw each instance takes")
     args = parser.parse_args()
 
     try:
@@ -109,12 +106,12 @@ def main():
         args.to_ns = math.floor((float(found[0][1]) - args.margin_ns) / 100.0) * 100.0
         if not 0 <= args.from_ns < args.to_ns:
             raise Failure(f"window {args.from_ns} to {args.to_ns} ns is empty")
-        reports = {}
+        partitions = []
         for entry in args.report:
             macro, _, path = entry.partition("=")
             if not path:
                 raise Failure(f"--report {entry}: expected MACRO=REPORT")
-            reports[macro] = path
+            partitions.append((macro, partition_power(path)))
 
         out = Path(args.out)
         out.parent.mkdir(parents=True, exist_ok=True)
@@ -122,40 +119,32 @@ def main():
         config = parse(text, args.config)
         if "design" not in config:
             raise Failure(f"{args.config}: no design")
+        for include in includes_of(config):
+            if with_power_keys(read_text(include), include)[1]:
+                raise Failure(f"{include}: sets the power window, which the copy cannot override")
+        names = {macro.get("name") for macro in config.get("macro", [])}
+        for include in includes_of(config):
+            names |= {macro.get("name") for macro in parse(read_text(include), include).get("macro", [])}
+        for macro, _ in partitions:
+            if macro not in names:
+                raise Failure(f"{args.config}: no [[macro]] named {macro}")
+
+        # A partition counts with its own run's power unless macro_mw names
+        # it, and the top finds that run only by the GDS, which a power run
+        # does not read. The partitions' idle power is therefore given here.
         workload = run_name(config["design"], args.test)
         keys = (f'workload = "{workload}"\n'
                 f"from_ns  = {args.from_ns:g}\n"
                 f"to_ns    = {args.to_ns:g}\n")
+        keys += "".join(f"macro_mw.{macro} = {power!r}\n" for macro, power in partitions)
         text, had_power = with_power_keys(text, args.config, keys)
         if not had_power:
             raise Failure(f"{args.config}: no workload in its [power] table")
-        text = with_macro_reports(text, reports)
-
-        # Included files that hold a partition's [[macro]] are copied beside
-        # the output with the report added; locked limits stay as they are.
-        includes = includes_of(config)
-        for number, include in enumerate(includes):
-            included = read_text(include)
-            changed = with_macro_reports(included, reports)
-            if with_power_keys(included, include)[1]:
-                raise Failure(f"{include}: sets the power window, which the copy cannot override")
-            if changed != included:
-                copy = out.parent / Path(include).name
-                copy.write_text(changed)
-                includes[number] = str(copy)
-        missing = [macro for macro, path in reports.items() if path is not None]
-        if missing:
-            raise Failure(f"{args.config}: no [[macro]] named {', '.join(missing)}")
-        if includes != includes_of(config):
-            listed = ", ".join(f'"{include}"' for include in includes)
-            text, count = re.subn(r"(?m)^include\s*=.*$", f"include = [{listed}]", text)
-            if count != 1:
-                raise Failure(f"{args.config}: include is not on one line")
+        parse(text, args.out)
 
         header = (f"# Written by scripts/idle_power_config.py from {args.config}, with the\n"
                   f"# power window of the run {workload} between the ports' opening and\n"
                   f"# its first request\n")
-        parse(text, args.out)
         out.write_text(header + text)
         print(f"wrote {out}: {workload}, {args.from_ns:g} to {args.to_ns:g} ns")
         return 0

@@ -513,7 +513,7 @@ def breakdown(args):
     added = collections.Counter()
     for instance, cell in netlist.cells.items():
         if cell in partitions:
-            added[instance] = partitions[cell]["power_mw"]
+            added[instance] = config["macro_mw"].get(cell, partitions[cell]["power_mw"])
         elif cell in config["macros"]:
             added[instance] = config["macro_mw"].get(cell, 0.0)
     for instance, value in added.items():
