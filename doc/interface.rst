@@ -170,8 +170,10 @@ an ID. This is the case while each partition (ID bits [3:2]) has at most 3,900
 live IDs, counting an ID as live from its allocation until the update that
 brings its count to zero. A request whose stack is empty waits, and later
 requests of the port wait behind it. ``alloc_ready[p]`` is low during reset
-and initialization, and as needed to keep at most eight requests of the port
-unanswered.
+and initialization, and as needed to keep at most five requests of the port
+unanswered, a request being unanswered from its transfer cycle to the cycle
+before its response. At most 20 requests are therefore unanswered over the
+four ports.
 
 In each cycle the block draws a 2-bit offset r from a free-running
 pseudo-random sequence and maps port p to stack (p + r) mod 4. The four ports
@@ -823,10 +825,10 @@ is decided with one of the two.
 
 A limit is 0 to 32,767. A limit of 0 denies every request of the pool. The
 reset value, 32,767, denies nothing while the counts are exact, because a
-count is then at most 16,384 plus the granted requests not yet answered (at
-most 20). A limit written below C_q takes no ID back and
-leaves C_q as it is, and every request of the pool is then denied until
-releases bring C_q below the limit.
+count is then at most 16,384 plus the granted requests not yet answered,
+which section 5 bounds. A limit written below C_q takes no ID back and leaves
+C_q as it is, and every request of the pool is then denied until releases
+bring C_q below the limit.
 
 14.4 Pool underflow
 -------------------
