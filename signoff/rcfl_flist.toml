@@ -10,6 +10,12 @@ synth = "build/flow_flist/synth/rcfl_flist.v"
 def   = "build/flow_flist/results/asap7/rcfl_flist/base/6_final.def"
 gds   = "build/flow_flist/results/asap7/rcfl_flist/base/6_final.gds"
 
+# Release 1.1's routed layout, rebuilt by make start
+[frozen]
+start  = "build/start/flow_flist/results/asap7/rcfl_flist/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "each release is laid out in the frame of release 1.1, whose ports, pins, pin order and outline the chip holds"
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
@@ -86,3 +92,13 @@ load_ff = 5.0
 workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
+
+# ------------------------------------------------------------------------------
+# Power less the memories
+# ------------------------------------------------------------------------------
+
+# Release 1.2, run record f03: 73.545 - 67.379 = 6.166 mW
+[[goal]]
+figure = "power_less_memories_mw"
+value  = "power_mw - macro_power_mw"
+max    = 5.549                      # 90% of release 1.2's

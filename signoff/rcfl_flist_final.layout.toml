@@ -8,12 +8,12 @@ def   = "build/flow_flist_final/results/asap7/rcfl_flist/base/6_final.def"
 gds   = "build/flow_flist_final/results/asap7/rcfl_flist/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
-# Outline and pins of the base revision
+# Frame of release 1.1
 # ------------------------------------------------------------------------------
 
-# The base revision's routed database, as its DEF, which sign-off's OpenROAD
-# sessions read in place of the layout tool's own database.
+# The final revision of release 1.1, routed and rebuilt by make start. Its
+# pins are the base revision's, which make check-pins compares.
 [frozen]
-start  = "build/flow_flist/results/asap7/rcfl_flist/base/6_final.def"
+start  = "build/start/flow_flist_final/results/asap7/rcfl_flist/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the final revision is laid out in the base revision's frame, with the same outline and pins"
+reason = "each release is laid out in the frame of release 1.1, whose ports, pins, pin order and outline the chip holds"

@@ -76,3 +76,13 @@ to_ns    = "steady_end_ns"
 [[goal]]
 figure = "utilisation_pct"
 max    = 48.0
+
+# ------------------------------------------------------------------------------
+# Power less the memories
+# ------------------------------------------------------------------------------
+
+# Release 1.2, run record f03: 74.020 - 67.382 = 6.638 mW
+[[goal]]
+figure = "power_less_memories_mw"
+value  = "power_mw - macro_power_mw"
+max    = 5.974                      # 90% of release 1.2's

@@ -5,20 +5,17 @@
 include = "signoff/rcfl_top.limits.toml"
 design  = "designs/rcfl_top.json"
 
-# The released layout is release 1.1's routed top with CONTROL bit 2 made on
-# its spare cells. The synthesized netlist is that of the changed RTL.
 [files]
 synth = "build/flow_top/synth/rcfl_top.v"
-def   = "build/eco_top/results/asap7/rcfl_top/base/6_final.def"
-gds   = "build/eco_top/results/asap7/rcfl_top/base/6_final.gds"
+def   = "build/flow_top/results/asap7/rcfl_top/base/6_final.def"
+gds   = "build/flow_top/results/asap7/rcfl_top/base/6_final.gds"
 
-# A metal-only change: the same cells in the same places, and the top's M7 and
-# its vias to M6, which hold the chip's buses, untouched
+# Release 1.1's routed top, rebuilt by make start. Every layer of a new layout
+# may change, while the chip keeps the ports, pins and outline.
 [frozen]
 start  = "build/start/flow_top/results/asap7/rcfl_top/base/6_final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M7", "V6"]
-reason = "CONTROL bit 2 is made on spare cells of release 1.1's routed top, and the chip keeps every base mask, M7 and V6"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "each release is laid out in the frame of release 1.1, whose ports, pins, pin order and outline the chip holds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -131,3 +128,17 @@ lib  = { slow = "build/flow_flist/results/asap7/rcfl_flist/base/rcfl_flist_slow.
 workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
+
+# ------------------------------------------------------------------------------
+# Power less the memories, all levels
+# ------------------------------------------------------------------------------
+
+# The top's run counts each partition with its own run's whole power, so its
+# figures lack the partitions' memories. The formula takes them as release
+# 1.2's partition runs counted them, 4 x 34.893 + 67.379 = 206.951 mW, which
+# holds while the memories' accesses stay as they are. Release 1.2, run record
+# f03: 249.677 - 206.951 = 42.726 mW.
+[[goal]]
+figure = "power_less_memories_mw"
+value  = "power_mw - 206.951"
+max    = 38.453                     # 90% of release 1.2's

@@ -4,21 +4,19 @@
 
 [files]
 synth = "build/flow_final_top/synth/rcfl_top.v"
-def   = "build/eco_top_final/results/asap7/rcfl_top/base/6_final.def"
-gds   = "build/eco_top_final/results/asap7/rcfl_top/base/6_final.gds"
+def   = "build/flow_top_final/results/asap7/rcfl_top/base/6_final.def"
+gds   = "build/flow_top_final/results/asap7/rcfl_top/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
-# Release 1.1's routed final top, changed on its spare cells alone
+# Frame of release 1.1
 # ------------------------------------------------------------------------------
 
-# CONTROL bit 2 is made on the spare cells of the final top that release 1.1
-# signed off. That layout kept the base revision's outline and pins, and make
-# check-pins still compares the final pins with the base revision's.
+# The final revision of release 1.1, routed and rebuilt by make start. Its
+# pins are the base revision's, which make check-pins compares.
 [frozen]
 start  = "build/start/flow_top_final/results/asap7/rcfl_top/base/6_final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M7", "V6"]
-reason = "CONTROL bit 2 is made on spare cells of release 1.1's routed final top, and the chip keeps every base mask, M7 and V6"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "each release is laid out in the frame of release 1.1, whose ports, pins, pin order and outline the chip holds"
 
 # ------------------------------------------------------------------------------
 # Partitions, as the routed views of their final revision

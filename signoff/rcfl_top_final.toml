@@ -88,3 +88,17 @@ model = ["build/final/models/fakeram_256x128.v"]
 workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
+
+# ------------------------------------------------------------------------------
+# Power less the memories, all levels
+# ------------------------------------------------------------------------------
+
+# The top's run counts each partition with its own run's whole power, so its
+# figures lack the partitions' memories. The formula takes them as release
+# 1.2's partition runs counted them, 4 x 34.890 + 67.382 = 206.940 mW, which
+# holds while the memories' accesses stay as they are. Release 1.2, run record
+# f03: 254.507 - 206.940 = 47.567 mW.
+[[goal]]
+figure = "power_less_memories_mw"
+value  = "power_mw - 206.940"
+max    = 42.810                     # 90% of release 1.2's
