@@ -13,7 +13,6 @@ include murphi/model.mk
 include eco/final.mk
 include flow/final.mk
 include eco/start.mk
-include flow/eco.mk
 
 LEVELS = rcfl_top rcfl_cbank rcfl_flist
 
@@ -168,25 +167,26 @@ signoff:
 
 signoff-runs: $(addprefix signoff-,$(LEVELS)) $(addsuffix _final,$(addprefix signoff-,$(LEVELS)))
 
-signoff-rcfl_cbank: gds-cbank
+# Every run compares its layout with release 1.1's (make start, [frozen]).
+signoff-rcfl_cbank: gds-cbank start
 	$(call signoff_run,rcfl_cbank,$(SIGNOFF_JOBS_PARTITION),cbank)
 
-signoff-rcfl_flist: gds-flist
+signoff-rcfl_flist: gds-flist start
 	$(call signoff_run,rcfl_flist,$(SIGNOFF_JOBS_PARTITION),flist)
 
 # The top's run reads its partitions' runs (levels).
-signoff-rcfl_top: eco-top abstract-cbank abstract-flist signoff-rcfl_cbank signoff-rcfl_flist
+signoff-rcfl_top: gds-top abstract-cbank abstract-flist start signoff-rcfl_cbank signoff-rcfl_flist
 	$(call signoff_run,rcfl_top,$(SIGNOFF_JOBS_TOP),)
 
 # The final revision, laid out in the base revision's frame
 .PHONY: signoff-rcfl_cbank_final signoff-rcfl_flist_final signoff-rcfl_top_final
-signoff-rcfl_cbank_final: gds-cbank-final final-tree
+signoff-rcfl_cbank_final: gds-cbank-final final-tree start
 	$(call signoff_run,rcfl_cbank_final,$(SIGNOFF_JOBS_PARTITION),cbank)
 
-signoff-rcfl_flist_final: gds-flist-final final-tree
+signoff-rcfl_flist_final: gds-flist-final final-tree start
 	$(call signoff_run,rcfl_flist_final,$(SIGNOFF_JOBS_PARTITION),flist)
 
-signoff-rcfl_top_final: eco-top_final abstract-cbank-final abstract-flist-final final-tree \
+signoff-rcfl_top_final: gds-top-final abstract-cbank-final abstract-flist-final final-tree start \
     signoff-rcfl_cbank_final signoff-rcfl_flist_final
 	$(call signoff_run,rcfl_top_final,$(SIGNOFF_JOBS_TOP),)
 
@@ -195,15 +195,15 @@ signoff-rcfl_top_final: eco-top_final abstract-cbank-final abstract-flist-final 
 # The IR-drop sums read the sign-off reports.
 own-checks: own-checks-base checks-final handoff-checks-final
 
-own-checks-base: checks-cbank checks-flist checks-top check-floorplan-top-release hold-buffers-top xcheck-netlist check-pins \
+own-checks-base: checks-cbank checks-flist checks-top check-floorplan-top hold-buffers-top xcheck-netlist check-pins \
                  handoff-checks
 
 # The hand-off constraints take the port reference from each level's run.
 .PHONY: handoff-checks handoff-checks-final
-handoff-checks: handoff
+handoff-checks: handoff start
 	$(MAKE) --no-print-directory check-handoff-lef check-handoff-sdc
 
-handoff-checks-final: handoff-final
+handoff-checks-final: handoff-final start
 	$(MAKE) --no-print-directory check-handoff-lef-final check-handoff-sdc-final
 
 ifdef SIGNOFF_CONTINUE
@@ -249,7 +249,7 @@ define handoff_level
 endef
 
 .PHONY: handoff handoff-views
-handoff: gds-cbank abstract-cbank gds-flist abstract-flist eco-top abstract-eco-top
+handoff: gds-cbank abstract-cbank gds-flist abstract-flist gds-top abstract-top
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
@@ -259,7 +259,7 @@ handoff-views:
 
 # The final revision's views, beside the base revision's
 .PHONY: handoff-final handoff-final-views
-handoff-final: gds-cbank-final abstract-cbank-final gds-flist-final abstract-flist-final eco-top_final abstract-eco-top_final
+handoff-final: gds-cbank-final abstract-cbank-final gds-flist-final abstract-flist-final gds-top-final abstract-top-final
 	$(MAKE) --no-print-directory handoff-final-views
 
 handoff-final-views:
@@ -287,16 +287,23 @@ define check_handoff_lef
 	  $(addprefix --library ,$(HANDOFF_LEFS) $(3)) --tracks $(KEPT_TRACKS)
 endef
 
-# The changed tops keep their M7, pins and outline, so each top's hand-off LEF
-# must equal the one that the same script writes from release 1.1's routed
-# top. $(1) revision, $(2) start's layout folder, $(3) partition LEFs
+# Each top keeps release 1.1's frame, so its hand-off LEF must give the outline
+# and pins, supply pins included, of the LEF that the same script writes from
+# release 1.1's routed top. The obstructions follow the layout's own metal and
+# are left out of the comparison. $(1) revision, $(2) start's layout folder,
+# $(3) partition LEFs
+HANDOFF_LEF_FRAME = sed '/^  OBS$$/,/^  END$$/d'
+
 define check_handoff_lef_start
 	@mkdir -p $(HANDOFF)/start/$(1)
 	openroad -python -no_splash -exit scripts/handoff_lef.py --def $(START)/$(2)/results/asap7/rcfl_top/base/6_final.def \
 	  $(addprefix --lef ,$(HANDOFF_LEFS) $(3)) --out $(HANDOFF)/start/$(1)/rcfl_top.lef > $(HANDOFF)/start/$(1)/lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/start/$(1)/lef.log; exit 1; }
-	diff -q $(HANDOFF)/start/$(1)/rcfl_top.lef $(HANDOFF)/$(1)/rcfl_top/rcfl_top.lef
-	@echo "pass  hand-off LEF of the $(1) top equals release 1.1's"
+	$(HANDOFF_LEF_FRAME) $(HANDOFF)/start/$(1)/rcfl_top.lef > $(HANDOFF)/start/$(1)/rcfl_top.frame.lef
+	$(HANDOFF_LEF_FRAME) $(HANDOFF)/$(1)/rcfl_top/rcfl_top.lef > $(HANDOFF)/$(1)/logs/rcfl_top.frame.lef
+	@grep -q "^  PIN " $(HANDOFF)/start/$(1)/rcfl_top.frame.lef || { echo "no pin in release 1.1's LEF"; exit 1; }
+	diff -q $(HANDOFF)/start/$(1)/rcfl_top.frame.lef $(HANDOFF)/$(1)/logs/rcfl_top.frame.lef
+	@echo "pass  hand-off LEF of the $(1) top has release 1.1's outline and pins"
 endef
 
 .PHONY: check-handoff-lef check-handoff-lef-final

@@ -65,10 +65,9 @@ top_final_CBANK_VIEWS = $(cbank_final_RESULTS)/rcfl_cbank
 top_final_FLIST_VIEWS = $(flist_final_RESULTS)/rcfl_flist
 
 top_final_DIR     = $(BUILD)/flow_top_final
-top_final_RELEASE         = $(BUILD)/eco_top_final/results/asap7/rcfl_top/base
-top_final_RELEASE_REPORTS = $(BUILD)/eco_top_final/reports/asap7/rcfl_top/base
-top_final_RELEASE_LOGS    = $(BUILD)/start/flow_top_final/logs/asap7/rcfl_top/base
-top_final_RELEASE_PLACED  = $(BUILD)/start/flow_top_final/results/asap7/rcfl_top/base/3_place.def
+top_final_RELEASE         = $(top_final_DIR)/results/asap7/rcfl_top/base
+top_final_RELEASE_REPORTS = $(top_final_DIR)/reports/asap7/rcfl_top/base
+top_final_RELEASE_LOGS    = $(top_final_DIR)/logs/asap7/rcfl_top/base
 top_final_NETLIST ?= $(BUILD)/flow_final_top/synth/rcfl_top.v
 top_final_BASE    = $(top_RESULTS)/6_final.odb
 top_final_CONFIG  = flow/rcfl_top_final.mk flow/final_layout.mk $(top_CONFIG)
@@ -315,16 +314,15 @@ ir-drop-top-final:
 	python3 scripts/top_ir_drop.py --top $(BUILD)/signoff/rcfl_top_final \
 	  --partition rcfl_cbank=$(BUILD)/signoff/rcfl_cbank_final --partition rcfl_flist=$(BUILD)/signoff/rcfl_flist_final
 
-# Floorplan and scan targets of the released final top, on the start's placed
-# DEF as for the base top
+# Floorplan and scan targets of the placed final top, as for the base top
 top_final_PARTITION_LEFS = $(addsuffix .lef,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS))
 
 .PHONY: check-floorplan-top-final
-check-floorplan-top-final: $(top_final_RELEASE)/6_final.def
-	python3 scripts/check_floorplan.py --chains rcfl_top $(top_final_RELEASE_PLACED) \
+check-floorplan-top-final: $(top_final_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --chains rcfl_top $(top_final_RESULTS)/3_place.def \
 	  $(addprefix --partition-lef ,$(top_final_PARTITION_LEFS))
 
-# Hold buffers of the released final top by path class, as for the base top
+# Hold buffers of the final top by path class, as for the base top
 .PHONY: hold-buffers-top-final
 hold-buffers-top-final: $(top_final_RELEASE)/6_final.def
 	python3 scripts/hold_buffers.py --netlist $(top_final_RELEASE)/6_final.v $(addprefix --liberty ,$(top_CELL_LIBS)) \
@@ -332,7 +330,8 @@ hold-buffers-top-final: $(top_final_RELEASE)/6_final.def
 	  --log '$(top_final_RELEASE_LOGS)/*.log' --spef $(top_final_RELEASE)/6_final.spef \
 	  $(foreach corner,slow fast,--view rcfl_cbank:$(corner)=$(top_final_CBANK_VIEWS)_$(corner).lib \
 	                             --view rcfl_flist:$(corner)=$(top_final_FLIST_VIEWS)_$(corner).lib) \
-	  --sdc func=constraints/rcfl_top.func.sdc --work $(top_final_DIR)/hold_buffers --jobs $(FLOW_THREADS)
+	  --sdc func=constraints/rcfl_top.func.sdc --sdc shift=constraints/rcfl_top.shift.sdc \
+	  --work $(top_final_DIR)/hold_buffers --jobs $(FLOW_THREADS)
 
 .PHONY: checks-final
 checks-final: scan-shift-cbank-final scan-shift-flist-final scan-shift-top-final check-layout-cbank-final \

@@ -7,12 +7,10 @@ top_RESULTS = $(top_DIR)/results/asap7/rcfl_top/base
 top_REPORTS = $(top_DIR)/reports/asap7/rcfl_top/base
 top_STAMPS  = $(top_DIR)/stamps
 
-# The released top is release 1.1's routed top changed on its spare cells
-# (flow/eco.mk). Its own checks read it, with the start's flow logs.
-top_RELEASE         = $(BUILD)/eco_top/results/asap7/rcfl_top/base
-top_RELEASE_REPORTS = $(BUILD)/eco_top/reports/asap7/rcfl_top/base
-top_RELEASE_LOGS    = $(BUILD)/start/flow_top/logs/asap7/rcfl_top/base
-top_RELEASE_PLACED  = $(BUILD)/start/flow_top/results/asap7/rcfl_top/base/3_place.def
+# The released top is the flow's own routed top, which its own checks read.
+top_RELEASE         = $(top_RESULTS)
+top_RELEASE_REPORTS = $(top_REPORTS)
+top_RELEASE_LOGS    = $(top_DIR)/logs/asap7/rcfl_top/base
 top_CONFIG  = flow/rcfl_top.mk flow/top_util.tcl
 
 # The partitions enter synthesis as black boxes declared by their own top
@@ -198,15 +196,6 @@ check-floorplan-top: $(top_RESULTS)/3_place.odb
 	  $(addprefix --partition-lef ,$(top_PARTITION_LEFS))
 	python3 scripts/check_cells.py $(top_RESULTS)/3_place.def $(top_CELL_CHECK)
 
-# The same on the released top. The change moved no cell, so the start's
-# placed DEF, which still holds the floorplan's M7 blockages, is the released
-# top's placement.
-.PHONY: check-floorplan-top-release
-check-floorplan-top-release: $(top_RELEASE)/6_final.def
-	python3 scripts/check_floorplan.py --chains rcfl_top $(top_RELEASE_PLACED) \
-	  $(addprefix --partition-lef ,$(top_PARTITION_LEFS))
-	python3 scripts/check_cells.py $(top_RELEASE_PLACED) $(top_CELL_CHECK)
-
 # ------------------------------------------------------------------------------
 # Own checks of the released top
 # ------------------------------------------------------------------------------
@@ -247,9 +236,7 @@ flat-timing-top: $(top_RELEASE)/6_final.def
 	  --work $(top_DIR)/flat_timing --jobs $(FLOW_THREADS)
 
 # Hold buffers of the routed top by path class, each class timed on the
-# partitions' views. Shift mode is left out because the timer stops the clock
-# at every clock gate while scan_en is held at 1, which leaves the gated
-# registers untimed. Hold at the scan inputs is timed in functional mode.
+# partitions' views in both modes
 top_CELL_LIBS = $(foreach family,AO INVBUF OA SEQ SIMPLE,'$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_*VT_TT_*.lib*')
 
 .PHONY: hold-buffers-top
@@ -259,7 +246,8 @@ hold-buffers-top: $(top_RELEASE)/6_final.def
 	  --log '$(top_RELEASE_LOGS)/*.log' --spef $(top_RELEASE)/6_final.spef \
 	  $(foreach corner,slow fast,--view rcfl_cbank:$(corner)=$(top_CBANK_VIEWS)_$(corner).lib \
 	                             --view rcfl_flist:$(corner)=$(top_FLIST_VIEWS)_$(corner).lib) \
-	  --sdc func=constraints/rcfl_top.func.sdc --work $(top_DIR)/hold_buffers --jobs $(FLOW_THREADS)
+	  --sdc func=constraints/rcfl_top.func.sdc --sdc shift=constraints/rcfl_top.shift.sdc \
+	  --work $(top_DIR)/hold_buffers --jobs $(FLOW_THREADS)
 
 # IR drop of the top and the worst partition added, from each level's sign-off
 .PHONY: ir-drop-top
