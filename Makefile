@@ -193,10 +193,10 @@ signoff-rcfl_top_final: gds-top-final abstract-cbank-final abstract-flist-final 
 # Own checks of each revision. The light ones start with their layouts, and
 # those that time or simulate the whole top wait for that revision's top run.
 # The IR-drop sums read the sign-off reports.
-own-checks: own-checks-base checks-final handoff-checks-final
+own-checks: own-checks-base checks-final reset-paths-top-final handoff-checks-final
 
-own-checks-base: checks-cbank checks-flist checks-top check-floorplan-top hold-buffers-top xcheck-netlist check-pins \
-                 handoff-checks
+own-checks-base: checks-cbank checks-flist checks-top check-floorplan-top hold-buffers-top reset-paths-top xcheck-netlist \
+                 check-pins handoff-checks
 
 # The hand-off constraints take the port reference from each level's run.
 .PHONY: handoff-checks handoff-checks-final
@@ -207,11 +207,48 @@ handoff-checks-final: handoff-final start
 	$(MAKE) --no-print-directory check-handoff-lef-final check-handoff-sdc-final
 
 ifdef SIGNOFF_CONTINUE
-scan-shift-top flat-timing-top hold-buffers-top xcheck-netlist ir-drop-top handoff: | signoff-rcfl_top
-scan-shift-top-final flat-timing-top-final xcheck-netlist-final ir-drop-top-final handoff-final \
+scan-shift-top flat-timing-top hold-buffers-top xcheck-netlist ir-drop-top reset-paths-top handoff: | signoff-rcfl_top
+scan-shift-top-final flat-timing-top-final xcheck-netlist-final ir-drop-top-final reset-paths-top-final handoff-final \
   hold-buffers-top-final: | signoff-rcfl_top_final
 check-pins: | signoff-rcfl_top signoff-rcfl_top_final
 endif
+
+# ------------------------------------------------------------------------------
+# Reset paths of the tops
+# ------------------------------------------------------------------------------
+
+# Sign-off reports only the worst path into each endpoint, which hides most
+# paths from the reset synchronizers (review row S2). Every path from them, and
+# from the reset pins, is timed in each mode and corner on the top's sign-off
+# folder: its layout, parasitics, libraries and the constraints as sign-off read
+# them. The constraints cut the reset pins' paths in functional mode, and in
+# shift mode scan_mode takes each synchronizer's output off the flops after it.
+RESET_STA_SIGNOFF ?= $(BUILD)/signoff
+RESET_STA_CUTS     = --cut func=rst_n,reg_rst_n \
+                     --cut 'shift=u_reg_frontend.u_reset.rst_q*,u_reset_ctrl.u_sync.rst_q*'
+
+# $(1) configuration
+define reset_sta
+	@mkdir -p $(BUILD)/reset_sta/$(1)
+	$(foreach mode,func shift,$(foreach corner,SS FF,\
+	  test -f $(RESET_STA_SIGNOFF)/$(1)/timing/$(mode)/$(corner)/sta.tcl || { echo "reset paths: no sign-off timing of $(1)"; exit 1; }
+	  RESET_STA_LIBERTY="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(RESET_STA_SIGNOFF)/$(1)/timing/$(mode)/$(corner)/sta.tcl | tr -d '"')" \
+	  RESET_STA_DB=$(RESET_STA_SIGNOFF)/$(1)/layout/final.odb RESET_STA_SPEF=$(RESET_STA_SIGNOFF)/$(1)/parasitics/$(corner).spef \
+	  RESET_STA_SDC=$(RESET_STA_SIGNOFF)/$(1)/timing/$(mode)/$(corner)/effective.sdc \
+	  RESET_STA_OUT=$(BUILD)/reset_sta/$(1)/$(mode).$(corner).tsv \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/reset_sta.tcl > $(BUILD)/reset_sta/$(1)/$(mode).$(corner).log 2>&1 \
+	  || { tail -20 $(BUILD)/reset_sta/$(1)/$(mode).$(corner).log; exit 1; }
+	))
+	python3 scripts/reset_sta_check.py $(RESET_STA_CUTS) \
+	  $(foreach mode,func shift,$(foreach corner,SS FF,$(mode).$(corner)=$(BUILD)/reset_sta/$(1)/$(mode).$(corner).tsv))
+endef
+
+.PHONY: reset-paths-top reset-paths-top-final
+reset-paths-top:
+	$(call reset_sta,rcfl_top)
+
+reset-paths-top-final:
+	$(call reset_sta,rcfl_top_final)
 
 # ------------------------------------------------------------------------------
 # Hand-off views for chip integration
