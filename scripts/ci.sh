@@ -49,6 +49,7 @@ for level in rcfl_top rcfl_cbank rcfl_flist; do
   launch "function_${level}" signoff run "signoff/${level}.toml" --only "$checks" -j 5 --out "build/ci/signoff_${level}"
 done
 launch xcheck make xcheck
+launch power_breakdown make check-power-breakdown
 launch flow_cbank make ci-flow
 launch place_flist make place-flist
 launch synth_top make synth-top
