@@ -5,6 +5,7 @@
 module rcfl_reg_core (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        open,
 
   // Front end
@@ -67,6 +68,7 @@ module rcfl_reg_core (
   logic [5:0]  access_data;
   logic [25:0] write_data_unused;
   logic [31:0] read_value;
+  logic        read_clk;
 
   logic [2:0]  control;
   logic [5:0]  flags;
@@ -131,19 +133,19 @@ module rcfl_reg_core (
 
   assign writing = access & access_write;
 
-  rcfl_counter #(.INC_W(4)) u_deq_accepted     (.clk, .rst, .clear(writing && access_address == ADDR_DEQ_ACCEPTED),     .increment(inc_deq_accepted),   .value(deq_accepted));
-  rcfl_counter #(.INC_W(3)) u_deq_merged       (.clk, .rst, .clear(writing && access_address == ADDR_DEQ_MERGED),       .increment(inc_deq_merged),     .value(deq_merged));
-  rcfl_counter #(.INC_W(3)) u_sets             (.clk, .rst, .clear(writing && access_address == ADDR_SETS),             .increment(inc_sets),           .value(sets));
-  rcfl_counter #(.INC_W(3)) u_allocs           (.clk, .rst, .clear(writing && access_address == ADDR_ALLOCS),           .increment(inc_allocs),         .value(allocs));
-  rcfl_counter #(.INC_W(4)) u_frees            (.clk, .rst, .clear(writing && access_address == ADDR_FREES),            .increment(inc_frees),          .value(frees));
-  rcfl_counter #(.INC_W(1)) u_dispatch_stall   (.clk, .rst, .clear(writing && access_address == ADDR_DISPATCH_STALL),   .increment(inc_dispatch_stall), .value(dispatch_stall));
-  rcfl_counter #(.INC_W(1)) u_fence_full       (.clk, .rst, .clear(writing && access_address == ADDR_FENCE_FULL),       .increment(inc_fence_full),     .value(fence_full));
-  rcfl_counter #(.INC_W(8)) u_err_underflow    (.clk, .rst, .clear(writing && access_address == ADDR_ERR_UNDERFLOW),    .increment(inc_underflow),      .value(err_underflow));
-  rcfl_counter #(.INC_W(5)) u_err_set_busy     (.clk, .rst, .clear(writing && access_address == ADDR_ERR_SET_BUSY),     .increment(inc_set_busy),       .value(err_set_busy));
-  rcfl_counter #(.INC_W(3)) u_err_bad_count    (.clk, .rst, .clear(writing && access_address == ADDR_ERR_BAD_COUNT),    .increment(inc_bad_count),      .value(err_bad_count));
-  rcfl_counter #(.INC_W(5)) u_err_parity_bank  (.clk, .rst, .clear(writing && access_address == ADDR_ERR_PARITY_BANK),  .increment(inc_bank_parity),    .value(err_parity_bank));
-  rcfl_counter #(.INC_W(3)) u_err_parity_stack (.clk, .rst, .clear(writing && access_address == ADDR_ERR_PARITY_STACK), .increment(inc_stack_parity),   .value(err_parity_stack));
-  rcfl_counter #(.INC_W(4)) u_err_completion   (.clk, .rst, .clear(writing && access_address == ADDR_ERR_COMPLETION),   .increment(inc_completion),     .value(err_completion));
+  rcfl_counter #(.INC_W(4)) u_deq_accepted     (.clk, .rst, .scan_en, .clear(writing && access_address == ADDR_DEQ_ACCEPTED),     .increment(inc_deq_accepted),   .value(deq_accepted));
+  rcfl_counter #(.INC_W(3)) u_deq_merged       (.clk, .rst, .scan_en, .clear(writing && access_address == ADDR_DEQ_MERGED),       .increment(inc_deq_merged),     .value(deq_merged));
+  rcfl_counter #(.INC_W(3)) u_sets             (.clk, .rst, .scan_en, .clear(writing && access_address == ADDR_SETS),             .increment(inc_sets),           .value(sets));
+  rcfl_counter #(.INC_W(3)) u_allocs           (.clk, .rst, .scan_en, .clear(writing && access_address == ADDR_ALLOCS),           .increment(inc_allocs),         .value(allocs));
+  rcfl_counter #(.INC_W(4)) u_frees            (.clk, .rst, .scan_en, .clear(writing && access_address == ADDR_FREES),            .increment(inc_frees),          .value(frees));
+  rcfl_counter #(.INC_W(1)) u_dispatch_stall   (.clk, .rst, .scan_en, .clear(writing && access_address == ADDR_DISPATCH_STALL),   .increment(inc_dispatch_stall), .value(dispatch_stall));
+  rcfl_counter #(.INC_W(1)) u_fence_full       (.clk, .rst, .scan_en, .clear(writing && access_address == ADDR_FENCE_FULL),       .increment(inc_fence_full),     .value(fence_full));
+  rcfl_counter #(.INC_W(8)) u_err_underflow    (.clk, .rst, .scan_en, .clear(writing && access_address == ADDR_ERR_UNDERFLOW),    .increment(inc_underflow),      .value(err_underflow));
+  rcfl_counter #(.INC_W(5)) u_err_set_busy     (.clk, .rst, .scan_en, .clear(writing && access_address == ADDR_ERR_SET_BUSY),     .increment(inc_set_busy),       .value(err_set_busy));
+  rcfl_counter #(.INC_W(3)) u_err_bad_count    (.clk, .rst, .scan_en, .clear(writing && access_address == ADDR_ERR_BAD_COUNT),    .increment(inc_bad_count),      .value(err_bad_count));
+  rcfl_counter #(.INC_W(5)) u_err_parity_bank  (.clk, .rst, .scan_en, .clear(writing && access_address == ADDR_ERR_PARITY_BANK),  .increment(inc_bank_parity),    .value(err_parity_bank));
+  rcfl_counter #(.INC_W(3)) u_err_parity_stack (.clk, .rst, .scan_en, .clear(writing && access_address == ADDR_ERR_PARITY_STACK), .increment(inc_stack_parity),   .value(err_parity_stack));
+  rcfl_counter #(.INC_W(4)) u_err_completion   (.clk, .rst, .scan_en, .clear(writing && access_address == ADDR_ERR_COMPLETION),   .increment(inc_completion),     .value(err_completion));
 
   // ---------------------------------------------------------------------------
   // Control, sticky flags and error location
@@ -215,10 +217,15 @@ module rcfl_reg_core (
   end
 
   // Captured before done rises and held while it is high
-  always_ff @(posedge clk) begin
-    if (access) begin
-      read_data <= read_value;
-    end
+  rcfl_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (access),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_value;
   end
 
 endmodule

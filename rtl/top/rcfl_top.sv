@@ -409,6 +409,7 @@ module rcfl_top
   rcfl_reg_core u_reg_core (
     .clk                (clk),
     .rst                (rst_west),
+    .scan_en            (scan_en),
     .open               (open_west),
     .request            (reg_request),
     .write              (reg_write),
