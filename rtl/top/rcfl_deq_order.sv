@@ -10,14 +10,17 @@ module rcfl_deq_order
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_en,
 
   // Lane queue, pushed and popped with it
   input  logic                              push,
   input  logic                              pop,
 
-  // Set FIFOs: sets held after this cycle, and this cycle's pops
+  // Set FIFOs: sets held after this cycle, this cycle's pops, and the ports
+  // that hold more than one set after this cycle
   input  logic [SET_PORTS-1:0][AHEAD_W-1:0] set_count_next,
   input  logic [SET_PORTS-1:0]              set_pop,
+  input  logic [SET_PORTS-1:0]              set_many,
 
   output logic                              clear,
 
@@ -101,8 +104,39 @@ module rcfl_deq_order
   assign read_ptr_next = pop ? next_ptr(read_ptr) : read_ptr;
   assign clear         = popped ? clear_after : clear_kept;
 
-  always_ff @(posedge clk) begin
-    ahead <= ahead_next;
+  // Counts of sets ahead. An entry's counts stay at 0 or 1 unless it starts
+  // behind two sets of a port, so the upper bits are clocked only when an
+  // entry is loaded with more than 1, or while they are not zero.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_ahead
+    logic [SET_PORTS-1:0]              ahead_low;
+    logic [SET_PORTS-1:0][AHEAD_W-2:0] ahead_high;
+    logic                              high_load;
+    logic                              high_clk;
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < SET_PORTS; s++) begin
+        ahead_low[s] <= ahead_next[i][s][0];
+      end
+    end
+
+    assign high_load = (push && write_ptr == PTR_W'(i) && set_many != '0) || ahead_high != '0;
+
+    rcfl_clock_gate u_high_gate (
+      .clk     (clk),
+      .enable  (high_load),
+      .scan_en (scan_en),
+      .gclk    (high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      for (int s = 0; s < SET_PORTS; s++) begin
+        ahead_high[s] <= ahead_next[i][s][AHEAD_W-1:1];
+      end
+    end
+
+    for (genvar s = 0; s < SET_PORTS; s++) begin : g_port
+      assign ahead[i][s] = {ahead_high[s], ahead_low[s]};
+    end
   end
 
   always_ff @(posedge clk) begin

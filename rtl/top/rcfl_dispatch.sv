@@ -47,6 +47,7 @@ module rcfl_dispatch
   logic [DEQ_PORTS-1:0][AMOUNT_W+ID_W-1:0]    deq_head;
   logic [SET_PORTS-1:0][AHEAD_W-1:0]          set_count;
   logic [SET_PORTS-1:0][AHEAD_W-1:0]          set_count_next;
+  logic [SET_PORTS-1:0]                       set_many;
   logic [DEQ_PORTS-1:0]                       in_order;
   logic [DEQ_PORTS-1:0][SET_PORTS-1:0]        head_ahead;
   logic [DEQ_PORTS-1:0][SET_PORTS-1:0]        head_ahead_next;
@@ -126,6 +127,10 @@ module rcfl_dispatch
     end
   end
 
+  for (genvar s = 0; s < SET_PORTS; s++) begin : g_set_many
+    assign set_many[s] = set_count_next[s] > AHEAD_W'(1);
+  end
+
   // Three entries cover the merge register in flight, so that the merge
   // can decide from registers alone.
   for (genvar d = 0; d < DEQ_PORTS; d++) begin : g_deq
@@ -154,10 +159,12 @@ module rcfl_dispatch
     ) u_order (
       .clk             (clk),
       .rst             (rst),
+      .scan_en         (scan_en),
       .push            (deq_push[d]),
       .pop             (send[SET_PORTS + d]),
       .set_count_next  (set_count_next),
       .set_pop         (send[SET_PORTS-1:0]),
+      .set_many        (set_many),
       .clear           (in_order[d]),
       .head_ahead      (head_ahead[d]),
       .head_ahead_next (head_ahead_next[d])
