@@ -358,6 +358,7 @@ module rcfl_top
   rcfl_event_sum u_event_sum (
     .clk                (clk),
     .rst                (rst_west),
+    .scan_en            (scan_en),
     .deq_issue          (issue),
     .deq_merged         (merged_count),
     .cmp_dropped        (cmp_dropped),
