@@ -135,7 +135,7 @@ module rcfl_event_sum
   assign error_load = rst
                     | (|underflow_q) | (|set_busy_q) | (|bank_parity_q) | (|stack_parity_q) | (|set_bad) | (|cmp_dropped)
                     | (|inc_underflow) | (|inc_set_busy) | (|inc_bad_count) | (|inc_bank_parity) | (|inc_stack_parity)
-                    | (|inc_completion);
+                    | (|inc_completion) | (|parity_bank) | (|parity_lane);
 
   rcfl_clock_gate u_error_gate (
     .clk     (clk),
