@@ -327,6 +327,64 @@ initialization).
 |      | 1.1.                                     |          |                                    | the bit held at 0      |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
+1.4 Register clock gates
+------------------------
+
+Release 1.2's power run (run record f03) found registers of the top that are
+clocked in every cycle of the workload while they hold. Each group below got
+a clock gate through ``rcfl_clock_gate``, enabled by the condition under which
+the group can change, with ``scan_en`` as its test enable. The failing case
+of each row is the cost measured there (the top's own power was 9.65 mW in
+the base revision and 12.64 mW in the final one), and the hazard that the
+gate must not bring. Rows C5 and C6 are in the final revision only.
+
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
++======+==========================================+==========+====================================+========================+
+| C1   | The 13 event counters of the register    | minor    | Bits 31 to 8 of each counter are   | every bench run, which |
+|      | block (15 in the final revision) take    |          | clocked only on a carry out of     | reads the counters;    |
+|      | 0.43 mW, and 26 to 32 of each one's 32   |          | bits 7 to 0, a clear or the reset. | mutants; run record    |
+|      | bits hold in every cycle. A gate that    |          | An increment is at most 8 bits     | g01                    |
+|      | missed a clear or the reset would leave  |          | wide, so a clear zeroes bits 31 to |                        |
+|      | a stale upper count.                     |          | 8.                                 |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| C2   | ``read_data`` of the register block      | minor    | It is clocked only by the access   | ``registers``; run     |
+|      | (32 flops, 0.03 mW) holds in every cycle |          | that loads it (in the final        | record g01             |
+|      | but those of a register access.          |          | revision also by the pool block's  |                        |
+|      |                                          |          | answer).                           |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| C3   | The counts of sets ahead of each         | minor    | Bits 3 to 1 of an entry's four     | ``credits``,           |
+|      | dequeue-lane entry (384 flops, 0.49 mW)  |          | counts are clocked only when the   | ``slow_fast``;         |
+|      | stay at 0 or 1 unless a set FIFO holds   |          | entry is loaded with a count above | mutants; run record    |
+|      | two or more sets, and 288 of them hold   |          | 1 or a count is still above 1.     | g01                    |
+|      | at 0. A gate that missed a count of 2    |          | The load term reads the set        |                        |
+|      | would let a dequeue pass an earlier set  |          | FIFOs' counts after the credit     |                        |
+|      | of its cell (row R1). The enable follows |          | check, and met its setup with      |                        |
+|      | the credit check, on the top's latest    |          | 113.6 ps at SS on the layout of    |                        |
+|      | paths.                                   |          | run record g01.                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| C4   | The 96 error registers beside the count  | minor    | Each count bank's error registers, | ``errors``,            |
+|      | banks and the 34 flops of error sums and |          | and the error sums with the        | ``core_reset``;        |
+|      | locations behind them (0.13 mW) hold at  |          | locations, are clocked only while  | mutants; run record    |
+|      | zero in every cycle without errors. A    |          | an error is at their inputs or     | g01                    |
+|      | gate that stopped while an error was     |          | outputs (the locations included),  |                        |
+|      | still in them would count it again in    |          | or in the reset. At zero they      |                        |
+|      | every cycle.                             |          | would load zero again.             |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| C5   | The eight pool limits (120 flops,        | minor    | Each limit is clocked only by its  | ``pools``, ``random``; |
+|      | 0.12 mW) hold in every cycle but their   |          | write and the reset.               | mutants; run record    |
+|      | writes.                                  |          |                                    | g01                    |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| C6   | The IDs of the allocation ports'         | minor    | An ID is read only from a granted  | ``one_port``,          |
+|      | response queues (280 flops, 0.29 mW) are |          | entry that has its response, so an | ``pool_stall_denial``; |
+|      | reloaded in every cycle in which a head  |          | entry's ID is clocked only when a  | mutants; run record    |
+|      | leaves, from entries that wait for their |          | response lands in it or, as the    | g01                    |
+|      | IDs, and so hold. A gate on the load     |          | head leaves, when the entry above  |                        |
+|      | condition itself (a head leaving) would  |          | it has its ID. Waiting entries     |                        |
+|      | be open in most cycles.                  |          | keep a stale ID, which no output   |                        |
+|      |                                          |          | reads.                             |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+
 2. Checked and found sound
 ==========================
 
