@@ -65,4 +65,6 @@ f03-release-run                     rcfl_top    sign-off PASS      +49.8     0  
 f03-release-run, final              rcfl_cbank  sign-off PASS      +16.9     0        +8.0     n/a       0      3,044       0d8035e
 f03-release-run, final              rcfl_flist  sign-off PASS      +63.5     0        +1.2     n/a       0      4,609       0d8035e
 f03-release-run, final              rcfl_top    sign-off PASS      +33.3     0        +6.3     n/a       0      4,611       0d8035e
+g01-top-clock-gates                 rcfl_top    sign-off partial   +53.4     0        +7.5     n/a       n/a    n/a         fac7156
+g01-top-clock-gates, final          rcfl_top    sign-off partial   +69.7     0        +6.1     n/a       n/a    n/a         336a9b4
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
