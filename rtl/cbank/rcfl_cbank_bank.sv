@@ -313,6 +313,7 @@ module rcfl_cbank_bank
   ) u_free (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push       (p8_free),
     .push_entry (p8_index),
     .pop        (free_pop),

@@ -8,6 +8,7 @@ module rcfl_cbank_free_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_entry,
   input  logic                       pop,
@@ -22,6 +23,8 @@ module rcfl_cbank_free_fifo #(
   logic [WIDTH-1:0]     entry [DEPTH];
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
+  logic [DEPTH-1:0]     entry_write;
+  logic [DEPTH-1:0]     entry_clk;
 
   assign head_valid = (count != '0);
 
@@ -35,11 +38,20 @@ module rcfl_cbank_free_fifo #(
   end
 
   // Storage
+  // Each entry has its own clock gate, because a bank frees an ID in about one
+  // cycle of four and an entry takes one push in six of those.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (push && write_pointer == POINTER_W'(e)) begin
-        entry[e] <= push_entry;
-      end
+    assign entry_write[e] = push & (write_pointer == POINTER_W'(e));
+
+    rcfl_clock_gate u_cg (
+      .clk     (clk),
+      .enable  (entry_write[e]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry[e] <= push_entry;
     end
   end
 

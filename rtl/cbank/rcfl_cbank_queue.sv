@@ -19,13 +19,11 @@ module rcfl_cbank_queue
 );
 
   logic [DEPTH-1:0] valid;
-  logic             bank_write;
   logic [DEPTH-1:0] write_pointer;
   logic [DEPTH-1:0] read_pointer;
   logic [DEPTH-1:0] rank [LANES+1];
   logic [LANES-1:0] entry_lane [DEPTH];
   logic [DEPTH-1:0] entry_write;
-  logic [DEPTH-1:0] entry_enable;
   logic [DEPTH-1:0] entry_clk;
   logic [WIDTH-1:0] entry_next [DEPTH];
   logic [WIDTH-1:0] entry [DEPTH];
@@ -42,12 +40,11 @@ module rcfl_cbank_queue
 
   // Entry registers
   // Each entry has its own clock gate, so the write needs only an AND-OR of
-  // the lanes and no hold path. The gate opens on every free entry in a cycle
-  // with requests for the bank, so its enable does not wait for the lane
-  // ranks. Free entries that no lane selects load zero. Credits keep every
-  // write off valid entries, the head being popped included.
-  assign bank_write = |lane_write;
-
+  // the lanes and no hold path. A gate opens only on an entry that a lane
+  // writes, in about one cycle of twenty. Its enable waits for the lane ranks,
+  // and the AND-OR of the data leaves it time for the gate's earlier clock.
+  // Credits keep every write off valid entries, the head being popped
+  // included.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic [WIDTH-1:0] data;
 
@@ -55,8 +52,7 @@ module rcfl_cbank_queue
       assign entry_lane[e][l] = lane_write[l] & rank[l][e];
     end
 
-    assign entry_write[e]  = |entry_lane[e];
-    assign entry_enable[e] = bank_write & ~valid[e];
+    assign entry_write[e] = |entry_lane[e];
 
     always_comb begin
       entry_next[e] = '0;
@@ -67,7 +63,7 @@ module rcfl_cbank_queue
 
     rcfl_clock_gate u_cg (
       .clk     (clk),
-      .enable  (entry_enable[e]),
+      .enable  (entry_write[e]),
       .scan_en (scan_en),
       .gclk    (entry_clk[e])
     );
