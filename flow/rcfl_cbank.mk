@@ -17,3 +17,7 @@ export CORE_AREA = 1.08 1.08 73.116 125.82
 export DIE_AREA  = 0 0 74.196 126.90
 
 export MACRO_PLACEMENT_TCL = $(RCFL_FLOW)/cbank_macros.tcl
+
+# Hold margin in ps, above the partitions' shared 10. Sign-off read the
+# request inputs' hold 2 to 3 ps below the layout's own figure.
+export HOLD_SLACK_MARGIN = 13
