@@ -327,6 +327,57 @@ initialization).
 |      | 1.1.                                     |          |                                    | the bit held at 0      |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
+1.4 Clock gating in the count bank
+----------------------------------
+
+Release 1.3 gates the count-bank registers that release 1.2's sign-off power
+report showed clocked in cycles in which they hold, and takes the final
+revision's pool select off the request pins. The cases met in these changes
+are listed below. Power is sign-off's power less its memories in the
+workload's steady window, and slack is sign-off's at SS.
+
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
++======+==========================================+==========+====================================+========================+
+| C1   | The queue's 1,152 entry flops took 0.92  | minor    | A gate opens only on the entry     | every bench run;       |
+|      | mW of the count bank's 6.73 mW less      |          | that a lane writes. The queue's    | sign-off power         |
+|      | memories in release 1.2's workload. Each |          | registers fell from 1.15 to 0.32   |                        |
+|      | entry's gate opened on every free entry  |          | mW. With row C4 the count bank's   |                        |
+|      | in any cycle with a request for the      |          | power less memories fell from 6.73 |                        |
+|      | bank, about 69% of cycles, while an      |          | to 5.13 mW, and 7.07 to 5.51 mW in |                        |
+|      | entry is written in about one cycle of   |          | the final revision.                |                        |
+|      | twenty.                                  |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| C2   | The exact enable of row C1, taken from   | minor    | Enables and valid bits come from   | every bench run, by    |
+|      | the lane ranks, waits for a 12-lane      |          | each entry's distance from the     | the assertion          |
+|      | chain, and the gate is clocked ahead of  |          | write pointer against the count of |                        |
+|      | its flops. Gate enables and valid bits   |          | writing lanes, a few gates deep.   |                        |
+|      | then stood among the worst paths, and    |          | An assertion holds them equal to   |                        |
+|      | setup at SS fell to +34.6 ps.            |          | the lane ranks in every cycle.     |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| C3   | With the enables off the chain, the data | minor    | Each even rank moves on from the   | every bench run;       |
+|      | select still waited for the lane ranks,  |          | even rank before it by both lanes' | sign-off slack         |
+|      | one lane after another: 0.73 ns of the   |          | writes at once, and odd ranks hang |                        |
+|      | path at SS and +33.0 ps of setup,        |          | off the even ones. Setup at SS     |                        |
+|      | against +52.5 ps in release 1.2.         |          | rose to +60.4 ps.                  |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| C4   | The free FIFOs' 240 entry flops were     | minor    | Each entry has its own clock gate, | every bench run;       |
+|      | enable flops clocked in every cycle,     |          | opened by a push to it. The free   | sign-off power         |
+|      | while a bank frees an ID in about one    |          | FIFOs fell to 0.09 mW.             |                        |
+|      | cycle of four and an entry takes one of  |          |                                    |                        |
+|      | every six pushes: 0.28 mW with their     |          |                                    |                        |
+|      | pointers.                                |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| C5   | Final revision: the pool select stood in | minor    | The pool is registered at its pin  | final bench; sign-off  |
+|      | front of the request input registers, so |          | with the other request bits and    | slack of the final     |
+|      | the path from ``req_set`` through the    |          | joins the value behind the         | revision               |
+|      | select and four hold buffers of the pins |          | registers. Setup at SS of the      |                        |
+|      | left +16.9 ps of setup at SS, the        |          | final count bank rose to +51.3 ps. |                        |
+|      | thinnest setup margin of release 1.2.    |          |                                    |                        |
+|      | The spare groups at the update loops,    |          |                                    |                        |
+|      | first suspected, were not on it.         |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+
 2. Checked and found sound
 ==========================
 

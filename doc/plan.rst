@@ -824,8 +824,10 @@ top. The places that hold a pool are listed below.
 | (P2)                     |                              | ``req_pool`` of lanes 4 to 11. Set     |
 |                          |                              | lanes drive 0.                         |
 +--------------------------+------------------------------+----------------------------------------+
-| request input register   | ``rcfl_cbank``               | a decrement's pool takes value bits    |
-| (P3)                     |                              | [6:4], which are zero for an amount of |
+| request input register   | ``rcfl_cbank``               | in a register of its own beside the    |
+| (P3)                     |                              | value. Behind the registers a          |
+|                          |                              | decrement's pool takes value bits      |
+|                          |                              | [6:4], which are zero for an amount of |
 |                          |                              | 1 to 8                                 |
 +--------------------------+------------------------------+----------------------------------------+
 | bank queue, read and     | ``rcfl_cbank_bank``          | in the entry's value field, whose      |
@@ -1012,8 +1014,9 @@ the utilization check counts it (cells, taps and macros).
 | Level          | Added storage                      | Added     | Base, routed | Final      | Limit |
 |                |                                    | (um2)     |              | (estimate) |       |
 +================+====================================+===========+==============+============+=======+
-| ``rcfl_cbank`` | 90 flops: P8 pool of each bank     | about 50  | 45.8%        | about      | 48%   |
-|                | (12), free FIFO pool fields (72),  |           |              | 46.4%      |       |
+| ``rcfl_cbank`` | 126 flops: request pool register   | about 65  | 45.8%        | about      | 48%   |
+|                | (36), P8 pool of each bank (12),   |           |              | 46.5%      |       |
+|                | free FIFO pool fields (72),        |           |              |            |       |
 |                | ``free_pool`` outputs (6)          |           |              |            |       |
 +----------------+------------------------------------+-----------+--------------+------------+-------+
 | ``rcfl_flist`` | 624 flops: ``free_pool`` input     | about 300 | 44.1%        | about      | 48%   |
