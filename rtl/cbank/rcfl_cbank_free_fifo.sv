@@ -39,8 +39,12 @@ module rcfl_cbank_free_fifo #(
 
   // Storage
   // Each entry has its own clock gate, because a bank frees an ID in about one
-  // cycle of four and an entry takes one push in six of those.
+  // cycle of four and an entry takes one push in six of those. The entries
+  // are registers of their own, since an array written on six clocks is read
+  // as a memory.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [WIDTH-1:0] data;
+
     assign entry_write[e] = push & (write_pointer == POINTER_W'(e));
 
     rcfl_clock_gate u_cg (
@@ -51,8 +55,10 @@ module rcfl_cbank_free_fifo #(
     );
 
     always_ff @(posedge entry_clk[e]) begin
-      entry[e] <= push_entry;
+      data <= push_entry;
     end
+
+    assign entry[e] = data;
   end
 
   // Pointers and count
