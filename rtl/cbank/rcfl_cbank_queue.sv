@@ -155,7 +155,7 @@ module rcfl_cbank_queue
   for (genvar e = 0; e < DEPTH; e++) begin : g_check
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert ($onehot0(entry_lane[e]))
+        assert ((entry_lane[e] & (entry_lane[e] - 1'b1)) == '0)
           else $error("bank queue written by more lanes than it has entries");
       end
     end
