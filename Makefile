@@ -26,6 +26,7 @@ help:
 	@echo "make ci          landing checks (what CI runs)"
 	@echo "make function    lock, design, bench and mutants at every level"
 	@echo "make model       Murphi models of the ordering rules"
+	@echo "make proof-queue bounded proof of the bank queue's assertions"
 	@echo "make synth place abstract   partition flow through placement"
 	@echo "make xcheck      four-state check of the control outputs on the RTL"
 	@echo "make xcheck-netlist   the same on the routed netlists"
@@ -89,6 +90,18 @@ xcheck-netlist:
 	python3 -c 'import sys; sys.path.insert(0, "scripts"); import scan_shift; scan_shift.write_cell_library(sys.argv[1])' \
 	  $(XCHECK_DIR)/netlist/cells.v
 	$(call xcheck_run,$(XCHECK_DIR)/netlist,RCFL_XCHECK_NETLIST,$(XCHECK_DIR)/netlist/cells.v $(XCHECK_MACROS) $(XCHECK_NETLISTS))
+
+# ------------------------------------------------------------------------------
+# Bounded proof of the bank queue's assertions
+# ------------------------------------------------------------------------------
+
+# The bench never writes eight or more lanes to one bank in a cycle, so the
+# write window and the lane ranks past that are proved instead, from reset
+# with the credits assumed. Outside CI, about four minutes.
+.PHONY: proof-queue
+proof-queue:
+	@mkdir -p $(BUILD)/proof
+	cd tests/cases/queue_window && sby -f -d $(abspath $(BUILD))/proof/queue_window queue_window.sby
 
 # ------------------------------------------------------------------------------
 # Pins of release 1.0
