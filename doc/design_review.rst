@@ -349,15 +349,15 @@ workload's steady window, and slack is sign-off's at SS.
 |      | twenty.                                  |          |                                    |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | C2   | The exact enable of row C1, taken from   | minor    | Enables and valid bits come from   | every bench run, by    |
-|      | the lane ranks, waits for a 12-lane      |          | each entry's distance from the     | the assertion          |
-|      | chain, and the gate is clocked ahead of  |          | write pointer against the count of |                        |
+|      | the lane ranks, waits for a 12-lane      |          | each entry's distance from the     | the assertion;         |
+|      | chain, and the gate is clocked ahead of  |          | write pointer against the count of | proof-queue            |
 |      | its flops. Gate enables and valid bits   |          | writing lanes, a few gates deep.   |                        |
 |      | then stood among the worst paths, and    |          | An assertion holds them equal to   |                        |
 |      | setup at SS fell to +34.6 ps.            |          | the lane ranks in every cycle.     |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 | C3   | With the enables off the chain, the data | minor    | Each even rank moves on from the   | every bench run;       |
-|      | select still waited for the lane ranks,  |          | even rank before it by both lanes' | sign-off slack         |
-|      | one lane after another: 0.73 ns of the   |          | writes at once, and odd ranks hang |                        |
+|      | select still waited for the lane ranks,  |          | even rank before it by both lanes' | proof-queue; sign-off  |
+|      | one lane after another: 0.73 ns of the   |          | writes at once, and odd ranks hang | slack                  |
 |      | path at SS and +33.0 ps of setup,        |          | off the even ones. Setup at SS     |                        |
 |      | against +52.5 ps in release 1.2.         |          | rose to +60.4 ps.                  |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
@@ -376,6 +376,14 @@ workload's steady window, and slack is sign-off's at SS.
 |      | thinnest setup margin of release 1.2.    |          |                                    |                        |
 |      | The spare groups at the update loops,    |          |                                    |                        |
 |      | first suspected, were not on it.         |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| C6   | Sign-off's mutants of the write window   | minor    | None in the bench, which is locked | proof-queue, which     |
+|      | past seven writes survive the bench,     |          | in this release. The queue's       | failed on the window's |
+|      | because no run writes eight or more      |          | assertions, the window against the | twelfth term held at 0 |
+|      | lanes to one bank in a cycle. So does    |          | lane ranks among them, are proved  |                        |
+|      | one of an even lane rank at one pointer  |          | from reset under the credit rules  |                        |
+|      | place.                                   |          | for eight cycles, which reach      |                        |
+|      |                                          |          | every pointer and occupancy.       |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
 2. Checked and found sound
