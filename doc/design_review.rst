@@ -327,6 +327,50 @@ initialization).
 |      | 1.1.                                     |          |                                    | the bit held at 0      |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
+1.4 Clock gating in the free list
+---------------------------------
+
+Release 1.3 gates registers of the free list that release 1.2 clocked in
+every cycle while they held their value. Each row gives the registers, what
+they cost in release 1.2's sign-off power of the workload run (the free list
+took 6.17 mW without its memories) and what they cost in the new layout of
+the base revision. The behaviour at the pins is unchanged, and the bench runs
+pass as before. Of the hand-made mutants of the new lines, only an enable held
+at 1 in W4 and in W5 is not caught, because it restores release 1.2's clocking,
+whose extra loads no output reads.
+
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
++======+==========================================+==========+====================================+========================+
+| W1   | The eight epoch counts of each fence     | minor    | Each count is clocked by its       | every bench run;       |
+|      | lane (192 flops in all) were clocked in  |          | slot's gate in the epoch table,    | mutants of the new     |
+|      | every cycle and loaded only when their   |          | which loads the slot's recorded    | lines; sign-off's      |
+|      | slot closed, once in 32 cycles. They     |          | issue counts in the same cycle. No | gatesim, equiv and rtl |
+|      | took 0.19 mW.                            |          | gate is added, and the counts take |                        |
+|      |                                          |          | 0.02 mW.                           |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| W2   | The write and read index rings of each   | minor    | Each ring has a gate of its own,   | as W1                  |
+|      | fence lane (192 flops in all) were       |          | enabled when the ring steps or in  |                        |
+|      | clocked in every cycle and stepped in    |          | reset. The rings and their eight   |                        |
+|      | about half of them. They took 0.22 mW.   |          | gates take 0.13 mW.                |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| W3   | The word counts of each stack (76 flops  | minor    | A gate per stack, enabled by a     | as W1                  |
+|      | in all) were clocked in every cycle and  |          | spill, a fill or reset. The counts |                        |
+|      | moved only on a spill or a fill, about   |          | and gates take 0.01 mW.            |                        |
+|      | one cycle in ten. They took 0.08 mW.     |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| W4   | The load counter of each stack (36 flops | minor    | A gate per stack, enabled while    | as W1                  |
+|      | in all) counts only for the 254 cycles   |          | the stack loads or in reset. The   |                        |
+|      | of loading after reset, but was clocked  |          | counters and gates take under      |                        |
+|      | ever after. It took 0.04 mW.             |          | 0.01 mW.                           |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| W5   | The release register of each stack (96   | minor    | Each of the register's two slots   | as W1                  |
+|      | flops in all) was clocked in every cycle |          | has a gate, enabled by the slot's  |                        |
+|      | and loaded whether or not the fence      |          | valid bit from the fence. The      |                        |
+|      | released an ID. It took 0.15 mW.         |          | register and its eight gates take  |                        |
+|      |                                          |          | 0.10 mW.                           |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+
 2. Checked and found sound
 ==========================
 

@@ -39,7 +39,6 @@ module rcfl_flist
 
   localparam int EPOCHS   = 8;
   localparam int INTERVAL = 4;
-  localparam int SLOT_W   = $clog2(EPOCHS);
 
   // ===========================================================================
   // Input registers
@@ -75,7 +74,7 @@ module rcfl_flist
   // ===========================================================================
 
   logic              close;
-  logic [SLOT_W-1:0] open_slot;
+  logic [EPOCHS-1:0] close_clk;
   logic              retire;
   logic [EPOCHS-1:0] tail_after;
   logic              close_at_tail;
@@ -90,7 +89,7 @@ module rcfl_flist
     .issue     (issue_q),
     .cmp       (cmp_q),
     .close     (close),
-    .open_slot (open_slot),
+    .close_clk (close_clk),
     .retire        (retire),
     .tail_after    (tail_after),
     .close_at_tail (close_at_tail)
@@ -121,7 +120,7 @@ module rcfl_flist
       .in_valid    (free_valid_q[2*s +: 2]),
       .in_lid      (free_lid_q[2*s*LID_W +: 2*LID_W]),
       .close       (close),
-      .open_slot   (open_slot),
+      .close_clk   (close_clk),
       .retire        (retire),
       .tail_after    (tail_after),
       .close_at_tail (close_at_tail),

@@ -14,7 +14,7 @@ module rcfl_flist_epoch
   input  logic [DEQ_PORTS-1:0]      issue,
   input  logic [DEQ_PORTS-1:0]      cmp,
   output logic                      close,
-  output logic [$clog2(EPOCHS)-1:0] open_slot,
+  output logic [EPOCHS-1:0]         close_clk,
   output logic                      retire,
   output logic [EPOCHS-1:0]         tail_after,
   output logic                      close_at_tail
@@ -77,7 +77,6 @@ module rcfl_flist_epoch
 
   // Closing and retiring are decided a cycle ahead, from the state after the
   // edge, so that the table and the lanes start from registers.
-  assign open_slot     = open_q;
   assign open_next     = open_q + SLOT_W'(close);
   assign tail_next     = tail_q + SLOT_W'(retire);
   assign tail_after    = retire ? {tail_line_q[EPOCHS-2:0], tail_line_q[EPOCHS-1]} : tail_line_q;
@@ -124,7 +123,6 @@ module rcfl_flist_epoch
   logic [DEQ_PORTS-1:0]        sticky_q    [EPOCHS];
   logic [DEQ_PORTS-1:0]        sticky_next [EPOCHS];
   logic [EPOCHS-1:0]           record_load;
-  logic [EPOCHS-1:0]           record_clk;
 
   // The slot that closes takes its bits from the counts after this edge, so a
   // port with nothing outstanding is complete at once.
@@ -143,17 +141,18 @@ module rcfl_flist_epoch
     end
   end
 
+  // The slot's clock also files each fence lane's count of the epoch
   for (genvar e = 0; e < EPOCHS; e++) begin : g_record
     rcfl_clock_gate u_record_gate (
       .clk     (clk),
       .enable  (record_load[e]),
       .scan_en (scan_en),
-      .gclk    (record_clk[e])
+      .gclk    (close_clk[e])
     );
 
     logic [DEQ_PORTS*READ_W-1:0] record_q;
 
-    always_ff @(posedge record_clk[e]) begin
+    always_ff @(posedge close_clk[e]) begin
       record_q <= issue_word;
     end
 

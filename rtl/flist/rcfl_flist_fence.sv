@@ -17,7 +17,7 @@ module rcfl_flist_fence
 
   // Epochs
   input  logic                      close,
-  input  logic [$clog2(EPOCHS)-1:0] open_slot,
+  input  logic [EPOCHS-1:0]         close_clk,
   input  logic                      retire,
   input  logic [EPOCHS-1:0]         tail_after,
   input  logic                      close_at_tail,
@@ -35,7 +35,6 @@ module rcfl_flist_fence
 
   localparam int HALF   = FENCE_DEPTH / 2;
   localparam int FILL_W = $clog2(FENCE_DEPTH + 1);
-  localparam int SLOT_W = $clog2(EPOCHS);
 
   // ===========================================================================
   // Entries, in an even and an odd bank
@@ -108,13 +107,27 @@ module rcfl_flist_fence
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_odd_q   <= 1'b0;
-      write_index_q <= HALF'(1);
+      write_odd_q <= 1'b0;
     end else begin
       write_odd_q <= write_odd_q ^ (in_one & ~in_two);
-      if (write_step) begin
-        write_index_q <= write_index_after;
-      end
+    end
+  end
+
+  // The index ring is clocked only when it steps or resets
+  logic write_clk;
+
+  rcfl_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (rst | write_step),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (rst) begin
+      write_index_q <= HALF'(1);
+    end else begin
+      write_index_q <= write_index_after;
     end
   end
 
@@ -150,13 +163,26 @@ module rcfl_flist_fence
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_odd_q   <= 1'b0;
-      read_index_q <= HALF'(1);
+      read_odd_q <= 1'b0;
     end else begin
       read_odd_q <= read_odd_q ^ (out_one & ~out_two);
-      if (read_step) begin
-        read_index_q <= read_index_after;
-      end
+    end
+  end
+
+  logic read_clk;
+
+  rcfl_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (rst | read_step),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      read_index_q <= HALF'(1);
+    end else begin
+      read_index_q <= read_index_after;
     end
   end
 
@@ -168,7 +194,7 @@ module rcfl_flist_fence
   logic [FILL_W-1:0] out_count;
   logic [FILL_W-1:0] open_count_q;
   logic [FILL_W-1:0] open_total;
-  logic [FILL_W-1:0] epoch_count_q [EPOCHS];
+  logic [FILL_W-1:0] epoch_count [EPOCHS];
   logic [FILL_W-1:0] tail_count_q;
   logic [FILL_W-1:0] tail_count_next;
   logic [FILL_W-1:0] retired_count;
@@ -197,19 +223,23 @@ module rcfl_flist_fence
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < EPOCHS; e++) begin
-      if (close && open_slot == SLOT_W'(e)) begin
-        epoch_count_q[e] <= open_total;
-      end
+  // Each epoch's count is filed on the clock of its slot in the epoch table,
+  // which pulses only in the cycle that the slot closes
+  for (genvar e = 0; e < EPOCHS; e++) begin : g_epoch
+    logic [FILL_W-1:0] count_q;
+
+    always_ff @(posedge close_clk[e]) begin
+      count_q <= open_total;
     end
+
+    assign epoch_count[e] = count_q;
   end
 
   // The tail epoch's count is kept in its own register
   always_comb begin
     tail_count_next = '0;
     for (int e = 0; e < EPOCHS; e++) begin
-      tail_count_next = tail_count_next | (epoch_count_q[e] & {FILL_W{tail_after[e]}});
+      tail_count_next = tail_count_next | (epoch_count[e] & {FILL_W{tail_after[e]}});
     end
   end
 

@@ -63,8 +63,23 @@ module rcfl_flist_stack
     end
   end
 
-  always_ff @(posedge clk) begin
-    push_lid_q <= push_lid;
+  // Each slot is clocked only in a cycle in which it takes an ID
+  for (genvar k = 0; k < 2; k++) begin : g_push
+    logic             push_clk;
+    logic [LID_W-1:0] lid_q;
+
+    rcfl_clock_gate u_push_gate (
+      .clk     (clk),
+      .enable  (push_valid[k]),
+      .scan_en (scan_en),
+      .gclk    (push_clk)
+    );
+
+    always_ff @(posedge push_clk) begin
+      lid_q <= push_lid[k*LID_W +: LID_W];
+    end
+
+    assign push_lid_q[k*LID_W +: LID_W] = lid_q;
   end
 
   assign push_parity[0] = ^{push_lid_q[0 +: LID_W], LANE};
@@ -214,25 +229,39 @@ module rcfl_flist_stack
 
   // Words alternate between the macros, word w at address w/2 of macro w%2.
   // The word count and the count less one are both kept, to leave the
-  // spill and fill decisions no carry chain.
+  // spill and fill decisions no carry chain. They are clocked only when a
+  // spill or fill moves them.
+  logic count_clk;
+
+  rcfl_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (rst | spill | fill),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
+      word_q      <= WORD_W'(2 * LOAD_WORDS);
+      word_less_q <= WORD_W'(2 * LOAD_WORDS - 1);
+      word_none_q <= 1'b0;
+    end else if (spill) begin
+      word_q      <= word_q + 1'b1;
+      word_less_q <= word_q;
+      word_none_q <= 1'b0;
+    end else begin
+      word_q      <= word_less_q;
+      word_less_q <= word_less_q - 1'b1;
+      word_none_q <= word_less_q == '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_q       <= WORD_W'(2 * LOAD_WORDS);
-      word_less_q  <= WORD_W'(2 * LOAD_WORDS - 1);
-      word_none_q  <= 1'b0;
       fill_busy_q  <= 1'b0;
       fill_read_q  <= 1'b0;
       fill_macro_q <= 1'b0;
     end else begin
-      if (spill) begin
-        word_q      <= word_q + 1'b1;
-        word_less_q <= word_q;
-        word_none_q <= 1'b0;
-      end else if (fill) begin
-        word_q      <= word_less_q;
-        word_less_q <= word_less_q - 1'b1;
-        word_none_q <= word_less_q == '0;
-      end
       fill_busy_q  <= fill | (fill_busy_q & ~fill_write_q);
       fill_read_q  <= fill;
       fill_macro_q <= word_less_q[0];
@@ -245,21 +274,34 @@ module rcfl_flist_stack
 
   logic [ADDR_W-1:0] load_addr_q;
   logic              head_load;
+  logic              load_clk;
 
   assign head_load = loading_q & (load_addr_q < ADDR_W'(GROUPS));
 
-  always_ff @(posedge clk) begin
+  // The load counter stops once the stack is loaded
+  rcfl_clock_gate u_load_gate (
+    .clk     (clk),
+    .enable  (rst | loading_q),
+    .scan_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     if (rst) begin
       loading_q   <= 1'b1;
       load_addr_q <= '0;
-      init_done   <= 1'b0;
     end else begin
       if (load_addr_q == ADDR_W'(LOAD_WORDS - 1)) begin
         loading_q <= 1'b0;
       end
-      if (loading_q) begin
-        load_addr_q <= load_addr_q + 1'b1;
-      end
+      load_addr_q <= load_addr_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_done <= 1'b0;
+    end else begin
       init_done <= ~loading_q;
     end
   end
