@@ -7,6 +7,45 @@ source $::env(RCFL_FLOW)/stage_util.tcl
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Buffers behind clock gates
+# ------------------------------------------------------------------------------
+
+# The root cell named for the tree also roots every tree behind a clock gate.
+# A level that names a large root gives the smaller cell of CTS_GATED_ROOT_BUF
+# to each such buffer that drives one entry's registers alone, 16 at most.
+# Larger gated trees keep the root that the tree was balanced with.
+proc drives_one_entry {buffer} {
+  set loads 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads <= 16}]
+}
+
+if {[info exists ::env(CTS_GATED_ROOT_BUF)] && $::env(CTS_GATED_ROOT_BUF) ne ""} {
+  set gated_master [[ord::get_db] findMaster $::env(CTS_GATED_ROOT_BUF)]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    foreach iterm [$gated_net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$load getMaster] getName]]
+          && [[$load getMaster] getName] ne $::env(CTS_GATED_ROOT_BUF) && [drives_one_entry $load]} {
+        $load swapMaster $gated_master
+        incr resized
+      }
+    }
+  }
+  utl::info FLW 964 "$resized buffers behind clock gates resized to $::env(CTS_GATED_ROOT_BUF)"
+}
+
+# ------------------------------------------------------------------------------
 # Macro clock pins onto the register tree
 # ------------------------------------------------------------------------------
 

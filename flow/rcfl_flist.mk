@@ -28,3 +28,7 @@ export MACRO_PLACEMENT_TCL = $(RCFL_FLOW)/flist_macros.tcl
 # a rank of single-fanout repeaters, one level more than the base revision.
 CTS_BUFFERS   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 CTS_ROOT_ARGS = -root_buf BUFx16f_ASAP7_75t_L
+
+# The root cell also roots the tree behind every clock gate. A BUFx4 there
+# drives one entry's 12 to 16 registers in their rare clocked cycles.
+export CTS_GATED_ROOT_BUF = BUFx4_ASAP7_75t_L
