@@ -86,3 +86,10 @@ load_ff = 5.0
 workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
+
+# Power without the memories at most 90% of release 1.2's, 6.166 mW in
+# release run f03
+[[goal]]
+figure = "power_less_memories_mw"
+value  = "power_mw - macro_power_mw"
+max    = 5.549

@@ -76,3 +76,10 @@ to_ns    = "steady_end_ns"
 [[goal]]
 figure = "utilisation_pct"
 max    = 48.0
+
+# Power without the memories at most 90% of release 1.2's, 6.638 mW in
+# release run f03
+[[goal]]
+figure = "power_less_memories_mw"
+value  = "power_mw - macro_power_mw"
+max    = 5.974
