@@ -324,7 +324,10 @@ check-floorplan-top-final: $(top_final_RELEASE)/6_final.def
 	python3 scripts/check_floorplan.py --chains rcfl_top $(top_final_RELEASE_PLACED) \
 	  $(addprefix --partition-lef ,$(top_final_PARTITION_LEFS))
 
-# Hold buffers of the released final top by path class, as for the base top
+# Hold buffers of the released final top by path class, as for the base top,
+# held to half of release 1.2's count
+top_final_HOLD_BUFFERS = 767
+
 .PHONY: hold-buffers-top-final
 hold-buffers-top-final: $(top_final_RELEASE)/6_final.def
 	python3 scripts/hold_buffers.py --netlist $(top_final_RELEASE)/6_final.v $(addprefix --liberty ,$(top_CELL_LIBS)) \
@@ -332,7 +335,8 @@ hold-buffers-top-final: $(top_final_RELEASE)/6_final.def
 	  --log '$(top_final_RELEASE_LOGS)/*.log' --spef $(top_final_RELEASE)/6_final.spef \
 	  $(foreach corner,slow fast,--view rcfl_cbank:$(corner)=$(top_final_CBANK_VIEWS)_$(corner).lib \
 	                             --view rcfl_flist:$(corner)=$(top_final_FLIST_VIEWS)_$(corner).lib) \
-	  --sdc func=constraints/rcfl_top.func.sdc --work $(top_final_DIR)/hold_buffers --jobs $(FLOW_THREADS)
+	  --sdc func=constraints/rcfl_top.func.sdc --sdc shift=constraints/rcfl_top.shift.sdc \
+	  --most $(top_final_HOLD_BUFFERS) --work $(top_final_DIR)/hold_buffers --jobs $(FLOW_THREADS)
 
 .PHONY: checks-final
 checks-final: scan-shift-cbank-final scan-shift-flist-final scan-shift-top-final check-layout-cbank-final \

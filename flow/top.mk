@@ -246,10 +246,9 @@ flat-timing-top: $(top_RELEASE)/6_final.def
 	  $(top_COPIES) --sdc func=constraints/rcfl_top.func.sdc --sdc shift=constraints/rcfl_top.shift.sdc \
 	  --work $(top_DIR)/flat_timing --jobs $(FLOW_THREADS)
 
-# Hold buffers of the routed top by path class, each class timed on the
-# partitions' views. Shift mode is left out because the timer stops the clock
-# at every clock gate while scan_en is held at 1, which leaves the gated
-# registers untimed. Hold at the scan inputs is timed in functional mode.
+# Hold buffers of the routed top by path class, each class timed in both
+# modes on the partitions' views, and held to half of release 1.2's count
+top_HOLD_BUFFERS = 800
 top_CELL_LIBS = $(foreach family,AO INVBUF OA SEQ SIMPLE,'$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_*VT_TT_*.lib*')
 
 .PHONY: hold-buffers-top
@@ -259,7 +258,8 @@ hold-buffers-top: $(top_RELEASE)/6_final.def
 	  --log '$(top_RELEASE_LOGS)/*.log' --spef $(top_RELEASE)/6_final.spef \
 	  $(foreach corner,slow fast,--view rcfl_cbank:$(corner)=$(top_CBANK_VIEWS)_$(corner).lib \
 	                             --view rcfl_flist:$(corner)=$(top_FLIST_VIEWS)_$(corner).lib) \
-	  --sdc func=constraints/rcfl_top.func.sdc --work $(top_DIR)/hold_buffers --jobs $(FLOW_THREADS)
+	  --sdc func=constraints/rcfl_top.func.sdc --sdc shift=constraints/rcfl_top.shift.sdc \
+	  --most $(top_HOLD_BUFFERS) --work $(top_DIR)/hold_buffers --jobs $(FLOW_THREADS)
 
 # IR drop of the top and the worst partition added, from each level's sign-off
 .PHONY: ir-drop-top

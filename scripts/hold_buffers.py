@@ -497,6 +497,14 @@ def port_group(name):
 LIBRARY_DIR = "/opt/orfs/flow/platforms/asap7/lib/NLDM"
 CORNERS = {"slow": ("SS", "max"), "fast": ("FF", "min")}
 
+# The kit's clock gate passes no rising edge while its test enable is held at
+# 1, so shift mode's case analysis on scan enable would leave every gated
+# register unclocked. That mode frees the port and times it as a static input
+# of the core clock, as the layout's constraints and the flat timing do, with
+# no hold check, since it changes only while the clocks are stopped. The scan
+# paths are then timed as in shift, with the capture paths beside them.
+STATIC_INPUTS = {"shift": ("scan_en", "clk")}
+
 
 def slug(kind):
     return kind.replace(" ", "_")
@@ -522,6 +530,16 @@ def session(mode, corner, args, classes):
         f"read_spef {spef}",
         "set ::clock_tree_built 1",
         f"read_sdc {os.path.abspath(args.sdc[mode])}",
+    ]
+    if mode in STATIC_INPUTS:
+        port, clock = STATIC_INPUTS[mode]
+        lines += [
+            f"unset_case_analysis [get_ports {port}]",
+            f"set_input_delay -clock {clock} -max 0.0 [get_ports {port}]",
+            f"set_input_delay -clock {clock} -min 0.0 [get_ports {port}]",
+            f"set_false_path -hold -from [get_ports {port}]",
+        ]
+    lines += [
         "set_propagated_clock [all_clocks]",
         f"read_spef {spef}",
         'foreach name [lsort [array names ::clock_arrival::chosen]] { puts "REFERENCE $name" }',
@@ -688,6 +706,8 @@ def main():
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=SDC")
     parser.add_argument("--sta", default="sta -no_init -exit", help="timer that runs a Tcl script")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--most", type=int, default=None,
+                        help="fails when the netlist holds more hold buffers than this")
     parser.add_argument("--thresholds", default="0,20,65",
                         help="hold slacks in ps at which input endpoints are counted, with every hold buffer "
                              "at zero delay")
@@ -801,7 +821,13 @@ def report(args):
         ends = results[(mode, "FF", "ends")]
         print("  input endpoints with hold slack at FF, every hold buffer at zero delay, below "
               + ", ".join(f"{level:g} ps: {sum(value < level for value in ends)}" for level in sorted(args.thresholds)))
-    print("PASSED: every hold buffer classified")
+    if args.most is not None and len(rows) > args.most:
+        print(f"FAIL  {len(rows)} hold buffers, more than {args.most}")
+        print("FAILED: too many hold buffers")
+        return 1
+    if args.most is not None:
+        print(f"pass  {len(rows)} hold buffers, at most {args.most}")
+    print("PASSED: every hold buffer classified" + (f" and timed in {' and '.join(args.sdc)} mode" if results else ""))
     return 0
 
 
