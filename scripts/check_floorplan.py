@@ -706,7 +706,8 @@ def check_top_chains(report, design, require):
             ends.setdefault(net, []).append((instance, pin))
 
     def scan_inputs(net):
-        """Scan inputs that a net feeds, through buffers and inverters."""
+        """Scan inputs that a net feeds, through buffers and inverters, the
+        kit's clock inverters among them, which repair also uses on data."""
         found, todo, seen = [], [net], set()
         while todo:
             current = todo.pop()
@@ -721,7 +722,7 @@ def check_top_chains(report, design, require):
                     found.append((instance, pin))
                 elif master in TOP_PARTITIONS and pin.startswith("scan_in["):
                     found.append((instance, pin))
-                elif pin == "A" and master.startswith(("BUF", "INV", "HB")) and (instance, "Y") in pin_net:
+                elif pin == "A" and master.startswith(("BUF", "INV", "HB", "CKINV")) and (instance, "Y") in pin_net:
                     todo.append(pin_net[(instance, "Y")])
         return found
 
