@@ -127,6 +127,10 @@ proc stitch {chain order partitions core_chains record} {
   set link [odb::dbNet_create $block scan_chain_${chain}_in]
   [$in_buffer findITerm Y] connect $link
 
+  # Setup repair removed some of these buffers once scan paths were repaired
+  # to a margin, and sign-off wants a buffer at every port that switches.
+  $in_buffer setDoNotTouch 1
+
   set position 0
   if {$chain < $core_chains} {
     foreach inst $partitions {
@@ -167,23 +171,49 @@ proc stitch {chain order partitions core_chains record} {
   set out_buffer [port_buffer $buffer scan_out_buffer_$chain [$out_bterm getBBox]]
   [$out_buffer findITerm A] connect $link
   [$out_buffer findITerm Y] connect $out_net
+  $out_buffer setDoNotTouch 1
 }
 
 # ------------------------------------------------------------------------------
 # Scan flops by clock domain
 # ------------------------------------------------------------------------------
 
+# Flops behind one clock gate are walked together, at the gate's mean x, so
+# that a shift step stays on the gate's own branch of the tree. Steps between
+# the branches of two gates had the tree's full skew and took most of the
+# shift paths' hold buffers.
+proc clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 set core_flops {}
 set register_flops {}
+set gated {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lassign [centre [$inst getBBox]] x y
-  set source [clock_source [[$inst findITerm CLK] getNet]]
+  set net [[$inst findITerm CLK] getNet]
+  set source [clock_source $net]
   switch -- $source {
-    clk     { lappend core_flops [list $x $y $inst] }
+    clk     { lappend core_flops [list $x $y $inst [clock_gate $net]] }
     reg_clk { lappend register_flops [list $x $y $inst] }
     default { utl::error FLW 971 "[$inst getName] is clocked from $source" }
   }
+}
+foreach entry $core_flops {
+  lassign $entry x y inst gate
+  if {$gate ne ""} {
+    dict lappend gated $gate $x
+  }
+}
+set gate_x {}
+dict for {gate xs} $gated {
+  dict set gate_x $gate [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 }
 
 set lists [insts_of rcfl_flist]
@@ -229,7 +259,15 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set band  [dict get $band_of $chain]
   set first [expr {$band * $count / $core_chains}]
   set last  [expr {($band + 1) * $count / $core_chains - 1}]
-  set order [lmap entry [lsort -integer -decreasing -index 0 [lrange $core_flops $first $last]] {lindex $entry 2}]
+  set walk {}
+  foreach entry [lrange $core_flops $first $last] {
+    lassign $entry x y inst gate
+    lappend walk [list [expr {$gate eq "" ? $x : [dict get $gate_x $gate]}] $gate $x $inst]
+  }
+  set walk [lsort -integer -decreasing -index 2 $walk]
+  set walk [lsort -index 1 $walk]
+  set walk [lsort -real -decreasing -index 0 $walk]
+  set order [lmap entry $walk {lindex $entry 3}]
   stitch $chain [settled_end $order] $partitions $core_chains $record
   utl::info FLW 973 "scan chain $chain: [llength $partitions] partition chains and [llength $order] top flops"
 }
