@@ -15,8 +15,3 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
-# The set ports' registers sit at the end of the tree's longest branch under
-# the free list, which routing makes up to 25 ps later than the estimate that
-# hold repair sees (sign-off read -0.5 ps at set_id[54] on the final top with
-# spare cells, run record f02). Layout pads the south inputs' hold by 20 ps.
-set_input_delay {*}$core_outside -min -20.0 $south_inputs

@@ -37,11 +37,12 @@ flist_final_HOOKS_global_route = $(cbank_final_HOOKS_global_route)
 flist_final_HOOKS_final        = $(cbank_final_HOOKS_final)
 
 top_final_HOOKS_floorplan    = $(final_FLOORPLAN) flow/top_pdn.tcl flow/top_taps.tcl
-top_final_HOOKS_global_place = flow/top_global_place.tcl flow/top_scan.tcl flow/top_util.tcl flow/stage_util.tcl \
+top_final_HOOKS_global_place = flow/top_before_place.tcl tools/repair_hooks.tcl flow/top_global_place.tcl flow/top_scan.tcl flow/top_util.tcl flow/stage_util.tcl \
                                flow/spare_place.tcl flow/spare_util.tcl
 top_final_HOOKS_place        = flow/top_placed.tcl flow/check_supply.tcl flow/stage_util.tcl
 top_final_HOOKS_cts          = flow/top_before_cts.tcl flow/top_after_cts.tcl flow/top_util.tcl
 top_final_HOOKS_global_route = flow/top_global_route.tcl
+top_final_HOOKS_route        = flow/top_detail_route.tcl tools/repair_hooks.tcl
 top_final_HOOKS_final        = flow/top_final_report.tcl
 
 # ------------------------------------------------------------------------------
@@ -70,6 +71,7 @@ top_final_RELEASE_REPORTS = $(BUILD)/eco_top_final/reports/asap7/rcfl_top/base
 top_final_RELEASE_LOGS    = $(BUILD)/start/flow_top_final/logs/asap7/rcfl_top/base
 top_final_RELEASE_PLACED  = $(BUILD)/start/flow_top_final/results/asap7/rcfl_top/base/3_place.def
 top_final_NETLIST ?= $(BUILD)/flow_final_top/synth/rcfl_top.v
+top_final_DONT_USE = $(top_DONT_USE)
 top_final_BASE    = $(top_RESULTS)/6_final.odb
 top_final_CONFIG  = flow/rcfl_top_final.mk flow/final_layout.mk $(top_CONFIG)
 top_final_VIEWS   = $(foreach view,$(top_final_CBANK_VIEWS) $(top_final_FLIST_VIEWS),\
@@ -95,7 +97,7 @@ $(1)_final_ROUTE   = $$($(1)_final_CONFIG) flow/stage_util.tcl
 $(1)_final_STAGE   = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
                      DESIGN_CONFIG=$$(abspath flow/$(2)_final.mk) WORK_HOME=$$(abspath $$($(1)_final_DIR)) \
                      FRAME_BASE=$$(abspath $$($(1)_final_BASE)) \
-                     OPENROAD_EXE=$$(PNR_EXE) DONT_USE_CELLS='$$(FLOW_DONT_USE)' PNR_CTS_OPTIONS='$$(or $$(PNR_CTS_OPTIONS_$(1)_final),$$(PNR_CTS_OPTIONS))' \
+                     OPENROAD_EXE=$$(PNR_EXE) DONT_USE_CELLS='$$(or $$($(1)_final_DONT_USE),$$(FLOW_DONT_USE))' PNR_CTS_OPTIONS='$$(or $$(PNR_CTS_OPTIONS_$(1)_final),$$(PNR_CTS_OPTIONS))' \
                      $$($(1)_final_ARGS)
 $(1)_final_ORFS    = $$($(1)_final_STAGE) NUM_CORES=$$(FLOW_THREADS)
 
@@ -171,7 +173,7 @@ $$($(1)_final_RESULTS)/5_1_grt.odb: $$($(1)_final_STAMPS)/global_route.sha
 
 # Detailed route and filler cells
 $$($(1)_final_STAMPS)/route.sha: $$($(1)_final_RESULTS)/5_1_grt.odb $$($(1)_final_RESULTS)/5_1_grt.sdc \
-    $$($(1)_final_VIEWS) $$($(1)_final_ROUTE) FORCE
+    $$($(1)_final_VIEWS) $$($(1)_final_HOOKS_route) $$($(1)_final_ROUTE) FORCE
 	$$(call content_stamp,$$($(1)_final_STAGE))
 
 $$($(1)_final_RESULTS)/5_route.odb: $$($(1)_final_STAMPS)/route.sha

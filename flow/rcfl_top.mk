@@ -73,6 +73,7 @@ export TNS_END_PERCENT = 100
 # stock pin placement, which then finds no pin to place. They are placed at
 # the same point as in release 1.0, so that an unchanged netlist gives the
 # same layout.
+export PRE_GLOBAL_PLACE_TCL  = $(RCFL_FLOW)/top_before_place.tcl
 export PRE_IO_PLACEMENT_TCL  = $(RCFL_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCFL_FLOW)/top_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RCFL_FLOW)/top_placed.tcl
@@ -93,16 +94,30 @@ export PRE_CTS_TCL            = $(RCFL_FLOW)/top_before_cts.tcl
 export POST_CTS_TCL           = $(RCFL_FLOW)/top_after_cts.tcl
 export LAYOUT_SDC             = $(SDC_FILE)
 
-# Hold margin in ps, as in the partitions. Sign-off read +8.5 ps of hold at the
-# fast corner with it, and 20 ps had cost 1,100 more hold buffers, most on
-# scan inputs and on the skid buffers' input paths (run record t03).
-export HOLD_SLACK_MARGIN = 10
+# Setup margin in ps of every repair, which keeps the specification's 30 ps
+# of setup slack at the slow corner in sign-off. Without it, repair stopped
+# at 0 and the placement alone decided the margin (+27.5 to +95.5 ps over
+# runs of the same netlist).
+export SETUP_SLACK_MARGIN = 35
+
+# Hold margin in ps before routing. Just under 0, repair pads only the ends
+# that fail on the estimated wires, and none that meet narrowly: those it
+# padded at 10 ps (about 900 buffers at global route) are left to the repair
+# on the routed layout's own parasitics, which pads only what routing made
+# fail.
+export HOLD_SLACK_MARGIN = -0.1
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_ROUTE_TCL = $(RCFL_FLOW)/top_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(RCFL_FLOW)/top_detail_route.tcl
+
+# Margins in ps of the repair on the routed layout: setup as before routing,
+# and hold to leave sign-off its 5 ps at the fast corner
+export ROUTED_SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN)
+export ROUTED_HOLD_SLACK_MARGIN  = 4
 
 # ------------------------------------------------------------------------------
 # Finishing

@@ -26,9 +26,16 @@ top_VIEWS  = $(foreach view,$(top_CBANK_VIEWS) $(top_FLIST_VIEWS),$(view).lef $(
 top_LAYOUTS = $(cbank_RESULTS)/6_final.gds $(flist_RESULTS)/6_final.gds
 top_ROUTE  = $(top_CONFIG) flow/stage_util.tcl
 
+# The top may take the kit's delay cells (HB1xp67 to HB4xp67). Hold repair
+# gets two to three times a buffer's delay from one of them, and downsizing
+# takes HB1xp67 as the smallest buffer. Every other cell with a fractional
+# drive stays barred.
+top_DONT_USE = $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) \
+               A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+
 top_STAGE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(abspath flow/rcfl_top.mk) WORK_HOME=$(abspath $(top_DIR)) \
-            OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' \
+            OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(top_DONT_USE)' PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' \
             CBANK_LAYOUT=$(abspath $(cbank_RESULTS)/6_final.gds) FLIST_LAYOUT=$(abspath $(flist_RESULTS)/6_final.gds) \
             CBANK_VIEWS=$(abspath $(top_CBANK_VIEWS)) FLIST_VIEWS=$(abspath $(top_FLIST_VIEWS))
 top_ORFS  = $(top_STAGE) NUM_CORES=$(FLOW_THREADS)
@@ -80,7 +87,7 @@ $(top_RESULTS)/2_floorplan.odb: $(top_STAMPS)/floorplan.sha
 # Global placement, with the pins placed from the pin file between its two
 # passes, and the scan chains stitched after it
 $(top_STAMPS)/global_place.sha: $(top_RESULTS)/2_floorplan.odb $(top_RESULTS)/2_floorplan.sdc $(top_VIEWS) \
-    pins/rcfl_top.pins flow/pins.tcl \
+    pins/rcfl_top.pins flow/pins.tcl flow/top_before_place.tcl tools/repair_hooks.tcl \
     flow/top_global_place.tcl flow/top_scan.tcl flow/spare_place.tcl flow/spare_util.tcl flow/stage_util.tcl \
     $(top_CONFIG) FORCE
 	$(call content_stamp,$(top_STAGE))
@@ -118,7 +125,8 @@ $(top_RESULTS)/5_1_grt.odb: $(top_STAMPS)/global_route.sha
 	@cat $(top_REPORTS)/5_1_grt.slack.txt
 
 # Detailed route and filler cells
-$(top_STAMPS)/route.sha: $(top_RESULTS)/5_1_grt.odb $(top_RESULTS)/5_1_grt.sdc $(top_VIEWS) $(top_ROUTE) FORCE
+$(top_STAMPS)/route.sha: $(top_RESULTS)/5_1_grt.odb $(top_RESULTS)/5_1_grt.sdc $(top_VIEWS) \
+    flow/top_detail_route.tcl tools/repair_hooks.tcl $(top_ROUTE) FORCE
 	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/5_route.odb: $(top_STAMPS)/route.sha

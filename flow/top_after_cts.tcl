@@ -4,6 +4,13 @@
 
 source $::env(RCFL_FLOW)/stage_util.tcl
 
+# Channels open again to repair
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Skew with each partition's insertion delay from its timing view
 report_clock_skew -include_internal_latency > $::env(REPORTS_DIR)/4_cts.skew.rpt
 
@@ -18,7 +25,8 @@ source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold is repaired from global route on, on wires nearer the routed ones.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

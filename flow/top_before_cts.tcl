@@ -41,3 +41,22 @@ foreach inst [concat [insts_of rcfl_flist] [insts_of rcfl_cbank]] {
   set_dont_touch $buffer
   utl::info FLW 982 [format "%s clocked by %s at (%.1f, %.1f)" [$inst getName] [get_full_name $buffer] $x $y]
 }
+
+# ------------------------------------------------------------------------------
+# Channels closed to the tree
+# ------------------------------------------------------------------------------
+
+# A tree cell in a channel between count banks drives its branches along a
+# channel full of the partitions' side pins, or up over a partition on M7.
+# One such net of the final top took 250 um of wire for 73 um of distance and
+# 71 ps at the slow corner, and put the north strip's registers 90 ps after
+# the others. The channels are therefore closed to placement while the tree
+# is built, so that its cells stand in the strips and the middle channel, and
+# open again for repair afterwards (top_after_cts.tcl).
+set banks [insts_of rcfl_cbank]
+for {set bank 1} {$bank < [llength $banks]} {incr bank} {
+  set west [[[lindex $banks [expr {$bank - 1}]] getBBox] xMax]
+  set east [[[lindex $banks $bank] getBBox] xMin]
+  set box  [[lindex $banks $bank] getBBox]
+  odb::dbBlockage_create $block $west [$box yMin] $east [$box yMax]
+}
