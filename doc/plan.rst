@@ -560,11 +560,15 @@ the macros is closed at FF.
 7.3 Margins of the top
 ----------------------
 
-The top's layout repairs hold to 10 ps at the fast corner, the partitions'
-margin, and counts its port budgets from the mean clock arrival at its own
-registers, as sign-off does. Shift paths are repaired with scan enable left
-free, which times the scan inputs as shift mode does. The top keeps at least
-25 ps of setup slack at the slow corner in sign-off. The final revision adds
+The top's layout counts its port budgets from the mean clock arrival at its
+own registers, as sign-off does, and gives no port more hold than the
+interface states. Every repair aims at 35 ps of setup slack at the slow
+corner, so that sign-off keeps at least 30 ps. Hold is repaired before routing
+only where the estimated wires fail, and again after detailed routing on the
+extracted wires, to 4 ps at the fast corner (3 ps in the final revision),
+which has left sign-off at least 5 ps. Shift paths are repaired with scan enable left free, which times the
+scan inputs as shift mode does. The hold repair may use the kit's delay cells
+(HB1xp67 to HB4xp67). The final revision adds
 the pool block's decision and count update (761 ps with OCV against 1,176 ps,
 section 14.4) and gates the free list's request pin (430 ps against 823 ps).
 Both are paths of their own, so the margin is held for the repair and
@@ -728,7 +732,9 @@ chains of one clock domain each. The top has 16 chains. Chains 0 to 14 thread
 the 15 chains of each partition and the top-level ``clk`` flops, and chain 15
 holds the ``reg_clk`` flops. No chain ends at the first stage of a reset
 synchronizer. In shift mode both clocks run at 10 ns and the clock gates are
-enabled by ``scan_en``.
+enabled by ``scan_en``. At the top, the flops behind one clock gate follow
+each other in their chain, so that a shift step between them stays on the
+gate's own branch of the tree.
 
 Since release 1.2 the flop of ``CONTROL`` bit 2 (turn disable) in both tops is
 a spare plain flop, made in metal (section 6.5), and it is in no chain. Scan
