@@ -54,8 +54,9 @@ def bus_nets(text):
 
 
 def check_scan_enable(instances):
-    """scan_en reaches every scan flop, clock gate and partition through buffers alone,
-    and no net of its tree drives more than MAX_SCAN_ENABLE_FANOUT pins."""
+    """scan_en reaches every scan flop, clock gate and partition through buffers and pairs of
+    inverters alone, never inverted, and no net of its tree drives more than
+    MAX_SCAN_ENABLE_FANOUT pins."""
     loads = {}
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
@@ -63,28 +64,35 @@ def check_scan_enable(instances):
                 loads.setdefault(net, []).append((name, cell, pin))
     targets = {name for name, (cell, pins) in instances.items() if "SE" in pins or "scan_en" in pins}
     reached = set()
+    inverted = set()
     buffers = 0
+    inverters = 0
     depth = 0
     widest = 0
-    level = ["scan_en"]
+    level = [("scan_en", False)]
     while level:
         following = []
-        for net in level:
+        for net, odd in level:
             widest = max(widest, len(loads.get(net, [])))
             for name, cell, pin in loads.get(net, []):
                 if cell.startswith(("BUF", "HB")) and pin == "A":
                     buffers += 1
-                    following.append(instances[name][1]["Y"])
+                    following.append((instances[name][1]["Y"], odd))
+                elif cell.startswith(("INV", "CKINV")) and pin == "A":
+                    inverters += 1
+                    following.append((instances[name][1]["Y"], not odd))
                 elif pin in ("SE", "scan_en"):
-                    reached.add(name)
+                    (inverted if odd else reached).add(name)
         level = following
         depth += 1
     missing = targets - reached
     ok = not missing and widest <= MAX_SCAN_ENABLE_FANOUT
     print(f"{'pass' if ok else 'FAIL'}  scan_en: {len(reached)} of {len(targets)} scan flops, clock gates and partitions reached "
-          f"through {buffers} buffers in {depth - 1} levels, widest net {widest} pins "
+          f"through {buffers} buffers and {inverters} inverters in {depth - 1} levels, widest net {widest} pins "
           f"(at most {MAX_SCAN_ENABLE_FANOUT})")
-    for name in sorted(missing)[:5]:
+    for name in sorted(inverted)[:5]:
+        print(f"      inverted: {name}")
+    for name in sorted(missing - inverted)[:5]:
         print(f"      not reached: {name}")
     return ok
 
