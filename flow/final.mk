@@ -41,7 +41,7 @@ top_final_HOOKS_global_place = flow/top_before_place.tcl tools/repair_hooks.tcl 
                                flow/spare_place.tcl flow/spare_util.tcl
 top_final_HOOKS_place        = flow/top_placed.tcl flow/check_supply.tcl flow/stage_util.tcl
 top_final_HOOKS_cts          = flow/top_before_cts.tcl flow/top_after_cts.tcl flow/top_util.tcl
-top_final_HOOKS_global_route = flow/top_global_route.tcl
+top_final_HOOKS_global_route = flow/top_before_global_route.tcl flow/top_global_route.tcl
 top_final_HOOKS_route        = flow/top_detail_route.tcl tools/repair_hooks.tcl
 top_final_HOOKS_final        = flow/top_final_report.tcl
 

@@ -111,6 +111,7 @@ export HOLD_SLACK_MARGIN = -0.1
 # Routing
 # ------------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL  = $(RCFL_FLOW)/top_before_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RCFL_FLOW)/top_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(RCFL_FLOW)/top_detail_route.tcl
 

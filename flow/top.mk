@@ -117,7 +117,7 @@ $(top_RESULTS)/4_cts.odb: $(top_STAMPS)/cts.sha
 
 # Global route, with repair on its parasitics
 $(top_STAMPS)/global_route.sha: $(top_RESULTS)/4_cts.odb $(top_RESULTS)/4_cts.sdc $(top_VIEWS) \
-    flow/top_global_route.tcl $(top_ROUTE) FORCE
+    flow/top_before_global_route.tcl flow/top_global_route.tcl $(top_ROUTE) FORCE
 	$(call content_stamp,$(top_STAGE))
 
 $(top_RESULTS)/5_1_grt.odb: $(top_STAMPS)/global_route.sha
