@@ -21,14 +21,14 @@ groups of its power report by instance name, and those of the new layouts.
 ==================  ==========  ==========  ==========  ==========
 Group (mW)          1.2, base   1.3, base   1.2, final  1.3, final
 ==================  ==========  ==========  ==========  ==========
-registers           3.610       3.747       4.787       4.945
+registers           3.610       3.748       4.787       4.950
 clock tree          1.756       1.769       2.408       2.190
-slew buffers        1.599       0.058       2.110       0.097
-timing buffers      1.131       1.195       1.459       1.436
-other logic         1.188       1.641       1.476       1.877
-hold buffers        0.246       0.058       0.238       0.049
-ports, gates, rest  0.118       0.103       0.162       0.111
-total               9.649       8.571       12.639      10.706
+slew buffers        1.599       0.064       2.110       0.125
+timing buffers      1.131       1.167       1.459       1.441
+other logic         1.188       1.658       1.476       1.962
+hold buffers        0.246       0.043       0.238       0.020
+ports, gates, rest  0.118       0.104       0.162       0.112
+total               9.649       8.553       12.639      10.800
 ==================  ==========  ==========  ==========  ==========
 
 The slew buffers (5,358 in the base top) came from the repair's buffering of
@@ -49,7 +49,10 @@ routing on extracted parasitics, where the pad was needed.
 The input ports' paths have only their wire against the tree's on-chip
 variation, about 20 ps at the fast corner between the mean and any register,
 so each input bit needs a few buffers' delay. The kit's delay cells (HB1xp67
-to HB4xp67) give it with fewer cells.
+to HB4xp67) give it with fewer cells, and the buffer that each data input of
+the dequeue and set ports has at its pin is now the slowest of them (168
+pins in the base top, 203 in the final), which gives those inputs most of
+their hold before repair.
 
 Most of the shift paths' buffers stood between two clock gates' branches:
 the chain ran from a slot of one dispatch queue to the next slot, behind
@@ -86,6 +89,7 @@ t11    t9, input registers one cell up      1,807  528/97/0/486/696           +3
 t12    t9, delay cells                      613    240/0/0/139/234            +27.5 / +10.0
 t13    t12, setup margin 35 ps              590    212/0/1/145/232            +75.5 / +10.8
 t15    t13, channels closed, margin 4 ps    764    296/0/1/155/312            +69.0 / +6.6
+t16    t15, delay cells at the data inputs  632    181/0/0/143/308            +64.9 / +6.7
 =====  ===================================  =====  =========================  ==============
 
 Run t9 read +0.4 ps because the port delays of the flow's last stages still
@@ -104,52 +108,56 @@ changes explain.
 
 The final top took 1,560 hold buffers in the flow of t13 (286/114/133/262/765,
 hold -4.0 ps in the check's timing), 940 with the channels closed, 808 with
-the routed margin at 4 ps and 746 at 3 ps. Its margin is 3 ps, because its
-routed hold lands further above the margin than the base top's.
+the routed margin at 4 ps, 746 at 3 ps and 464 with the delay cells at the
+data inputs. Its margin is 3 ps, because its routed hold lands further above
+the margin than the base top's.
 
 3. Before and after
 ===================
 
 The figures of the new layouts are listed below. Sign-off's are those of
-the runs of power, slack, clocks and electrical. Flat timing, skew,
-insertion and the SLVT share come from the own checks.
+runs of power, slack, clocks and electrical, which all passed (the base top's
+power, slack and electrical on the layout of t16, whose netlist and DEF are
+the same). Flat timing, skew, insertion and the SLVT share come from the
+own checks.
 
 ==================================  ==============  ==============  ==============  ==============
 Figure                              1.2, base       1.3, base       1.2, final      1.3, final
 ==================================  ==============  ==============  ==============  ==============
 hold pad on the south inputs        20 ps           none            20 ps           none
-hold buffers                        1,606           764             1,534           746
-- input, output, boundary           580/102/1       296/0/1         578/22/73       289/0/16
-- shift, register to register       399/524         155/312         398/463         154/287
-check's hold, func / shift (ps)     +7.0 / +7.0     +6.6 / +6.6     not run         +9.5 / +8.3
-sign-off setup SS (ps)              +49.8           +80.1           +33.3           +76.7
-sign-off hold FF (ps)               +7.2            +5.7            +6.3            +6.6
-flat func SS / FF (ps)              +37.6 / +7.0    +40.6 / +6.6    +17.9 / +5.4    +28.5 / +9.5
-clock insertion SS, mean (ps)       369.2           372.9           425.2           421.4
-skew SS over top registers (ps)     25.9            24.2            24.1            31.2
+hold buffers                        1,606           632             1,534           464
+- input, output, boundary           580/102/1       181/0/0         578/22/73       76/0/13
+- shift, register to register       399/524         143/308         398/463         157/218
+check's hold, func / shift (ps)     +7.0 / +7.0     +6.7 / +6.7     not run         +9.6 / +8.5
+sign-off setup SS (ps)              +49.8           +80.2           +33.3           +113.1
+sign-off hold FF (ps)               +7.2            +5.9            +6.3            +7.1
+flat func SS / FF (ps)              +37.6 / +7.0    +40.6 / +6.7    +17.9 / +5.4    +28.5 / +9.6
+flat shift FF hold (ps)             +7.0            +6.7            +5.4            +8.5
+clock insertion SS, mean (ps)       369.2           369.9           425.2           421.2
+skew SS over top registers (ps)     25.9            25.1            24.1            33.4
 tree cells                          251             265             357             297
-clock power (mW)                    1.798           1.812           2.450           2.233
-top power less macros (mW)          9.649           8.571           12.639          10.706
-SLVT share                          8.9%            9.4%            15.9%           7.4%
+clock power (mW)                    1.798           1.811           2.450           2.232
+top power less macros (mW)          9.649           8.553           12.639          10.800
+SLVT share                          8.9%            9.5%            15.9%           15.3%
 ==================================  ==============  ==============  ==============  ==============
 
 The power targets of 8.68 mW (base) and 11.38 mW (final) are met by the
-layout alone, before the registers' gating in the RTL. Sign-off's clock
-power counts the registers' clock pins too, and rose by 0.014 mW in the base
-top, whose tree now has 14 more cells. Sign-off reads 0.9 ps (base) and
-2.9 ps (final) less hold than the check's timing, because it takes the port
-reference at each corner alone. Each sign-off run of the four checks took 10
-to 14 minutes at four jobs.
+layout alone, before the registers' gating in the RTL: 11.4% and 14.6%
+less than release 1.2. Sign-off's clock power counts the registers' clock
+pins too, and rose by 0.013 mW in the base top, whose tree has 14 more
+cells. Sign-off reads 0.8 ps (base) and 2.5 ps (final) less hold than the
+check's timing, because it takes the port reference at each corner alone.
+Each sign-off run of the four checks took 10 to 14 minutes at four jobs.
 
-Every hold buffer but one is a delay cell (HB1xp67 to HB4xp67). Downsizing
-also took HB1xp67 for 529 (base) and 875 (final) port, slew and timing
-buffers, whose delay then stands on their paths too, which a count by name
-does not see. Flat timing reads +6.6 ps (base) and +8.3 ps (final) of hold
-in shift mode. On the base top, the scan shift passed on all 16 chains with
-no wrong bit, and the scan-enable check then found 9 registers behind
-inverter pairs of the repair's making, which the check now follows (with a
-copy in which one inverter of a pair became a buffer seen to fail). Both
-tops pass the floorplan, channel, M7 track, cell and clock checks.
+Every hold buffer is a delay cell (HB1xp67 to HB4xp67). Besides them, 531
+(base) and 921 (final) port, slew and timing buffers are delay cells, the
+data inputs' buffers and those that downsizing took HB1xp67 for, whose delay
+stands on their paths too and which a count by name does not see. On the
+base top the scan shift passed on all 16 chains with no wrong bit, and the
+scan-enable check passes through the inverter pairs of the repair's making,
+which it now follows (a copy in which one inverter of a pair became a buffer
+was seen to fail). Both tops pass the floorplan, channel, M7 track, cell,
+clock and flat timing checks, and the pins equal the pin files.
 
 4. Not checked
 ==============
@@ -160,7 +168,8 @@ leave out the partitions, and come from the bench's workload run on the new
 netlists. The scan shift was not simulated on the final top. The layouts
 carry the partitions of the current sources, which other changes will
 replace, and the counts will move with them by about the 20% seen between
-layouts here, which is more than the base top's 36 buffers of room under 800
-and the final top's 21 under 767. The base top's sign-off hold of +5.7 ps is
-as thin. The delay cells were routed without a violation of the router's
-own check, but the kit's DRC and LVS decks have not seen them at the top.
+layouts here. The base top's sign-off hold of +5.9 ps is thin. The delay
+cells were routed without a violation of the router's own check, but the
+kit's DRC and LVS decks have not seen them at the top. Several of these
+runs (and the first try of the final top's sign-off run) were cut short
+once by a full disk of the machine and were run again.

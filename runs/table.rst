@@ -65,6 +65,6 @@ f03-release-run                     rcfl_top    sign-off PASS      +49.8     0  
 f03-release-run, final              rcfl_cbank  sign-off PASS      +16.9     0        +8.0     n/a       0      3,044       0d8035e
 f03-release-run, final              rcfl_flist  sign-off PASS      +63.5     0        +1.2     n/a       0      4,609       0d8035e
 f03-release-run, final              rcfl_top    sign-off PASS      +33.3     0        +6.3     n/a       0      4,611       0d8035e
-t04-top-hold-power                  rcfl_top    sign-off slack     +80.1     0        +5.7     n/a       0      2,994       de56372
-t04-top-hold-power, final           rcfl_top    sign-off slack     +76.7     0        +6.6     n/a       0      3,959       de56372
+t04-top-hold-power                  rcfl_top    sign-off slack     +80.2     0        +5.9     n/a       0      2,989       de56372
+t04-top-hold-power, final           rcfl_top    sign-off slack     +113.1    0        +7.1     n/a       0      3,974       de56372
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
