@@ -101,10 +101,9 @@ export LAYOUT_SDC             = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 35
 
 # Hold margin in ps before routing. Just under 0, repair pads only the ends
-# that fail on the estimated wires, and none that meet narrowly: those it
-# padded at 10 ps (about 900 buffers at global route) are left to the repair
-# on the routed layout's own parasitics, which pads only what routing made
-# fail.
+# that fail on the estimated wires and none that meet narrowly. At 3 ps it
+# met its margin after 180 buffers at global route and went on to 1,014.
+# What routing makes fail is left to the repair on the routed layout.
 export HOLD_SLACK_MARGIN = -0.1
 
 # ------------------------------------------------------------------------------
