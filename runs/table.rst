@@ -67,6 +67,6 @@ f03-release-run, final              rcfl_flist  sign-off PASS      +63.5     0  
 f03-release-run, final              rcfl_top    sign-off PASS      +33.3     0        +6.3     n/a       0      4,611       0d8035e
 g01-top-clock-gates                 rcfl_top    sign-off partial   +53.4     0        +7.5     n/a       n/a    n/a         fac7156
 g01-top-clock-gates, final          rcfl_top    sign-off partial   +69.7     0        +6.1     n/a       n/a    n/a         336a9b4
-t04-top-hold-power                  rcfl_top    sign-off slack     +80.1     0        +5.7     n/a       0      2,994       de56372
-t04-top-hold-power, final           rcfl_top    sign-off slack     +76.7     0        +6.6     n/a       0      3,959       de56372
+t04-top-hold-power                  rcfl_top    sign-off slack     +80.2     0        +5.9     n/a       0      2,989       de56372
+t04-top-hold-power, final           rcfl_top    sign-off slack     +113.1    0        +7.1     n/a       0      3,974       de56372
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
