@@ -49,13 +49,15 @@ foreach port {reg_rst_n rst_n} {
 # ------------------------------------------------------------------------------
 
 # Loads are followed through combinational cells to the first register,
-# macro, partition or output port, each of which is an endpoint.
+# clock gate, macro, partition or output port, each of which is an endpoint.
+# A clock gate's enable pin ends a path in a clock-gating check; the gate's
+# output is a clock, so nothing behind it is followed.
 set ::sequential {}
 foreach cell [all_registers -cells] {
   dict set ::sequential [get_full_name $cell] 1
 }
 foreach cell [get_cells -quiet *] {
-  if {[regexp {^(fakeram|fakeregfile|rcfl_)} [get_property $cell ref_name]]} {
+  if {[regexp {^(fakeram|fakeregfile|rcfl_|ICG)} [get_property $cell ref_name]]} {
     dict set ::sequential [get_full_name $cell] 1
   }
 }
