@@ -271,6 +271,9 @@ reset-paths-top-final:
 # The LEF is written from the routed DEF and obstructs M7 only around the
 # level's own metal. The mode constraints are written for each corner, with
 # the port reference that the level's last sign-off run chose at that corner.
+# The parasitics are those that the level's last sign-off run extracted and
+# timed. Sign-off writes one file for each corner from one set of RC rules,
+# and the hand-off gives one file, so the files must be equal.
 HANDOFF          = $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_CORNERS  = SS TT FF
@@ -285,7 +288,10 @@ define handoff_level
 	@mkdir -p $(HANDOFF)/$(3)/$(2) $(HANDOFF)/$(3)/logs
 	cp $(1)/6_final.gds $(HANDOFF)/$(3)/$(2)/$(2).gds
 	cp $(1)/6_final.v $(HANDOFF)/$(3)/$(2)/$(2).v
-	cp $(1)/6_final.spef $(HANDOFF)/$(3)/$(2)/$(2).spef
+	cmp -s $(HANDOFF_SIGNOFF)/$(4)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/$(4)/parasitics/TT.spef \
+	  && cmp -s $(HANDOFF_SIGNOFF)/$(4)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/$(4)/parasitics/FF.spef \
+	  || { echo "hand-off: sign-off's parasitics of $(4) are missing or differ between corners"; exit 1; }
+	cp $(HANDOFF_SIGNOFF)/$(4)/parasitics/SS.spef $(HANDOFF)/$(3)/$(2)/$(2).spef
 	cp $(foreach corner,slow fast typical,$(1)/$(2)_$(corner).lib) $(HANDOFF)/$(3)/$(2)/
 	cp $(1)/6_final.sdc $(HANDOFF)/$(3)/$(2)/$(2).sdc
 	openroad -python -no_splash -exit scripts/handoff_lef.py --def $(1)/6_final.def \
@@ -368,10 +374,14 @@ check-handoff-lef-final:
 
 # Each level is timed from its hand-off folder alone in a plain timer session,
 # and the worst slack of every port group in the functional mode at SS and FF
-# must come within HANDOFF_TOLERANCE_PS of sign-off's. The two differ only by
-# their parasitics, because the hand-off SPEF is the layout's own and sign-off
-# extracts afresh. They differ by up to 15.3 ps on the top's long rst_n wire.
-HANDOFF_TOLERANCE_PS ?= 20
+# must come within HANDOFF_TOLERANCE_PS of sign-off's. The hand-off SPEF is
+# sign-off's own extraction, so the two sessions read the same netlist,
+# parasitics and partition views, and differ only where the constraints that
+# the hand-off writes differ from those that sign-off read; they agreed to
+# 0.0 ps in every group. The layout's own extraction, shipped before release
+# 1.3, read up to 21.6 ps more setup than sign-off's on the final top's set_id
+# inputs, and this check failed on it at a tolerance of 20 ps.
+HANDOFF_TOLERANCE_PS ?= 1
 HANDOFF_MACROS = $(HANDOFF_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x128.lib
 
 # $(1) revision, $(2) level, $(3) sign-off name, $(4) partitions
