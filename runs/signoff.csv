@@ -13,18 +13,19 @@ rcfl_cbank,bench_one_port_sets_per_cycle,1
 rcfl_cbank,bench_sets_per_cycle,4
 rcfl_cbank,bench_steady_end_ns,6121.1
 rcfl_cbank,bench_steady_start_ns,946.7
-rcfl_cbank,cell_area_um2,3015.1
+rcfl_cbank,cell_area_um2,3008
 rcfl_cbank,core_area_um2,8985.77
 rcfl_cbank,die_area_um2,9415.47
 rcfl_cbank,excepted_endpoints,0
 rcfl_cbank,exceptions,2
-rcfl_cbank,hold_slack_ns,0.009752
+rcfl_cbank,hold_slack_ns,0.011828
 rcfl_cbank,period_ns,1.176
-rcfl_cbank,power_mw,41.6209
-rcfl_cbank,setup_slack_ns,0.052476
-rcfl_cbank,synth_cells,16628
-rcfl_cbank,timed_endpoints,13376
-rcfl_cbank,wire_length_um,187561
+rcfl_cbank,power_less_memories_mw,5.13087
+rcfl_cbank,power_mw,40.0322
+rcfl_cbank,setup_slack_ns,0.06037
+rcfl_cbank,synth_cells,16210
+rcfl_cbank,timed_endpoints,13424
+rcfl_cbank,wire_length_um,189512
 rcfl_cbank_final,bench_alloc_latency_max_cycles,5
 rcfl_cbank_final,bench_alloc_latency_min_cycles,5
 rcfl_cbank_final,bench_allocations_per_cycle,4
@@ -60,18 +61,19 @@ rcfl_cbank_final,bench_turn_period_port4_cycles,18
 rcfl_cbank_final,bench_turn_period_port5_cycles,18
 rcfl_cbank_final,bench_turn_period_port6_cycles,18
 rcfl_cbank_final,bench_turn_period_port7_cycles,18
-rcfl_cbank_final,cell_area_um2,3044.38
+rcfl_cbank_final,cell_area_um2,3069.63
 rcfl_cbank_final,core_area_um2,8985.77
 rcfl_cbank_final,die_area_um2,9415.47
 rcfl_cbank_final,excepted_endpoints,0
 rcfl_cbank_final,exceptions,2
-rcfl_cbank_final,hold_slack_ns,0.008037
+rcfl_cbank_final,hold_slack_ns,0.010247
 rcfl_cbank_final,period_ns,1.176
-rcfl_cbank_final,power_mw,41.9621
-rcfl_cbank_final,setup_slack_ns,0.016943
-rcfl_cbank_final,synth_cells,16697
-rcfl_cbank_final,timed_endpoints,13748
-rcfl_cbank_final,wire_length_um,179972
+rcfl_cbank_final,power_less_memories_mw,5.51012
+rcfl_cbank_final,power_mw,40.406
+rcfl_cbank_final,setup_slack_ns,0.051312
+rcfl_cbank_final,synth_cells,16316
+rcfl_cbank_final,timed_endpoints,13940
+rcfl_cbank_final,wire_length_um,192085
 rcfl_flist,bench_alloc_latency_max_cycles,5
 rcfl_flist,bench_alloc_latency_min_cycles,5
 rcfl_flist,bench_allocations_per_cycle,4
@@ -86,18 +88,19 @@ rcfl_flist,bench_one_port_sets_per_cycle,1
 rcfl_flist,bench_sets_per_cycle,4
 rcfl_flist,bench_steady_end_ns,6121.1
 rcfl_flist,bench_steady_start_ns,946.7
-rcfl_flist,cell_area_um2,4342.17
+rcfl_flist,cell_area_um2,4189.69
 rcfl_flist,core_area_um2,35117.4
 rcfl_flist,die_area_um2,36047.5
 rcfl_flist,excepted_endpoints,0
 rcfl_flist,exceptions,2
-rcfl_flist,hold_slack_ns,0.007104
+rcfl_flist,hold_slack_ns,0.008856
 rcfl_flist,period_ns,1.176
-rcfl_flist,power_mw,73.5446
-rcfl_flist,setup_slack_ns,0.078953
-rcfl_flist,synth_cells,18178
-rcfl_flist,timed_endpoints,28188
-rcfl_flist,wire_length_um,218870
+rcfl_flist,power_less_memories_mw,5.41294
+rcfl_flist,power_mw,72.7912
+rcfl_flist,setup_slack_ns,0.082777
+rcfl_flist,synth_cells,17699
+rcfl_flist,timed_endpoints,28236
+rcfl_flist,wire_length_um,215124
 rcfl_flist_final,bench_alloc_latency_max_cycles,5
 rcfl_flist_final,bench_alloc_latency_min_cycles,5
 rcfl_flist_final,bench_allocations_per_cycle,4
@@ -133,18 +136,19 @@ rcfl_flist_final,bench_turn_period_port4_cycles,18
 rcfl_flist_final,bench_turn_period_port5_cycles,18
 rcfl_flist_final,bench_turn_period_port6_cycles,18
 rcfl_flist_final,bench_turn_period_port7_cycles,18
-rcfl_flist_final,cell_area_um2,4609.42
+rcfl_flist_final,cell_area_um2,4469
 rcfl_flist_final,core_area_um2,35117.4
 rcfl_flist_final,die_area_um2,36047.5
 rcfl_flist_final,excepted_endpoints,0
 rcfl_flist_final,exceptions,2
-rcfl_flist_final,hold_slack_ns,0.001248
+rcfl_flist_final,hold_slack_ns,0.009545
 rcfl_flist_final,period_ns,1.176
-rcfl_flist_final,power_mw,74.0202
-rcfl_flist_final,setup_slack_ns,0.063463
-rcfl_flist_final,synth_cells,19245
-rcfl_flist_final,timed_endpoints,30732
-rcfl_flist_final,wire_length_um,228882
+rcfl_flist_final,power_less_memories_mw,5.78756
+rcfl_flist_final,power_mw,73.1691
+rcfl_flist_final,setup_slack_ns,0.074158
+rcfl_flist_final,synth_cells,18683
+rcfl_flist_final,timed_endpoints,30780
+rcfl_flist_final,wire_length_um,225449
 rcfl_top,bench_alloc_latency_max_cycles,5
 rcfl_top,bench_alloc_latency_min_cycles,5
 rcfl_top,bench_allocations_per_cycle,4
@@ -178,19 +182,20 @@ rcfl_top,bench_turn_period_port6_cycles,18
 rcfl_top,bench_turn_period_port7_cycles,18
 rcfl_top,bench_turns_off_deq_ready_low_cycles,1788
 rcfl_top,bench_turns_on_again_period_cycles,18
-rcfl_top,cell_area_um2,3449.91
+rcfl_top,cell_area_um2,2843.71
 rcfl_top,core_area_um2,92027.3
 rcfl_top,die_area_um2,93347.5
 rcfl_top,excepted_endpoints,216
 rcfl_top,exceptions,15
-rcfl_top,hold_slack_ns,0.0072
+rcfl_top,hold_slack_ns,0.006024
 rcfl_top,max_delays_ns,11.176
 rcfl_top,period_ns,1.176
-rcfl_top,power_mw,249.516
-rcfl_top,setup_slack_ns,0.049788
-rcfl_top,synth_cells,14553
-rcfl_top,timed_endpoints,17610
-rcfl_top,wire_length_um,254851
+rcfl_top,power_less_memories_mw,33.3618
+rcfl_top,power_mw,240.313
+rcfl_top,setup_slack_ns,0.119442
+rcfl_top,synth_cells,14968
+rcfl_top,timed_endpoints,17698
+rcfl_top,wire_length_um,255864
 rcfl_top_final,bench_alloc_latency_max_cycles,5
 rcfl_top_final,bench_alloc_latency_min_cycles,5
 rcfl_top_final,bench_allocations_per_cycle,4
@@ -228,16 +233,17 @@ rcfl_top_final,bench_turn_period_port6_cycles,18
 rcfl_top_final,bench_turn_period_port7_cycles,18
 rcfl_top_final,bench_turns_off_deq_ready_low_cycles,1788
 rcfl_top_final,bench_turns_on_again_period_cycles,18
-rcfl_top_final,cell_area_um2,4610.98
+rcfl_top_final,cell_area_um2,3847.34
 rcfl_top_final,core_area_um2,92027.3
 rcfl_top_final,die_area_um2,93347.5
 rcfl_top_final,excepted_endpoints,252
 rcfl_top_final,exceptions,15
-rcfl_top_final,hold_slack_ns,0.006267
+rcfl_top_final,hold_slack_ns,0.007477
 rcfl_top_final,max_delays_ns,11.176
 rcfl_top_final,period_ns,1.176
-rcfl_top_final,power_mw,254.533
-rcfl_top_final,setup_slack_ns,0.033287
-rcfl_top_final,synth_cells,19962
-rcfl_top_final,timed_endpoints,22246
-rcfl_top_final,wire_length_um,324915
+rcfl_top_final,power_less_memories_mw,37.3501
+rcfl_top_final,power_mw,244.29
+rcfl_top_final,setup_slack_ns,0.034275
+rcfl_top_final,synth_cells,20180
+rcfl_top_final,timed_endpoints,22394
+rcfl_top_final,wire_length_um,331182
