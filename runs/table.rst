@@ -69,4 +69,11 @@ g01-top-clock-gates                 rcfl_top    sign-off partial   +53.4     0  
 g01-top-clock-gates, final          rcfl_top    sign-off partial   +69.7     0        +6.1     n/a       n/a    n/a         336a9b4
 t04-top-hold-power                  rcfl_top    sign-off slack     +80.2     0        +5.9     n/a       0      2,989       de56372
 t04-top-hold-power, final           rcfl_top    sign-off slack     +113.1    0        +7.1     n/a       0      3,974       de56372
+w01-power-baseline                  all levels  power breakdown    n/a       n/a      n/a      n/a       n/a    n/a         0d8035e
+w02-power-recovery                  rcfl_cbank  sign-off PASS      +60.4     0        +11.8    0         0      3,008       6af9746
+w02-power-recovery                  rcfl_flist  sign-off PASS      +82.8     0        +8.9     0         0      4,190       6af9746
+w02-power-recovery                  rcfl_top    sign-off PASS      +119.4    0        +6.0     0         0      2,844       6af9746
+w02-power-recovery, final           rcfl_cbank  sign-off PASS      +51.3     0        +10.2    0         0      3,070       6af9746
+w02-power-recovery, final           rcfl_flist  sign-off PASS      +74.2     0        +9.5     0         0      4,469       6af9746
+w02-power-recovery, final           rcfl_top    sign-off PASS      +34.3     0        +7.5     0         0      3,847       6af9746
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
