@@ -294,11 +294,42 @@ added across the levels           3%     1.57%                  1.44%           
 added, hand-off layout            3%     1.57%                  1.44%                  f01 (own check)
 ``rcfl_top``, final revision      1.5%   1.14%                  0.99%                  f01
 added, final revision             3%     1.58%                  1.46%                  f01 (own check)
+``rcfl_cbank``, release 1.3       1.5%   0.44%                  0.46%                  f04
+``rcfl_flist``, release 1.3       1.5%   0.36% / 0.41%          0.43% / 0.40%          f04
+``rcfl_top``, release 1.3         1.5%   1.12% / 1.13%          0.98% / 0.99%          f04
+added, release 1.3                3%     1.56% / 1.57%          1.44% / 1.44%          f04 (own check)
 ================================  =====  =====================  =====================  ===============
 
-The power at TT over the steady window of the workload run is 41.6 mW in a
-count-bank partition and 73.4 mW in the free list (r02), and 249.5 mW for the
-whole block (t01). These figures are estimates and leave out glitch power.
+Release 1.3's rows give the base revision first and the final revision after
+the slash.
+
+6.3 Power with and without traffic
+----------------------------------
+
+Power is sign-off's, at TT, over the steady window of the workload run (eight
+decrements, four sets and four allocations a cycle), with the macros' power
+as the specification takes it. Without traffic it is taken over the
+``registers`` bench run between the ports' opening and its first request,
+with only register accesses and the bench's idle port data. Power less the
+memories leaves out the macros' own power, which the layout does not change.
+The figures are estimates and leave out glitch power. They are listed below
+(base revision first, final revision after the slash, in mW).
+
+==================================  ====================  ====================  ====================  ====================
+Figure                              Release 1.2, traffic  Release 1.2, idle     Release 1.3, traffic  Release 1.3, idle
+                                    (f03)                 (w01)                 (f04)                 (w02)
+==================================  ====================  ====================  ====================  ====================
+``rcfl_cbank``, less memories       6.728 / 7.072         1.914 / 2.019         5.131 / 5.510         1.644 / 1.687
+``rcfl_flist``, less memories       6.166 / 6.638         3.180 / 3.342         5.413 / 5.788         2.339 / 2.382
+``rcfl_top``'s own cells            9.649 / 12.639        6.115 / 7.710         7.393 / 9.497         4.473 / 5.539
+all levels, less memories           42.726 / 47.567       16.950 / 19.128       33.329 / 37.325       13.388 / 14.668
+all levels                          249.677 / 254.507     223.542 / 225.718     240.313 / 244.290     219.980 / 221.258
+==================================  ====================  ====================  ====================  ====================
+
+Release 1.3 takes 22% less power than release 1.2, less the memories, under
+traffic in both revisions, and 21% (base) and 23% (final) less without
+traffic. Without traffic what remains is mostly the clock tree and the
+registers that no gate stops.
 
 7. M7 tracks kept for the chip
 ==============================
@@ -517,6 +548,34 @@ top, the nets whose pins changed and a few neighbours, and no wire on M7 or
 via on V6 moved, since the chip's buses run there. The base layers hold the
 same cells in the same places, spares included.
 
+10.2 Release 1.3: a new layout
+------------------------------
+
+Release 1.3 lays out every level of both revisions anew from the RTL, in the
+outlines, pins and pin order of release 1.1, with clock gates added to
+registers that held in most cycles and the repair and hold settings of run
+records t04 and w02. Every mask of every level changes, so the chip takes
+every view again. What stays and what changes are listed below.
+
+===============================  ================================================================
+View                             Release 1.3 against release 1.2
+===============================  ================================================================
+GDS of every level               new, every layer
+Liberty (slow, typical, fast)    new at every level, with new insertion delays
+netlists                         new at every level, clock gates added
+SPEF                             new at every level, and now sign-off's own extraction (section 11)
+pins, pin order, outline         unchanged against release 1.1 (sign-off's frozen table at every
+                                 level, ``make check-pins``)
+kept M7 tracks                   free, as before (``make check-handoff-lef``)
+LEF of each level                pins and outline unchanged; the obstructions follow the new
+                                 metal
+constraints                      unchanged in content; the port reference is that of the release
+                                 run
+===============================  ================================================================
+
+Release 1.3's figures come from its release run f04 on commit de47983, and
+its changes and their causes from run record w02.
+
 11. Hand-off views
 ==================
 
@@ -537,8 +596,9 @@ File                        Content
 <level>_fast.lib            timing view at the fast corner (FF)
 <level>.v                   routed netlist. The top's netlist instantiates the partitions, whose
                             netlists stand in their own folders.
-<level>.spef                parasitics of the level's own nets, one file for every corner,
-                            because one set of RC rules serves the slow and fast corners
+<level>.spef                parasitics of the level's own nets as sign-off extracted them, one
+                            file for every corner, because one set of RC rules serves the slow
+                            and fast corners
 <level>.func.<corner>.sdc   functional-mode constraints as signed off, for SS, TT and FF, with
                             the port reference resolved
 <level>.shift.<corner>.sdc  shift-mode constraints as signed off, for SS, TT and FF, with the
@@ -592,13 +652,17 @@ what the reference pin stands for at its corner.
 
 Every level of both revisions was timed from its hand-off folder alone, with
 the kit's cell Liberty and the partitions' timing views, in a plain timer
-session (``make check-handoff-sdc``). In the functional mode the worst slack of
-every port group at SS and FF came within 15.3 ps of sign-off's. The
-difference comes from the parasitics alone: the hand-off SPEF is the layout's
-own extraction, from which the timing views were also written, while sign-off
-extracts afresh. With sign-off's parasitics in place of the hand-off SPEF the
-top's port slacks at SS equalled sign-off's in every group to 0.01 ps (run
-record h01).
+session (``make check-handoff-sdc``), and the worst slack of every port group
+in the functional mode at SS and FF is compared with sign-off's. Up to
+release 1.2 the hand-off SPEF was the layout's own extraction, from which
+the timing views are also written, and the port groups came within 15.3 ps
+of sign-off's, which extracts afresh (run record h01). On release 1.3's final
+top the layout's extraction read 21.6 ps more setup than sign-off's on the
+``set_id`` inputs, and the check failed. From release 1.3 the hand-off SPEF
+is sign-off's own extraction, and every port group of every level equals
+sign-off's to 0.0 ps (run record w02); the check now allows 1 ps. The timing
+views (.lib) are still written from the layout's own extraction and were not
+compared with sign-off.
 
 12. Estimates from the SRAM models
 ==================================
@@ -654,3 +718,8 @@ The following affect integration and are not yet resolved:
   copy the count bank's shift-mode port slacks at SS came within 4.9 ps of
   sign-off's.
 
+- The timing views (.lib) of each level are written from the layout's own
+  extraction, not from sign-off's, which the hand-off SPEF now is. On release
+  1.3's final top the layout's extraction read 21.6 ps more setup than
+  sign-off's on the ``set_id`` inputs; the views were not compared with
+  sign-off's timing (run record w02).

@@ -76,4 +76,10 @@ w02-power-recovery                  rcfl_top    sign-off PASS      +119.4    0  
 w02-power-recovery, final           rcfl_cbank  sign-off PASS      +51.3     0        +10.2    0         0      3,070       6af9746
 w02-power-recovery, final           rcfl_flist  sign-off PASS      +74.2     0        +9.5     0         0      4,469       6af9746
 w02-power-recovery, final           rcfl_top    sign-off PASS      +34.3     0        +7.5     0         0      3,847       6af9746
+f04-release-run                     rcfl_cbank  sign-off PASS      +60.4     0        +11.8    0         0      3,008       de47983
+f04-release-run                     rcfl_flist  sign-off PASS      +82.8     0        +8.9     0         0      4,190       de47983
+f04-release-run                     rcfl_top    sign-off PASS      +119.4    0        +6.0     0         0      2,844       de47983
+f04-release-run, final              rcfl_cbank  sign-off PASS      +51.3     0        +10.2    0         0      3,070       de47983
+f04-release-run, final              rcfl_flist  sign-off PASS      +74.2     0        +9.5     0         0      4,469       de47983
+f04-release-run, final              rcfl_top    sign-off PASS      +34.3     0        +7.5     0         0      3,847       de47983
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
