@@ -118,7 +118,7 @@ module rcfl_reg_core (
   // The pool limits of the final revision take the upper data bits
   assign write_data_unused = write_data[31:6];
 
-  // Address and data are held by the front end while its request is high
+  // Address and data are held by the front end while the request can be seen
   always_ff @(posedge clk) begin
     if (start) begin
       access_write   <= write;

@@ -26,6 +26,7 @@ module rcfl_reg_frontend (
 
   logic rst;
   logic req_q;
+  logic capture;
   logic done_sync;
   logic finish;
 
@@ -36,7 +37,7 @@ module rcfl_reg_frontend (
     .rst       (rst)
   );
 
-  // Pin registers, held by the protocol while reg_req is high
+  // Pin registers
   always_ff @(posedge reg_clk) begin
     if (rst) begin
       req_q <= 1'b0;
@@ -45,10 +46,19 @@ module rcfl_reg_frontend (
     end
   end
 
+  // The fields are taken on the edge whose reg_req sample starts the access,
+  // and held while the request is high and through a reset of this domain.
+  // A reset drops the request with no done, and the core may still be taking
+  // it: the reset lasts at least five reg_clk cycles from then, far longer
+  // than the core's synchronizer takes to see the request fall.
+  assign capture = ~rst & ~req_q & ~request;
+
   always_ff @(posedge reg_clk) begin
-    write      <= reg_wr;
-    address    <= reg_addr;
-    write_data <= reg_wdata;
+    if (capture) begin
+      write      <= reg_wr;
+      address    <= reg_addr;
+      write_data <= reg_wdata;
+    end
   end
 
   // Done from the core
