@@ -488,6 +488,27 @@ whose extra loads no output reads.
 |      |                                          |          | 0.10 mW.                           |                        |
 +------+------------------------------------------+----------+------------------------------------+------------------------+
 
+1.7 Register fields across a register-port reset
+------------------------------------------------
+
+One finding was raised against release 1.3 and closed in release 1.4.
+
++------+------------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
++======+==========================================+==========+====================================+========================+
+| A1   | The requester raises ``reg_req`` for a   | serious  | The front end takes the fields on  | ``resets``, in both    |
+|      | read of ``STATUS``, and ``reg_rst_n``    |          | the edge whose ``reg_req`` sample  | revisions              |
+|      | falls before the next ``reg_clk`` edge.  |          | starts the access, and holds them  |                        |
+|      | Reset with the port, the requester drops |          | while its request is high and      |                        |
+|      | ``reg_req`` and leaves a write of 0x4 to |          | through its own reset, which lasts |                        |
+|      | ``CONTROL`` on the bus. The front end    |          | far longer than the core's         |                        |
+|      | took its fields on every edge, so the    |          | synchronizer takes to see the      |                        |
+|      | request that rose on the next edge       |          | request fall. An abandoned access  |                        |
+|      | carried the new bus, and the core wrote  |          | is done with the requester's       |                        |
+|      | 0x4 to ``CONTROL`` before the reset      |          | values or not at all.              |                        |
+|      | dropped the request.                     |          |                                    |                        |
++------+------------------------------------------+----------+------------------------------------+------------------------+
+
 2. Checked and found sound
 ==========================
 

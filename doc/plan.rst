@@ -88,8 +88,11 @@ Clock        func                shift  Domain
 and hold at SS and FF, with 35 ps setup and 8 ps hold uncertainty on both
 clocks and 5% OCV. The shift mode holds ``scan_en`` and ``scan_mode`` high.
 The register port crosses between the clocks in both directions. Each crossing
-is bounded by ``set_max_delay`` of one core period, and the address and data
-are held by the handshake while they cross.
+is bounded by ``set_max_delay`` of one core period. The front end takes the
+address, write flag and data on the edge whose ``reg_req`` sample starts an
+access, and holds them while its request is high and through its own reset.
+The core registers its read data on the edge on which done rises and changes it
+only in a later access.
 
 Clock gates are instantiated only through ``rcfl_clock_gate``, an
 ICGx1_ASAP7_75t_R whose test enable is ``scan_en``. Synchronizers are

@@ -66,7 +66,7 @@ reason = "four-phase register handshake: the request into clk, done back into re
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_frontend.write", "u_reg_frontend.address", "u_reg_frontend.write_data"]
-reason = "held by the front end while its request is high; the core takes them on the synchronized request"
+reason = "taken by the front end with the reg_req sample that starts the access and held while its request is high and through its own reset; the core takes them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
