@@ -117,7 +117,7 @@ Reset          Event        What follows at the pins
                             low from the fourth rising ``clk`` edge, and
                             ``alloc_rsp_valid`` and ``alloc_rsp_deny`` from the
                             fifth.
-``rst_n``      rises        The reset ends on the fourth rising ``clk`` edge, and
+``rst_n``      rises        The reset ends on the sixth rising ``clk`` edge, and
                             initialization follows (bank clear 128 cycles, stack
                             load 254 cycles).
 ``rst_n``      ports open   The three ready outputs rise together, no later than
@@ -131,9 +131,12 @@ Reset          Event        What follows at the pins
 
 Each reset acts on its own domain only. At power-up both can be asserted
 together with both clocks running and released in either order. A register
-access made during the core reset or initialization waits, and ``reg_ack``
-rises after initialization. While only ``reg_rst_n`` is asserted, the core
-keeps running with its traffic and registers.
+access that the core finished before a core reset took effect can still be
+acknowledged up to the third rising ``reg_clk`` edge after ``rst_n`` falls,
+and the reset then overrides its write. Any other access not yet acknowledged
+waits until initialization ends, and ``reg_ack`` rises within 8 ``reg_clk``
+cycles of the ready outputs rising. While only ``reg_rst_n`` is asserted, the
+core keeps running with its traffic and registers.
 
 The egress must complete or drop every read transferred before a core reset
 before the ready outputs rise again. A later completion would be taken as the

@@ -493,8 +493,8 @@ Bit    Field                 Access  Reset  Function
 31:3   none                  ro      0      read 0, writes ignored
 =====  ====================  ======  =====  ======================================
 
-Because accesses wait for initialization to end, ``STATUS`` bit 0 reads 1 in
-any completed access.
+Because the core does an access only while the ports are open, ``STATUS``
+bit 0 reads 1 in any completed access.
 
 After 64 core cycles with no transfer, no completion and no read outstanding,
 each counter except ``DISPATCH_STALL`` and ``FENCE_FULL`` equals the number of
@@ -519,23 +519,29 @@ fifth. The reset clears the effect of all earlier transfers, and requests not
 yet answered get no response. Completions during the reset are dropped and not
 counted, because the counters are held at zero.
 
-The reset ends on the fourth rising ``clk`` edge after ``rst_n`` rises, and
-initialization follows. Completions during initialization are dropped and
-counted in ``ERR_COMPLETION``. ``deq_ready``, ``set_ready`` and
-``alloc_ready`` rise together, in one cycle, no later than 300 ``clk`` cycles
-after ``rst_n`` rises. From then on all 16,384 IDs are free, no read is
-outstanding, and all counts and registers are zero, except the final
-revision's pool limits (section 14.7). ``CONTROL`` bit 2 is then 0, so turns
-at dispatch are on, and a turn running at the reset is ended by it.
+The reset ends on the sixth rising ``clk`` edge after ``rst_n`` rises, and
+initialization follows. A completion in the cycle that ends on that edge is
+still dropped and not counted. From the cycle that the sixth edge begins,
+completions during initialization are dropped and counted in
+``ERR_COMPLETION``. ``deq_ready``, ``set_ready`` and ``alloc_ready`` rise
+together, in one cycle, no later than 300 ``clk`` cycles after ``rst_n``
+rises. From then on all 16,384 IDs are free, no read is outstanding, and all
+counts and registers are zero, except the final revision's pool limits
+(section 14.7). ``CONTROL`` bit 2 is then 0, so turns at dispatch are on, and
+a turn running at the reset is ended by it.
 
 Completions of reads transferred before a core reset must be driven before the
 ready outputs rise again. A later one would be taken as the completion of a
 new read and could let an ID leave the fence early.
 
-The register front end keeps running. ``reg_ack`` is withheld during the reset
-and initialization. An access not yet acknowledged when the reset takes effect
-waits and is done after initialization. A write then takes effect after the
-reset and a read returns the values after it.
+The register front end keeps running. An access that the core finished
+before the reset took effect can still be acknowledged, up to the third rising
+``reg_clk`` edge after ``rst_n`` falls. The reset then overrides its write,
+and its read returns values from before the reset. From then on ``reg_ack`` is
+withheld until initialization ends. An access not yet acknowledged waits and
+is done after initialization, so its write takes effect after the reset and
+its read returns values from after it. An access that waited is acknowledged
+within 8 ``reg_clk`` cycles of the ready outputs rising.
 
 11.2 Register-port reset
 ------------------------
