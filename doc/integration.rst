@@ -136,7 +136,9 @@ acknowledged up to the third rising ``reg_clk`` edge after ``rst_n`` falls,
 and the reset then overrides its write. Any other access not yet acknowledged
 waits until initialization ends, and ``reg_ack`` rises within 8 ``reg_clk``
 cycles of the ready outputs rising. While only ``reg_rst_n`` is asserted, the
-core keeps running with its traffic and registers.
+core keeps running with its traffic and registers. The requester can be reset
+together with the register port, because an access that ``reg_rst_n``
+abandons is done with the values taken at its start, or not at all.
 
 The egress must complete or drop every read transferred before a core reset
 before the ready outputs rise again. A later completion would be taken as the

@@ -404,6 +404,10 @@ An access follows four phases:
 3. The requester drops ``reg_req``.
 4. ``reg_ack`` falls.
 
+The front end takes ``reg_wr``, ``reg_addr`` and ``reg_wdata`` on the
+``reg_clk`` edge at which it first samples ``reg_req`` high, and the access
+uses these values to its end.
+
 While the core is out of reset and initialization, ``reg_ack`` rises within 8
 ``reg_clk`` cycles of ``reg_req`` rising and falls within 8 ``reg_clk`` cycles
 of ``reg_req`` falling. Once high, ``reg_ack`` stays high until ``reg_req``
@@ -553,11 +557,10 @@ dispatch therefore stay on or off as ``CONTROL`` bit 2 sets them, and a turn
 running at the reset goes on.
 
 An access in progress is abandoned. A write in progress takes effect once,
-with the address and data that the requester held, or not at all. It cannot
-reach another address or carry other data. If ``reg_req`` is still high when
-the front end leaves reset, the access is done again as a new one. The front
-end leaves reset on the fourth rising ``reg_clk`` edge after ``reg_rst_n``
-rises.
+with the values taken at its start (section 9), or not at all, whatever the
+requester drives during the reset. If ``reg_req`` is still high when the front
+end leaves reset, the access is done again as a new one. The front end leaves
+reset on the fourth rising ``reg_clk`` edge after ``reg_rst_n`` rises.
 
 11.3 First cycle after each reset
 ---------------------------------
