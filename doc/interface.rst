@@ -205,11 +205,11 @@ decrement a  c > a      c - a      no        none
 Dequeues of one cell that reach the merge stage in the same cycle on several
 ports become one decrement, whose amount is the number of those ports. The
 lowest port carries it. Under the rules above merging changes no count, no
-freed ID and no error count. It is seen only in ``DEQ_MERGED``. A cell of
-count 1 dequeued on ports 0 and 3 in one cycle is freed once and counts one
-underflow, as it does when the two dequeues come a cycle apart. Without a
-dispatch stall, the dequeues that merge are those transferred in the same
-cycle.
+freed ID and no underflow or set-on-busy count. A cell of count 1 dequeued on
+ports 0 and 3 in one cycle is freed once and counts one underflow, as it does
+when the two dequeues come a cycle apart. Merging is seen in ``DEQ_MERGED``,
+and it can change ``ERR_PARITY_BANK`` (section 8). Without a dispatch stall,
+the dequeues that merge are those transferred in the same cycle.
 
 6.2 Order
 ---------
@@ -368,14 +368,17 @@ below.
 A bank checks the parity of the slot it updates, whether that slot comes from
 the macro or from a forwarding register. An error therefore does not depend on
 how closely updates follow each other. Other slots of the word are not
-checked.
+checked. Each update of a slot with bad parity reports one bank parity error,
+and a merged decrement is one update.
 
-``CONTROL`` bit 0 inverts the parity of each count slot written while it is
-set. Each later update of such a slot reports one bank parity error, and the
-update then writes the slot again under the current setting. ``CONTROL`` bit 1
-inverts the parity of each spill word written while it is set. Each such word
-reports one stack parity error when it is filled back, and its IDs are
-allocated as usual.
+While ``CONTROL`` bit 0 is set, an update that changes a count writes its slot
+with inverted parity, and the other slots of the word keep theirs. A set on a
+busy count and a decrement of a zero count leave the slot as read, parity
+included, whatever the bit. A slot with bad parity therefore reports again at
+each such request, until an update that changes its count writes the slot
+under the current setting. ``CONTROL`` bit 1 inverts the parity of each spill
+word written while it is set. Each such word reports one stack parity error
+when it is filled back, and its IDs are allocated as usual.
 
 9. Register port
 ================
@@ -488,8 +491,8 @@ reset and kept by the register-port reset (section 11).
 =====  ====================  ======  =====  ======================================
 Bit    Field                 Access  Reset  Function
 =====  ====================  ======  =====  ======================================
-0      count parity invert   rw      0      inverts the parity of count slots
-                                            written while set (section 8)
+0      count parity invert   rw      0      inverts the parity of counts changed
+                                            while set (section 8)
 1      stack parity invert   rw      0      inverts the parity of spill words
                                             written while set (section 8)
 2      turn disable          rw      0      no turn begins at dispatch while set
