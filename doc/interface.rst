@@ -76,11 +76,20 @@ port is full.
 -------------------------------
 
 The completion latency of a read is L when its completion is driven in the
-L-th cycle, counting the transfer cycle as cycle 1. With spread IDs, no errors
-and a latency of at most 32 cycles on all ports, ``deq_ready`` stays high and
-each port takes a dequeue every cycle. At a latency L above 32 a port takes
-about 32 dequeues in L cycles. The free path also slows, and a full fence lane
-holds the banks back without losing an ID.
+L-th cycle, counting the transfer cycle as cycle 1. IDs are spread when the
+transfers of each cycle address no bank (ID bits [3:0]) twice and bring at
+most one cell of each partition (ID bits [3:2]) to zero. Dequeues of one cell
+in one cycle count once here, because they merge. The limit on frees is needed
+because a fence lane holds 48 IDs, each for about the completion latency, and
+a full lane stops the banks of its partition.
+
+With spread IDs, no errors and a latency of at most 32 cycles on all ports,
+``deq_ready`` stays high and each port takes a dequeue every cycle. At a
+latency L above 32, a port that is offered a dequeue in every cycle takes
+exactly 32 in any L consecutive cycles, as the limit of section 3.1 allows,
+while nothing else holds its ``deq_ready`` low. The free path also slows, and
+a full fence lane holds the banks back without losing an ID, so the port can
+then take fewer.
 
 3.3 Wait at dispatch
 --------------------
@@ -141,6 +150,10 @@ Port           Dir  Width  Edge   Budget (ps)  Description
 ``set_ready[p]`` is low during reset and initialization, and while sets of the
 port wait for bank credits. At most eight sets of one port wait at a time.
 With spread IDs ``set_ready`` stays high.
+
+A set has no wait bound of its own. Sets rank in port order at dispatch, so a
+set waits while sets of lower ports take its bank's credits, and later sets of
+its port wait behind it. A turn at dispatch (section 3.3) can hold it as well.
 
 5. Allocation ports
 ===================
@@ -251,14 +264,13 @@ section 11, and the final revision's pool counts in section 14.5.
 | the set of its cell            | decrement may meet a zero count (underflow) or the new     |
 |                                | count.                                                     |
 +--------------------------------+------------------------------------------------------------+
-| A set that waits for bank      | It waits in its port's FIFO at dispatch. Later sets of the |
-| credits                        | port stay behind it. A dequeue is applied after every set  |
-|                                | of its bank transferred in its cycle or earlier, so the    |
-|                                | results are those of the transfer order. Sets take a       |
-|                                | bank's credits before dequeues, so a set transferred later |
-|                                | can delay a dequeue but never changes its result.          |
-|                                | ``set_ready`` and ``deq_ready`` may fall meanwhile, and no |
-|                                | request is lost.                                           |
+| A set that waits for bank      | It waits in its port's FIFO at dispatch (section 4). A     |
+| credits                        | dequeue is applied after every set of its bank transferred |
+|                                | in its cycle or earlier, so the results are those of the   |
+|                                | transfer order. Sets take a bank's credits before          |
+|                                | dequeues, so a set transferred later can delay a dequeue   |
+|                                | but never changes its result. ``set_ready`` and            |
+|                                | ``deq_ready`` may fall meanwhile, and no request is lost.  |
 +--------------------------------+------------------------------------------------------------+
 | Two sets of one cell           | The first applied sets the count and the other is a set on |
 |                                | busy. In one cycle the lower set port is applied first. On |
@@ -507,7 +519,11 @@ After 64 core cycles with no transfer, no completion and no read outstanding,
 each counter except ``DISPATCH_STALL`` and ``FENCE_FULL`` equals the number of
 its events since it was last cleared. ``DEQ_MERGED`` does so only if no
 dispatch stall occurred. ``DISPATCH_STALL`` and ``FENCE_FULL`` depend on the
-pipeline's timing and are checked only for being zero or non-zero.
+pipeline's timing and are checked only for being zero or non-zero. Both read 0
+when all traffic since the core reset had spread IDs (section 3.2) and a
+completion latency of at most 32 on every read. After such traffic the fence
+has also released every freed ID into its stack by the end of the 64 cycles,
+so ``FREES``, which counts releases, equals the number of IDs freed.
 
 11. Resets and initialization
 =============================
