@@ -76,11 +76,20 @@ port is full.
 -------------------------------
 
 The completion latency of a read is L when its completion is driven in the
-L-th cycle, counting the transfer cycle as cycle 1. With spread IDs, no errors
-and a latency of at most 32 cycles on all ports, ``deq_ready`` stays high and
-each port takes a dequeue every cycle. At a latency L above 32 a port takes
-about 32 dequeues in L cycles. The free path also slows, and a full fence lane
-holds the banks back without losing an ID.
+L-th cycle, counting the transfer cycle as cycle 1. IDs are spread when the
+transfers of each cycle address no bank (ID bits [3:0]) twice and bring at
+most one cell of each partition (ID bits [3:2]) to zero. Dequeues of one cell
+in one cycle count once here, because they merge. The limit on frees is needed
+because a fence lane holds 48 IDs, each for about the completion latency, and
+a full lane stops the banks of its partition.
+
+With spread IDs, no errors and a latency of at most 32 cycles on all ports,
+``deq_ready`` stays high and each port takes a dequeue every cycle. At a
+latency L above 32, a port that is offered a dequeue in every cycle takes
+exactly 32 in any L consecutive cycles, as the limit of section 3.1 allows,
+while nothing else holds its ``deq_ready`` low. The free path also slows, and
+a full fence lane holds the banks back without losing an ID, so the port can
+then take fewer.
 
 3.3 Wait at dispatch
 --------------------
@@ -141,6 +150,10 @@ Port           Dir  Width  Edge   Budget (ps)  Description
 ``set_ready[p]`` is low during reset and initialization, and while sets of the
 port wait for bank credits. At most eight sets of one port wait at a time.
 With spread IDs ``set_ready`` stays high.
+
+A set has no wait bound of its own. Sets rank in port order at dispatch, so a
+set waits while sets of lower ports take its bank's credits, and later sets of
+its port wait behind it. A turn at dispatch (section 3.3) can hold it as well.
 
 5. Allocation ports
 ===================
@@ -205,11 +218,11 @@ decrement a  c > a      c - a      no        none
 Dequeues of one cell that reach the merge stage in the same cycle on several
 ports become one decrement, whose amount is the number of those ports. The
 lowest port carries it. Under the rules above merging changes no count, no
-freed ID and no error count. It is seen only in ``DEQ_MERGED``. A cell of
-count 1 dequeued on ports 0 and 3 in one cycle is freed once and counts one
-underflow, as it does when the two dequeues come a cycle apart. Without a
-dispatch stall, the dequeues that merge are those transferred in the same
-cycle.
+freed ID and no underflow or set-on-busy count. A cell of count 1 dequeued on
+ports 0 and 3 in one cycle is freed once and counts one underflow, as it does
+when the two dequeues come a cycle apart. Merging is seen in ``DEQ_MERGED``,
+and it can change ``ERR_PARITY_BANK`` (section 8). Without a dispatch stall,
+the dequeues that merge are those transferred in the same cycle.
 
 6.2 Order
 ---------
@@ -251,14 +264,13 @@ section 11, and the final revision's pool counts in section 14.5.
 | the set of its cell            | decrement may meet a zero count (underflow) or the new     |
 |                                | count.                                                     |
 +--------------------------------+------------------------------------------------------------+
-| A set that waits for bank      | It waits in its port's FIFO at dispatch. Later sets of the |
-| credits                        | port stay behind it. A dequeue is applied after every set  |
-|                                | of its bank transferred in its cycle or earlier, so the    |
-|                                | results are those of the transfer order. Sets take a       |
-|                                | bank's credits before dequeues, so a set transferred later |
-|                                | can delay a dequeue but never changes its result.          |
-|                                | ``set_ready`` and ``deq_ready`` may fall meanwhile, and no |
-|                                | request is lost.                                           |
+| A set that waits for bank      | It waits in its port's FIFO at dispatch (section 4). A     |
+| credits                        | dequeue is applied after every set of its bank transferred |
+|                                | in its cycle or earlier, so the results are those of the   |
+|                                | transfer order. Sets take a bank's credits before          |
+|                                | dequeues, so a set transferred later can delay a dequeue   |
+|                                | but never changes its result. ``set_ready`` and            |
+|                                | ``deq_ready`` may fall meanwhile, and no request is lost.  |
 +--------------------------------+------------------------------------------------------------+
 | Two sets of one cell           | The first applied sets the count and the other is a set on |
 |                                | busy. In one cycle the lower set port is applied first. On |
@@ -368,14 +380,17 @@ below.
 A bank checks the parity of the slot it updates, whether that slot comes from
 the macro or from a forwarding register. An error therefore does not depend on
 how closely updates follow each other. Other slots of the word are not
-checked.
+checked. Each update of a slot with bad parity reports one bank parity error,
+and a merged decrement is one update.
 
-``CONTROL`` bit 0 inverts the parity of each count slot written while it is
-set. Each later update of such a slot reports one bank parity error, and the
-update then writes the slot again under the current setting. ``CONTROL`` bit 1
-inverts the parity of each spill word written while it is set. Each such word
-reports one stack parity error when it is filled back, and its IDs are
-allocated as usual.
+While ``CONTROL`` bit 0 is set, an update that changes a count writes its slot
+with inverted parity, and the other slots of the word keep theirs. A set on a
+busy count and a decrement of a zero count leave the slot as read, parity
+included, whatever the bit. A slot with bad parity therefore reports again at
+each such request, until an update that changes its count writes the slot
+under the current setting. ``CONTROL`` bit 1 inverts the parity of each spill
+word written while it is set. Each such word reports one stack parity error
+when it is filled back, and its IDs are allocated as usual.
 
 9. Register port
 ================
@@ -403,6 +418,10 @@ An access follows four phases:
    the core, and the read data is on ``reg_rdata``.
 3. The requester drops ``reg_req``.
 4. ``reg_ack`` falls.
+
+The front end takes ``reg_wr``, ``reg_addr`` and ``reg_wdata`` on the
+``reg_clk`` edge at which it first samples ``reg_req`` high, and the access
+uses these values to its end.
 
 While the core is out of reset and initialization, ``reg_ack`` rises within 8
 ``reg_clk`` cycles of ``reg_req`` rising and falls within 8 ``reg_clk`` cycles
@@ -484,8 +503,8 @@ reset and kept by the register-port reset (section 11).
 =====  ====================  ======  =====  ======================================
 Bit    Field                 Access  Reset  Function
 =====  ====================  ======  =====  ======================================
-0      count parity invert   rw      0      inverts the parity of count slots
-                                            written while set (section 8)
+0      count parity invert   rw      0      inverts the parity of counts changed
+                                            while set (section 8)
 1      stack parity invert   rw      0      inverts the parity of spill words
                                             written while set (section 8)
 2      turn disable          rw      0      no turn begins at dispatch while set
@@ -493,14 +512,18 @@ Bit    Field                 Access  Reset  Function
 31:3   none                  ro      0      read 0, writes ignored
 =====  ====================  ======  =====  ======================================
 
-Because accesses wait for initialization to end, ``STATUS`` bit 0 reads 1 in
-any completed access.
+Because the core does an access only while the ports are open, ``STATUS``
+bit 0 reads 1 in any completed access.
 
 After 64 core cycles with no transfer, no completion and no read outstanding,
 each counter except ``DISPATCH_STALL`` and ``FENCE_FULL`` equals the number of
 its events since it was last cleared. ``DEQ_MERGED`` does so only if no
 dispatch stall occurred. ``DISPATCH_STALL`` and ``FENCE_FULL`` depend on the
-pipeline's timing and are checked only for being zero or non-zero.
+pipeline's timing and are checked only for being zero or non-zero. Both read 0
+when all traffic since the core reset had spread IDs (section 3.2) and a
+completion latency of at most 32 on every read. After such traffic the fence
+has also released every freed ID into its stack by the end of the 64 cycles,
+so ``FREES``, which counts releases, equals the number of IDs freed.
 
 11. Resets and initialization
 =============================
@@ -519,23 +542,29 @@ fifth. The reset clears the effect of all earlier transfers, and requests not
 yet answered get no response. Completions during the reset are dropped and not
 counted, because the counters are held at zero.
 
-The reset ends on the fourth rising ``clk`` edge after ``rst_n`` rises, and
-initialization follows. Completions during initialization are dropped and
-counted in ``ERR_COMPLETION``. ``deq_ready``, ``set_ready`` and
-``alloc_ready`` rise together, in one cycle, no later than 300 ``clk`` cycles
-after ``rst_n`` rises. From then on all 16,384 IDs are free, no read is
-outstanding, and all counts and registers are zero, except the final
-revision's pool limits (section 14.7). ``CONTROL`` bit 2 is then 0, so turns
-at dispatch are on, and a turn running at the reset is ended by it.
+The reset ends on the sixth rising ``clk`` edge after ``rst_n`` rises, and
+initialization follows. A completion in the cycle that ends on that edge is
+still dropped and not counted. From the cycle that the sixth edge begins,
+completions during initialization are dropped and counted in
+``ERR_COMPLETION``. ``deq_ready``, ``set_ready`` and ``alloc_ready`` rise
+together, in one cycle, no later than 300 ``clk`` cycles after ``rst_n``
+rises. From then on all 16,384 IDs are free, no read is outstanding, and all
+counts and registers are zero, except the final revision's pool limits
+(section 14.7). ``CONTROL`` bit 2 is then 0, so turns at dispatch are on, and
+a turn running at the reset is ended by it.
 
 Completions of reads transferred before a core reset must be driven before the
 ready outputs rise again. A later one would be taken as the completion of a
 new read and could let an ID leave the fence early.
 
-The register front end keeps running. ``reg_ack`` is withheld during the reset
-and initialization. An access not yet acknowledged when the reset takes effect
-waits and is done after initialization. A write then takes effect after the
-reset and a read returns the values after it.
+The register front end keeps running. An access that the core finished
+before the reset took effect can still be acknowledged, up to the third rising
+``reg_clk`` edge after ``rst_n`` falls. The reset then overrides its write,
+and its read returns values from before the reset. From then on ``reg_ack`` is
+withheld until initialization ends. An access not yet acknowledged waits and
+is done after initialization, so its write takes effect after the reset and
+its read returns values from after it. An access that waited is acknowledged
+within 8 ``reg_clk`` cycles of the ready outputs rising.
 
 11.2 Register-port reset
 ------------------------
@@ -547,11 +576,10 @@ dispatch therefore stay on or off as ``CONTROL`` bit 2 sets them, and a turn
 running at the reset goes on.
 
 An access in progress is abandoned. A write in progress takes effect once,
-with the address and data that the requester held, or not at all. It cannot
-reach another address or carry other data. If ``reg_req`` is still high when
-the front end leaves reset, the access is done again as a new one. The front
-end leaves reset on the fourth rising ``reg_clk`` edge after ``reg_rst_n``
-rises.
+with the values taken at its start (section 9), or not at all, whatever the
+requester drives during the reset. If ``reg_req`` is still high when the front
+end leaves reset, the access is done again as a new one. The front end leaves
+reset on the fourth rising ``reg_clk`` edge after ``reg_rst_n`` rises.
 
 11.3 First cycle after each reset
 ---------------------------------
