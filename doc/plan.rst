@@ -649,8 +649,8 @@ A longer answer needs one more credit for each added cycle.
 A port may have 32 reads outstanding. At a completion latency of L cycles,
 counting the transfer cycle as cycle 1, a port running at full rate has L - 1
 reads outstanding after each edge and needs room for one more. Full rate
-therefore holds up to L = 32, and a longer latency gives about 32 reads in L
-cycles. This needs ``deq_ready`` for the next cycle to be decided from the
+therefore holds up to L = 32, and a longer latency gives 32 reads in L cycles
+(interface specification, section Completion latency and rate). This needs ``deq_ready`` for the next cycle to be decided from the
 ``deq_valid`` and ``cmp_valid`` pins of the current one, through a few gates
 ahead of the port flops, within the 671 ps left inside at the north edge. With
 the pins registered before any logic, the decision would lag a cycle and full
@@ -710,19 +710,20 @@ synchronous too and is timed like any other path. In ``scan_mode`` the reset
 is taken from the pin, after these flops. That selector is built from cells
 in the wrapper, because a synthesized mux can carry a consensus term through
 which the pin reaches the functional reset with ``scan_mode`` low. All other flops use a synchronous
-reset, because ASAP7's scan flops have no asynchronous reset. Each partition
-takes an active-high synchronous ``rst`` from a top-level flop and registers
-it at its pin. The partitions therefore enter and leave reset two cycles after
-the top.
+reset, because ASAP7's scan flops have no asynchronous reset. The top's
+regions take the reset through two flops, and each partition takes an
+active-high synchronous ``rst`` from one top-level flop and registers it at its
+pin, so the regions and the partitions enter and leave reset together, two
+cycles after the synchronizer's output.
 
 After the core reset each bank clears its 128 words, which takes 128 cycles.
 Each stack loads its 4,096 IDs, 32 into the head and 508 words into the
 macros, with both macros written in parallel for 254 cycles. Stack s loads the
 IDs {k[11:2], s, k[1:0]} for k from 0 to 4,095, which interleaves them over
 the four banks of partition s. The top opens the ports when both partitions
-report ``init_done``. Because the partitions leave reset after the top, the
-top takes ``init_done`` into account only once it has seen it low after its
-reset.
+report ``init_done``. Because the partitions' done flags lag the synchronizer's
+output, the top takes ``init_done`` into account only once it has seen it low
+after its reset.
 
 The register-port reset resets only the front end. What each reset does at the
 pins is specified in the interface specification, section Resets and
