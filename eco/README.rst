@@ -65,10 +65,10 @@ committed in the copy. The patch is then applied there with ``git apply
 its ``.rej`` file removed, and ``make eco-rtl-patch`` writes the patch again.
 The final tree that ``make final-tree`` makes from it must differ from the
 one before by the base change alone, which ``diff -r`` of the two ``rtl/``
-copies shows. The bench patch is taken the same way
-from ``tb/`` without the four-state bench (``git diff -- tb
-':!tb/rcfl_xcheck.sv'`` in the editable copy), and ``make eco-xcheck-patch``
-writes the four-state bench's difference to ``30-pool-xcheck.patch``.
+copies shows. The bench patch is taken the same way from ``tb/`` without the
+four-state bench, and ``make eco-bench-patch`` writes it to
+``20-pool-bench.patch``. ``make eco-xcheck-patch`` writes the four-state
+bench's difference to ``30-pool-xcheck.patch``.
 
 3. Bench of the final revision
 ==============================

@@ -103,13 +103,15 @@ synth-final: synth-final-cbank synth-final-flist synth-final-top
 
 # The base tree as a git repository, committed, with every patch applied on
 # top and left uncommitted. After the RTL is edited there, eco-rtl-patch
-# writes the difference under rtl/ back to the RTL patch, and
-# eco-xcheck-patch that of the four-state bench to its own patch.
+# writes the difference under rtl/ back to the RTL patch, eco-bench-patch
+# that of the rest of tb/ to the bench patch, and eco-xcheck-patch that of
+# the four-state bench to its own patch.
 ECO_EDIT         = $(BUILD)/eco-edit
 ECO_RTL_PATCH    = eco/10-pool-rtl.patch
+ECO_BENCH_PATCH  = eco/20-pool-bench.patch
 ECO_XCHECK_PATCH = eco/30-pool-xcheck.patch
 
-.PHONY: eco-edit eco-rtl-patch eco-xcheck-patch
+.PHONY: eco-edit eco-rtl-patch eco-bench-patch eco-xcheck-patch
 eco-edit:
 	@test ! -e $(ECO_EDIT) || { echo "eco-edit: $(ECO_EDIT) exists, remove it first"; exit 1; }
 	mkdir -p $(ECO_EDIT)
@@ -121,6 +123,9 @@ eco-edit:
 
 eco-rtl-patch:
 	cd $(ECO_EDIT) && git add --intent-to-add rtl && git diff --no-color --no-ext-diff -- rtl > $(abspath $(ECO_RTL_PATCH))
+
+eco-bench-patch:
+	cd $(ECO_EDIT) && git add --intent-to-add tb && git diff --no-color --no-ext-diff -- tb ':!tb/rcfl_xcheck.sv' > $(abspath $(ECO_BENCH_PATCH))
 
 eco-xcheck-patch:
 	cd $(ECO_EDIT) && git diff --no-color --no-ext-diff -- tb/rcfl_xcheck.sv > $(abspath $(ECO_XCHECK_PATCH))
