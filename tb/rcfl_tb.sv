@@ -695,16 +695,24 @@ module rcfl_tb;
   // Register accesses are made by one process, which the tests feed through a
   // queue. REG_CUT asserts reg_rst_n just before the edge that takes a write
   // request and drops the request, REG_HOLD does the same to a read but keeps
-  // the request up through the reset.
-  localparam bit [1:0] REG_READ  = 2'd0;
-  localparam bit [1:0] REG_WRITE = 2'd1;
-  localparam bit [1:0] REG_CUT   = 2'd2;
-  localparam bit [1:0] REG_HOLD  = 2'd3;
+  // the request up through the reset. The two abandoned kinds assert it just
+  // before that edge or just after it, and then drop the request and leave a
+  // write of the op's left address and data on the bus, as a requester reset
+  // with the port may do.
+  localparam bit [2:0] REG_READ          = 3'd0;
+  localparam bit [2:0] REG_WRITE         = 3'd1;
+  localparam bit [2:0] REG_CUT           = 3'd2;
+  localparam bit [2:0] REG_HOLD          = 3'd3;
+  localparam bit [2:0] REG_ABANDON_READ  = 3'd4;
+  localparam bit [2:0] REG_ABANDON_WRITE = 3'd5;
 
   typedef struct packed {
-    bit [1:0]  kind;
+    bit [2:0]  kind;
     bit [9:0]  address;
     bit [31:0] data;
+    bit        reset_late;
+    bit [9:0]  left_address;
+    bit [31:0] left_data;
   } reg_op_t;
 
   reg_op_t     reg_ops [$];
@@ -758,6 +766,33 @@ module rcfl_tb;
     reg_rst_n = 1'b1;
   endtask
 
+  function automatic bit reg_writes(reg_op_t op);
+    return op.kind == REG_WRITE || op.kind == REG_CUT || op.kind == REG_ABANDON_WRITE;
+  endfunction
+
+  function automatic bit reg_abandons(reg_op_t op);
+    return op.kind == REG_ABANDON_READ || op.kind == REG_ABANDON_WRITE;
+  endfunction
+
+  // Entered half a cycle before the edge that samples the request
+  task automatic abandon_on_pins(reg_op_t op);
+    if (op.reset_late) begin
+      @(posedge reg_clk);
+      #(2.0);
+      reg_rst_n = 1'b0;
+    end else begin
+      #(reg_period_ns / 2.0 - 0.1);
+      reg_rst_n = 1'b0;
+      @(posedge reg_clk);
+      #(0.5);
+    end
+    reg_req   = 1'b0;
+    reg_wr    = 1'b1;
+    reg_addr  = op.left_address;
+    reg_wdata = op.left_data;
+    reg_release();
+  endtask
+
   initial begin : register_port
     reg_op_t op;
     int      limit;
@@ -766,7 +801,7 @@ module rcfl_tb;
       if (reg_ops.size() == 0)
         continue;
       op            = reg_ops.pop_front();
-      reg_wr        = op.kind == REG_WRITE || op.kind == REG_CUT;
+      reg_wr        = reg_writes(op);
       reg_addr      = op.address;
       reg_wdata     = op.data;
       reg_req       = 1'b1;
@@ -774,6 +809,14 @@ module rcfl_tb;
       reg_req_cycle = cycle;
       limit         = REG_ANSWER + (reg_fresh ? REG_LEAVE : 0);
       reg_fresh     = 1'b0;
+
+      if (reg_abandons(op)) begin
+        abandon_on_pins(op);
+        reg_busy  = 1'b0;
+        reg_fresh = 1'b1;
+        reg_finished++;
+        continue;
+      end
 
       if (op.kind == REG_CUT || op.kind == REG_HOLD) begin
         #(reg_period_ns / 2.0 - 0.1);
@@ -807,19 +850,40 @@ module rcfl_tb;
     end
   end
 
-  task automatic reg_access(input bit [1:0] kind, input bit [9:0] address, input bit [31:0] data,
-                            output bit [31:0] value);
+  task automatic reg_post(input reg_op_t op, output bit [31:0] value);
     int unsigned ticket;
-    reg_op_t     op;
-    op.kind    = kind;
-    op.address = address;
-    op.data    = data;
     reg_ops.push_back(op);
     reg_posted++;
     ticket = reg_posted;
     while (reg_finished < ticket)
       @(posedge clk);
     value = reg_value;
+  endtask
+
+  task automatic reg_access(input bit [2:0] kind, input bit [9:0] address, input bit [31:0] data,
+                            output bit [31:0] value);
+    reg_op_t op;
+    op         = '0;
+    op.kind    = kind;
+    op.address = address;
+    op.data    = data;
+    reg_post(op, value);
+  endtask
+
+  // An access abandoned by the register-port reset, with a write of another
+  // register left on the bus
+  task automatic reg_abandon(input bit write, input bit [9:0] address, input bit [31:0] data,
+                             input bit reset_late, input bit [9:0] left_address, input bit [31:0] left_data);
+    reg_op_t   op;
+    bit [31:0] ignored;
+    op              = '0;
+    op.kind         = write ? REG_ABANDON_WRITE : REG_ABANDON_READ;
+    op.address      = address;
+    op.data         = data;
+    op.reset_late   = reset_late;
+    op.left_address = left_address;
+    op.left_data    = left_data;
+    reg_post(op, ignored);
   endtask
 
   task automatic reg_read(input bit [9:0] address, output bit [31:0] value);
@@ -2012,9 +2076,48 @@ module rcfl_tb;
     read_in_traffic(SETS, 1, "SETS after the register port reset");
     read_in_traffic(ALLOCS, 2, "ALLOCS after the register port reset");
 
+    // reads abandoned by the register-port reset write nothing, with a write
+    // of another register left on the bus. CONTROL bit 0 taken from the bus
+    // would also show in ERR_PARITY_BANK at the register check.
+    reg_abandon(1'b0, STATUS, 32'h0, 1'b0, CONTROL, 32'h0000_0004);
+    expect_reg(CONTROL, {29'd0, model.control}, "CONTROL after an abandoned read");
+    reg_abandon(1'b0, STATUS, 32'h0, 1'b1, CONTROL, 32'h0000_0001);
+    expect_reg(CONTROL, {29'd0, model.control}, "CONTROL after an abandoned read, reset late");
+    reg_abandon(1'b0, SETS, 32'h0, 1'b0, DEQ_ACCEPTED, 32'h0);
+    read_in_traffic(DEQ_ACCEPTED, 0, "DEQ_ACCEPTED after an abandoned read");
+    reg_abandon(1'b0, ALLOCS, 32'h0, 1'b1, SETS, 32'hffff_ffff);
+    read_in_traffic(SETS, 1, "SETS after an abandoned read, reset late");
+
     drain("register port reset");
+
+    // abandoned writes with the core idle
+    abandon_control(1'b0, 32'h0000_0005);
+    abandon_control(1'b1, 32'h0000_0004);
+
+    // a completion without a read sets ERR_FLAGS bit 5, which neither an
+    // abandoned read nor an abandoned write of 0 clears
+    cmp_extra[7] = 1;
+    wait_cycles(20);
+    reg_abandon(1'b0, ERR_FLAGS, 32'h0, 1'b0, ERR_FLAGS, 32'hffff_ffff);
+    expect_reg(ERR_FLAGS, 32'(model.flags), "ERR_FLAGS after an abandoned read");
+    reg_abandon(1'b1, ERR_FLAGS, 32'h0, 1'b1, ERR_COMPLETION, 32'h0);
+    expect_reg(ERR_COMPLETION, model.err_completion, "ERR_COMPLETION after an abandoned write");
     check_registers();
     account_ids();
+  endtask
+
+  // An abandoned write of 0x2 to CONTROL takes effect or not, while the write
+  // left on the bus never does
+  task automatic abandon_control(input bit reset_late, input bit [31:0] left_data);
+    bit [2:0]  previous;
+    bit [31:0] value;
+    previous = model.control;
+    reg_abandon(1'b1, CONTROL, 32'h0000_0002, reset_late, CONTROL, left_data);
+    reg_read(CONTROL, value);
+    if (value != {29'd0, previous} && value != 32'h0000_0002)
+      fail($sformatf("register CONTROL reads 0x%08h after an abandoned write of 0x2%s, 0x%08h left on the bus",
+                     value, reset_late ? ", reset late" : "", left_data));
+    write_control(previous);
   endtask
 
   // ---------------------------------------------------------------------------
