@@ -106,7 +106,9 @@ Run                                Cases added
                                    first cycle after it, and a count read
                                    waiting over a second reset
 ``resets``                         limit writes cut by the register-port reset,
-                                   a pool access in the first cycle after it
+                                   a pool access in the first cycle after it,
+                                   and writes of limit 0 left on the bus by
+                                   accesses that the reset abandons
 ``registers``                      the final register map and unmapped
                                    addresses, counts read in traffic
 ``one_port``                       denials behind a grant that waits for an

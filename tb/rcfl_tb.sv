@@ -801,6 +801,10 @@ module rcfl_tb;
       if (reg_ops.size() == 0)
         continue;
       op            = reg_ops.pop_front();
+      // An abandoned access waits for the front end to leave the last reset,
+      // because a request sampled in that reset starts nothing.
+      if (reg_abandons(op) && reg_fresh)
+        repeat (REG_LEAVE) @(negedge reg_clk);
       reg_wr        = reg_writes(op);
       reg_addr      = op.address;
       reg_wdata     = op.data;
