@@ -2433,7 +2433,56 @@ module rcfl_tb;
     model.where_lane        = 2;
     allocate_held(1024, 4'hf);
     check_registers();
+
+    // inverted spill words in every lane, more than the 256 errors that
+    // carry into the counter's upper bits
+    spill_every_lane(2400);
+    check_registers();
     account_ids();
+  endtask
+
+  // Each lane's bad words lie between the pushes past a full head and those
+  // pushes with the head and one fill added, and the refill reads them all.
+  task automatic spill_every_lane(input int count);
+    int first;
+    int cells [$];
+    int lane_count [4];
+    int most;
+    first = held.size();
+    allocate_held(count, 4'hf);
+    for (int i = held.size() - 1; i >= first; i--) begin
+      cells.push_back(held[i]);
+      held.delete(i);
+    end
+    foreach (lane_count[s])
+      lane_count[s] = 0;
+    foreach (cells[i])
+      lane_count[cells[i] / 4 % 4]++;
+
+    write_control(2'b10);
+    foreach (cells[i])
+      requests.queue_set(i % SET_PORTS, cells[i], 2);
+    wait_directed("sets of the spilled cells");
+    foreach (cells[i]) begin
+      requests.queue_deq(i % DEQ_PORTS, cells[i]);
+      requests.queue_deq((i + 3) % DEQ_PORTS, cells[i]);
+    end
+    wait_directed("frees into every lane");
+    drain("frees into every lane");
+    write_control(2'b00);
+
+    most = 0;
+    foreach (lane_count[s]) begin
+      if (lane_count[s] > most)
+        most = lane_count[s];
+      if (lane_count[s] > 40)
+        model.stack_parity_low += (lane_count[s] - 40) / 8;
+      model.stack_parity_high += (lane_count[s] + 40) / 8 + 2;
+    end
+    if (model.stack_parity_low < 256)
+      fail($sformatf("testbench: at least %0d stack parity errors, 256 needed", model.stack_parity_low));
+    model.where_lane = -1;
+    allocate_held(4 * (most + 64), 4'hf);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2888,7 +2937,7 @@ module rcfl_tb;
       "resets":        return 12000;
       "registers":     return 26000;
       "one_port":      return 16000;
-      "errors":        return 14000;
+      "errors":        return 18000;
       "random":        return 16000;
       "dispatch_wait": return 12000;
       "turn_disable":  return 20000;
