@@ -182,20 +182,20 @@ rcfl_top,bench_turn_period_port6_cycles,18
 rcfl_top,bench_turn_period_port7_cycles,18
 rcfl_top,bench_turns_off_deq_ready_low_cycles,1788
 rcfl_top,bench_turns_on_again_period_cycles,18
-rcfl_top,cell_area_um2,2843.71
+rcfl_top,cell_area_um2,2865.25
 rcfl_top,core_area_um2,92027.3
 rcfl_top,die_area_um2,93347.5
 rcfl_top,excepted_endpoints,216
 rcfl_top,exceptions,15
-rcfl_top,hold_slack_ns,0.006024
+rcfl_top,hold_slack_ns,0.009809
 rcfl_top,max_delays_ns,11.176
 rcfl_top,period_ns,1.176
-rcfl_top,power_less_memories_mw,33.3618
-rcfl_top,power_mw,240.313
-rcfl_top,setup_slack_ns,0.119442
-rcfl_top,synth_cells,14968
+rcfl_top,power_less_memories_mw,33.5203
+rcfl_top,power_mw,240.471
+rcfl_top,setup_slack_ns,0.141096
+rcfl_top,synth_cells,14855
 rcfl_top,timed_endpoints,17698
-rcfl_top,wire_length_um,255864
+rcfl_top,wire_length_um,269360
 rcfl_top_final,bench_alloc_latency_max_cycles,5
 rcfl_top_final,bench_alloc_latency_min_cycles,5
 rcfl_top_final,bench_allocations_per_cycle,4
@@ -233,17 +233,17 @@ rcfl_top_final,bench_turn_period_port6_cycles,18
 rcfl_top_final,bench_turn_period_port7_cycles,18
 rcfl_top_final,bench_turns_off_deq_ready_low_cycles,1788
 rcfl_top_final,bench_turns_on_again_period_cycles,18
-rcfl_top_final,cell_area_um2,3847.34
+rcfl_top_final,cell_area_um2,3810.21
 rcfl_top_final,core_area_um2,92027.3
 rcfl_top_final,die_area_um2,93347.5
 rcfl_top_final,excepted_endpoints,252
 rcfl_top_final,exceptions,15
-rcfl_top_final,hold_slack_ns,0.007477
+rcfl_top_final,hold_slack_ns,0.010701
 rcfl_top_final,max_delays_ns,11.176
 rcfl_top_final,period_ns,1.176
-rcfl_top_final,power_less_memories_mw,37.3501
-rcfl_top_final,power_mw,244.29
-rcfl_top_final,setup_slack_ns,0.034275
-rcfl_top_final,synth_cells,20180
+rcfl_top_final,power_less_memories_mw,37.1533
+rcfl_top_final,power_mw,244.093
+rcfl_top_final,setup_slack_ns,0.070977
+rcfl_top_final,synth_cells,20242
 rcfl_top_final,timed_endpoints,22394
-rcfl_top_final,wire_length_um,331182
+rcfl_top_final,wire_length_um,318464
