@@ -581,6 +581,42 @@ constraints                      unchanged in content; the port reference is tha
 Release 1.3's figures come from its release run f04 on commit de47983, and
 its changes and their causes from run record w02.
 
+10.3 Release 1.4: new tops
+--------------------------
+
+Release 1.4 mends the register front end (section 9) and lays out the top of
+both revisions anew from the RTL, in the outlines, pins and pin order of
+release 1.1. The partitions are built from the same sources and settings as
+release 1.3's. What the chip takes again is listed below.
+
+===============================  ================================================================
+View                             Release 1.4 against release 1.3
+===============================  ================================================================
+GDS of ``rcfl_top``              new, every layer of the top; the partitions' layouts inside it as
+                                 in release 1.3
+Liberty of ``rcfl_top``          new, with a new insertion delay
+netlist, SPEF of ``rcfl_top``    new
+pins, pin order, outline         unchanged against release 1.1 (sign-off's frozen table at every
+                                 level, ``make check-pins``)
+LEF of ``rcfl_top``              pins and outline unchanged; the obstructions follow the new
+                                 metal, and the kept M7 tracks stay free (``make
+                                 check-handoff-lef``)
+constraints                      unchanged in content; the port reference is that of the release
+                                 run
+views of the partitions          built from release 1.3's sources and settings
+===============================  ================================================================
+
+A requester that is reset together with the register port may leave any
+access on the bus. Since release 1.4 an access that the register-port reset
+abandons is done with the values of its start or not at all.
+
+Release 1.4's figures come from its record run, run record a01, on the
+sources of commit ec0c617: sign-off setup at SS of +141.1 / +71.0 ps and hold
+at FF of +9.8 / +10.7 ps at the top (base / final), with the partitions'
+figures equal to release 1.3's. The final top's hold buffers (1,345) exceed
+release 1.3's target, and its record run failed only the check that reads
+the partitions' runs, which it read before they had ended (section 13).
+
 11. Hand-off views
 ==================
 
@@ -714,6 +750,11 @@ those trees.
 ==============
 
 The following affect integration and are not yet resolved:
+
+- Release 1.4 has no release run with the release bars, and its final top
+  has no whole sign-off run that passed: the record run's final top failed
+  ``levels`` only, because its partitions' runs were made at the same time,
+  and the check passed when run again alone (run record a01).
 
 - The GDS has no layout for the 24 SRAM macros, which the chip must supply.
 - A plain timer session with the kit's own cell Liberty found no port path in

@@ -570,7 +570,10 @@ corner, so that sign-off keeps at least 30 ps. Hold is repaired before routing
 only where the estimated wires fail, and again after detailed routing on the
 extracted wires, to 4 ps at the fast corner (3 ps in the final revision),
 which has left sign-off at least 5 ps. Shift paths are repaired with scan enable left free, which times the
-scan inputs as shift mode does. The hold repair may use the kit's delay cells
+scan inputs as shift mode does. The setup of scan enable at the partitions'
+pins is left out of the top's layout, because both modes hold scan enable
+constant and the partitions' views give their own scan enable trees 770 ps
+of the period. The hold repair may use the kit's delay cells
 (HB1xp67 to HB4xp67), and the buffer at each data input of the dequeue and
 set ports is the slowest of them, which gives those inputs most of their hold. The final revision adds
 the pool block's decision and count update (761 ps with OCV against 1,176 ps,

@@ -82,4 +82,12 @@ f04-release-run                     rcfl_top    sign-off PASS      +119.4    0  
 f04-release-run, final              rcfl_cbank  sign-off PASS      +51.3     0        +10.2    0         0      3,070       de47983
 f04-release-run, final              rcfl_flist  sign-off PASS      +74.2     0        +9.5     0         0      4,469       de47983
 f04-release-run, final              rcfl_top    sign-off PASS      +34.3     0        +7.5     0         0      3,847       de47983
+a01-register-fields, first          rcfl_top    sign-off slack     +91.7     0        +11.1    n/a       n/a    n/a         199be25
+a01-register-fields, first, final   rcfl_top    sign-off slack     +12.9     0        +1.2     n/a       n/a    n/a         199be25
+a01-register-fields                 rcfl_cbank  sign-off PASS      +60.4     0        +11.8    0         0      3,008       ec0c617
+a01-register-fields                 rcfl_flist  sign-off PASS      +82.8     0        +8.9     0         0      4,190       ec0c617
+a01-register-fields                 rcfl_top    sign-off PASS      +141.1    0        +9.8     0         0      2,865       ec0c617
+a01-register-fields, final          rcfl_cbank  sign-off PASS      +51.3     0        +10.2    0         0      3,070       ec0c617
+a01-register-fields, final          rcfl_flist  sign-off PASS      +74.2     0        +9.5     0         0      4,469       ec0c617
+a01-register-fields, final          rcfl_top    sign-off FAIL      +71.0     0        +10.7    0         0      3,810       ec0c617
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
