@@ -188,7 +188,8 @@ hand-off timing at the top (own)     87 / 98 port groups within  86 / 96 port gr
 
 The final top's power and IR drop are those of the run of ``power`` and
 ``ir`` alone (244.1 mW at TT, 1.13% VDD and 0.99% VSS, 1.57% and 1.44%
-added across the levels by the own check). Its ``goals`` check in that run
+added across the levels by the own check, given that run's folder by hand,
+since its make target reads the whole run's report). Its ``goals`` check in that run
 judged only the power goal, which passed, and reported the other goals'
 figures as not measured there.
 
