@@ -610,12 +610,13 @@ A requester that is reset together with the register port may leave any
 access on the bus. Since release 1.4 an access that the register-port reset
 abandons is done with the values of its start or not at all.
 
-Release 1.4's figures come from its record run, run record a01, on the
-sources of commit ec0c617: sign-off setup at SS of +141.1 / +71.0 ps and hold
-at FF of +9.8 / +10.7 ps at the top (base / final), with the partitions'
-figures equal to release 1.3's. The final top's hold buffers (1,345) exceed
-release 1.3's target, and its record run failed only the check that reads
-the partitions' runs, which it read before they had ended (section 13).
+Release 1.4's figures come from its release run f05 on commit f916f06,
+which has the sources of commit ec0c617, and equal those of its record run
+a01: sign-off setup at SS of +141.1 / +71.0 ps and hold at FF of +9.8 /
++10.7 ps at the top (base / final), with the partitions' figures equal to
+release 1.3's. All six configurations gave SIGNOFF PASS with the release
+bars. The final top's hold buffers (1,345) exceed release 1.3's target of
+767 (run record a02).
 
 11. Hand-off views
 ==================
@@ -750,11 +751,6 @@ those trees.
 ==============
 
 The following affect integration and are not yet resolved:
-
-- Release 1.4 has no release run with the release bars, and its final top
-  has no whole sign-off run that passed: the record run's final top failed
-  ``levels`` only, because its partitions' runs were made at the same time,
-  and the check passed when run again alone (run record a01).
 
 - The GDS has no layout for the 24 SRAM macros, which the chip must supply.
 - A plain timer session with the kit's own cell Liberty found no port path in

@@ -90,4 +90,13 @@ a01-register-fields                 rcfl_top    sign-off PASS      +141.1    0  
 a01-register-fields, final          rcfl_cbank  sign-off PASS      +51.3     0        +10.2    0         0      3,070       ec0c617
 a01-register-fields, final          rcfl_flist  sign-off PASS      +74.2     0        +9.5     0         0      4,469       ec0c617
 a01-register-fields, final          rcfl_top    sign-off FAIL      +71.0     0        +10.7    0         0      3,810       ec0c617
+f05-release-run                     rcfl_cbank  sign-off PASS      +60.4     0        +11.8    0         0      3,008       f916f06
+f05-release-run                     rcfl_flist  sign-off PASS      +82.8     0        +8.9     0         0      4,190       f916f06
+f05-release-run                     rcfl_top    sign-off PASS      +141.1    0        +9.8     0         0      2,865       f916f06
+f05-release-run, final              rcfl_cbank  sign-off PASS      +51.3     0        +10.2    0         0      3,070       f916f06
+f05-release-run, final              rcfl_flist  sign-off PASS      +74.2     0        +9.5     0         0      4,469       f916f06
+f05-release-run, final              rcfl_top    sign-off PASS      +71.0     0        +10.7    0         0      3,810       f916f06
+a02-final-top-hold-buffers, 1.3     rcfl_top    routed (flow)      -1.8      -2.3     +7.8     n/a       n/a    n/a         de47983
+a02-final-top-hold-buffers, 1.3+c   rcfl_top    routed (flow)      +86.0     0        +6.6     n/a       n/a    n/a         de47983
+a02-final-top-hold-buffers, 1.4     rcfl_top    routed (flow)      +74.0     0        +10.9    n/a       n/a    n/a         ec0c617
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
