@@ -138,7 +138,13 @@ waits until initialization ends, and ``reg_ack`` rises within 8 ``reg_clk``
 cycles of the ready outputs rising. While only ``reg_rst_n`` is asserted, the
 core keeps running with its traffic and registers. The requester can be reset
 together with the register port, because an access that ``reg_rst_n``
-abandons is done with the values taken at its start, or not at all.
+abandons is done with the values taken at its start, or not at all. This
+rests on ``clk`` running at its functional period while ``reg_rst_n`` is low.
+With ``clk`` as slow as ``reg_clk`` or slower, the done of an abandoned
+pool-register access of the final revision, which comes three ``clk`` cycles
+after a plain access's, can be taken as the done of the next access. That
+access is then acknowledged with the pool register's read data, and the core
+may perform it with the values that the front end takes from the bus next.
 
 The egress must complete or drop every read transferred before a core reset
 before the ready outputs rise again. A later completion would be taken as the

@@ -515,9 +515,15 @@ Bit    Field                 Access  Reset  Function
 Because the core does an access only while the ports are open, ``STATUS``
 bit 0 reads 1 in any completed access.
 
-After 64 core cycles with no transfer, no completion and no read outstanding,
-each counter except ``DISPATCH_STALL`` and ``FENCE_FULL`` equals the number of
-its events since it was last cleared. ``DEQ_MERGED`` does so only if no
+After 160 core cycles with no transfer, no completion and no read
+outstanding, each counter except ``DISPATCH_STALL`` and ``FENCE_FULL`` equals
+the number of its events since it was last cleared. The wait covers the
+deepest backlog of one bank: up to 88 requests (16 in the skid buffers, 24 in
+the dispatch lanes, 32 behind the set ports and 16 in the bank queue), which
+the bank takes at one a cycle, or one in two while the other banks of its
+partition are freeing too, and 15 cycles from the bank to the slowest
+counter. After traffic with spread IDs (section 3.2), 64 such cycles are
+enough. ``DEQ_MERGED`` does so only if no
 dispatch stall occurred. ``DISPATCH_STALL`` and ``FENCE_FULL`` depend on the
 pipeline's timing and are checked only for being zero or non-zero. Both read 0
 when all traffic since the core reset had spread IDs (section 3.2) and a
@@ -915,8 +921,8 @@ port's responses or one cell, or states that the order is free.
 
 The pool registers and the two added counters are listed in the register map
 (section 10). ``POOL_LIMIT[q]`` and ``POOL_OCCUPANCY[q]`` hold their value in
-bits [14:0], and bits [31:15] read 0 and ignore writes. After 64 quiet core
-cycles, as defined in section 10, ``POOL_OCCUPANCY[q]`` equals the grants of
+bits [14:0], and bits [31:15] read 0 and ignore writes. After the quiet core
+cycles of section 10, ``POOL_OCCUPANCY[q]`` equals the grants of
 pool q less the IDs charged to pool q that have been freed, provided no pool
 underflow occurred, and ``ALLOC_DENIED`` equals the number of denials.
 ``ALLOCS`` counts the responses with an ID only.

@@ -99,4 +99,6 @@ f05-release-run, final              rcfl_top    sign-off PASS      +71.0     0  
 a02-final-top-hold-buffers, 1.3     rcfl_top    routed (flow)      -1.8      -2.3     +7.8     n/a       n/a    n/a         de47983
 a02-final-top-hold-buffers, 1.3+c   rcfl_top    routed (flow)      +86.0     0        +6.6     n/a       n/a    n/a         de47983
 a02-final-top-hold-buffers, 1.4     rcfl_top    routed (flow)      +74.0     0        +10.9    n/a       n/a    n/a         ec0c617
+a03-probes, register-port reset     rcfl_top    probe (simulator)  n/a       n/a      n/a      n/a       n/a    n/a         f916f06
+a03-probes, counters                rcfl_top    probe (simulator)  n/a       n/a      n/a      n/a       n/a    n/a         f916f06
 ==================================  ==========  =================  ========  =======  =======  ========  =====  ==========  ======================
